@@ -1,0 +1,688 @@
+.. ============================================================================
+.. specification.rst   Halesia-BPE engine specification
+.. ============================================================================
+
+==============================
+Halesia-BPE Bit-Processing Engine
+==============================
+
+1. Design
+=========
+
+Halesia-BPE is a programmable 128-bit bit-processing engine for a modem SoC.
+One engine serves both link directions. It runs AES-128 in CTR and CBC modes,
+SNOW 3G, ZUC, RS(255,239) decoding and CRCs of 8 to 32 bits from step programs
+that the host writes over AXI4-Lite. Payload enters and leaves on 128-bit
+AXI4-Stream ports. The engine is one flat block, `bpe`, signed off in ASAP7
+at 1.125 GHz (888.9 ps).
+
+The datapath descends from the table-based bit processor of Huo and Liu
+("High-throughput bit processor for cryptography, error correction, and error
+detection", Microprocessors and Microsystems, 2018, sections 2.3 and 3.2). The
+table formats and the AES, GF(2^8) and CRC mappings follow that paper. Its
+per-byte memories and instruction set are not used. Here a step is one 64-bit
+control word that drives every unit for one cycle, and each of three table
+layers holds one 256x32 macro per lane.
+
+The engine is built from the units below. Every module is in its own file under
+``rtl/``.
+
+.. table:: Units
+
+   ==================  ==================================================================
+   Unit                Function
+   ==================  ==================================================================
+   ``bpe_axil``        AXI4-Lite slave in the ``s_axil_aclk`` domain, one request at a time
+   ``bpe_regs``        control, status, layer configurations, host windows into memories
+   ``bpe_seq``         step sequencer with the 128x64 program macro
+   ``bpe_agu``         four payload buffer address generators
+   ``bpe_rf``          register file, eight 128-bit entries, three read and two write ports
+   ``bpe_pbuf``        256x128 payload buffer, stream input and output windows
+   ``bpe_table_layer`` byte crossbar, ``LANES`` 256x32 macros, reduction (T1, T2, T3)
+   ``bpe_logic_a``     layer LA: sixteen GF(2^8) multipliers, MixColumns, permutation
+   ``bpe_logic_b``     layer LB: ZUC and SNOW 3G arithmetic, XOR, AND, 32-bit add
+   ``bpe_crc_funnel``  byte funnel in front of T1
+   ==================  ==================================================================
+
+The wrappers ``bpe_sram_256x32``, ``bpe_sram_128x64``, ``bpe_sram_256x128``,
+``bpe_clock_gate`` and ``bpe_reset_sync`` hold every macro, clock gate and
+synchronizer. The instance names used by the floorplan are ``u_axil``,
+``u_regs``, ``u_seq``, ``u_agu``, ``u_rf``, ``u_pbuf``, ``u_funnel``, ``u_t1``,
+``u_la``, ``u_t2``, ``u_lb`` and ``u_t3``. Lane ``i`` of a table layer holds its
+macro at ``g_lane[i].u_ram.u_macro``, the program memory is
+``u_seq.u_prog.u_macro`` and the payload buffer ``u_pbuf.u_ram.u_macro``.
+
+1.1 Sizing parameter
+--------------------
+
+``LANES`` sets the table lanes per layer, 4 by default and 3 at the smallest
+accepted size. It changes the macro count (14 or 11), the CRC rate and the
+number of passes an AES column takes. Every other width is fixed.
+
+2. Data conventions
+===================
+
+A 128-bit word holds 16 bytes. Byte ``j`` is bits ``8j+7:8j``, and byte 0 is
+the first byte of a stream beat (``tdata[7:0]``). Word ``w`` of a 128-bit value
+is bits ``32w+31:32w``. An AES state is stored with input byte ``in[n]`` in byte
+``n``, so column ``c`` is word ``c`` and row ``r`` of column ``c`` is byte
+``4c+r`` (FIPS 197, section 3.4). A table word's byte ``j`` is bits ``8j+7:8j``.
+
+3. Programming model
+====================
+
+3.1 Memories and registers seen by programs
+-------------------------------------------
+
+.. table:: Program-visible state
+
+   ======================  =====================================================
+   State                   Contents
+   ======================  =====================================================
+   Program memory          128 steps of 64 bits
+   Payload buffer ``PB``   256 words of 128 bits, single port
+   Register file ``RF``    8 words of 128 bits
+   ``PBR``                 payload read register, 128 bits
+   ``SIR``                 stream input register, 128 bits
+   AGU 0 to 3              ``PTR``, ``START``, ``END``, ``STEP``, 8 bits each
+   Table layer (each)      ``S0``, ``S1``, ``R0``, ``R1``, ``K``, ``B``, 128 bits each
+   LA                      ``O``, ``K``, ``C``, ``B``, 128 bits each
+   LB                      ``O``, ``K``, ``B``, LFSR cells ``s0..s15``, ``R1``,
+                           ``R2``, ``R3``, ``WREG``, ``RREG`` (32 bits each)
+   T1 CRC                  CRC register (32 bits), funnel
+   ======================  =====================================================
+
+Each layer exports three 128-bit values to its neighbours: ``E0``, ``E1`` and
+``E2``. A table layer exports ``R0``, ``R1`` and ``B``. LA and LB export ``O``,
+``K`` and ``B``. The layer order is T1, LA, T2, LB, T3. The predecessor of T1
+is none (its predecessor exports read as zero), and the successor of T3 is none.
+
+3.2 Step word
+-------------
+
+A step is one 64-bit word of the program memory. Bit 63 is the most
+significant. Reserved bits must be written as zero and are ignored.
+
+.. table:: Step word fields
+
+   ========  =========  ======================================================
+   Bits      Field      Meaning
+   ========  =========  ======================================================
+   63        HALT       stop after this step
+   62:60     LOOP       0 none, 4 to 7 end of loop 0 to 3, 1 to 3 reserved
+   59:54     REPEAT     the step issues REPEAT+1 times
+   53        T1.EN      start a T1 pass
+   52:50     T1.CFG     T1 configuration index
+   49        LA.EN      run LA
+   48:46     LA.CFG     LA configuration index
+   45        T2.EN      start a T2 pass
+   44:42     T2.CFG     T2 configuration index
+   41:40     T2.COL     column offset for T2
+   39        T2.BLK     block select for T2
+   38        LB.EN      run LB
+   37:35     LB.CFG     LB configuration index
+   34        T3.EN      start a T3 pass
+   33:31     T3.CFG     T3 configuration index
+   30:29     T3.COL     column offset for T3
+   28        T3.BLK     block select for T3
+   27        WE0        register file write port 0 enable
+   26:24     WA0        write port 0 address
+   23:21     WS0        write port 0 source (table 3.4)
+   20        WE1        register file write port 1 enable
+   19:17     WA1        write port 1 address
+   16:14     WS1        write port 1 source
+   13:11     PBOP       payload buffer and stream operation (table 3.5)
+   10:9      AGU        address generator for PBOP
+   8:6       DS         data source for PBOP writes and outputs (table 3.4)
+   5:3       RA2        register file read port 2 address
+   2         LAST       ``tlast`` of a beat that this step sends
+   1:0       reserved
+   ========  =========  ======================================================
+
+The word fits 64 bits with two bits to spare. Input selection and register
+file read addresses of the layers are held in the layer configurations, so
+the word carries only an enable and an index for each layer, plus the column
+and block fields that let one configuration serve every AES column and both
+interleaved blocks.
+
+3.3 Issue and execution
+-----------------------
+
+A step is issued in the cycle in which it leaves decode and executes in the
+next cycle. Every unit that the step names acts in that execute cycle and
+reads its inputs as they stand at the start of it. A result becomes visible
+to later steps after the latency below, counted in cycles from the issue of
+the producing step to the issue of the first step that may read it.
+
+.. table:: Result latency
+
+   ========================================  ========
+   Result                                    Latency
+   ========================================  ========
+   LA or LB ``O``, loads of ``K``, ``C``,    1
+   ``B``, ``S``, ``SIR``, register file
+   write, AGU pointer
+   Table pass into ``R0``/``R1``, commit     2
+   into ``S0``/``S1``
+   PB READ into ``PBR``                      2
+   ZUC_UPD of the LFSR                       2
+   ========================================  ========
+
+A step that reads a value before its latency has passed reads either the old
+or the new value, and such a program is invalid. The reference model flags it.
+
+A step waits in decode, and the cycle is a bubble, when it is a stream-input
+step and no beat is held, or when it sends a beat and fewer than two output
+entries are free (section 3.9). Nothing executes in a bubble, but operations
+already started (the second cycle of a table pass, a payload read, the second
+cycle of ZUC_UPD, an output push) complete. Because every latency is a lower
+bound, bubbles never change a valid program's results. An issued step never
+stalls.
+
+3.4 Source codes
+----------------
+
+Register file writes (WS0, WS1) and payload writes and outputs (DS) select
+their data by the codes below. Layer inputs select by the codes of the layer
+configuration (``in_sel``).
+
+.. table:: Write and data source codes
+
+   ====  =================  =================
+   Code  WS0, WS1           DS
+   ====  =================  =================
+   0     T1.E0              T1.E0
+   1     LA.E0              LA.E0
+   2     T2.E0              T2.E0
+   3     T2.E1              T2.E1
+   4     LB.E0              LB.E0
+   5     T3.E0              T3.E0
+   6     T3.E1              T3.E1
+   7     ``PBR``            register file port 2 (address RA2)
+   ====  =================  =================
+
+.. table:: Layer input codes (``in_sel``)
+
+   ====  ==================================================
+   Code  Input
+   ====  ==================================================
+   0     predecessor ``E0``
+   1     predecessor ``E1``
+   2     predecessor ``E2``
+   3     register file (address ``raddr`` of the configuration)
+   4     ``PBR``
+   5     ``SIR``
+   6     successor ``E0``
+   7     own ``E0``
+   ====  ==================================================
+
+The register file has three read ports. Port 0 serves T1 and LA, port 1
+serves T2 and LB, and port 2 serves T3 and the DS code 7. When both units of a
+pair select the register file in one step, both read the entry named by the
+table layer's configuration. Port 2 uses T3's ``raddr`` when T3 is enabled and
+selects the register file, and RA2 otherwise. When both write ports name the
+same entry, port 1 wins.
+
+3.5 Payload buffer and stream operations
+----------------------------------------
+
+Each PBOP other than 0 uses the AGU named by the AGU field. The access address
+is that AGU's ``PTR``, and the pointer then advances as section 3.6 says.
+
+.. table:: PBOP codes
+
+   ====  ===========  ==============================================================
+   Code  Name         Action
+   ====  ===========  ==============================================================
+   0     NONE         no access, no AGU update
+   1     READ         ``PBR`` <- ``PB[PTR]``
+   2     WRITE        ``PB[PTR]`` <- DS value
+   3     IN_WRITE     ``PB[PTR]`` <- next stream input beat (step waits for a beat)
+   4     OUT_READ     ``PB[PTR]`` is sent as an output beat (step waits for space)
+   5     OUT_DIRECT   the DS value is sent as an output beat (step waits for space)
+   6     IN_REG       ``SIR`` <- next stream input beat, no AGU update
+   7     reserved     as NONE
+   ====  ===========  ==============================================================
+
+Output beats from OUT_READ and OUT_DIRECT carry ``tkeep`` all ones and
+``tlast`` equal to the step's LAST bit. The stream input's ``tkeep`` and
+``tlast`` are ignored by IN_WRITE and IN_REG. Input beats reach these
+operations only while ``CTRL.CRC_STREAM`` is 0. While it is 1, beats go to
+the CRC funnel, and a stream-input step waits forever, so such a program is
+invalid.
+
+3.6 Address generators
+----------------------
+
+Each access advances the pointer: if ``PTR`` equals ``END`` the pointer is set
+to ``START``, else it becomes ``PTR + STEP`` modulo 256. A ring of ``N`` words
+at ``A`` is therefore ``START = A``, ``END = A + N - 1``, ``STEP = 1``.
+
+3.7 Sequencer
+-------------
+
+``CTRL.START`` loads the program counter from ``START_PC``, loads every loop
+counter from ``LOOP_COUNT``, and starts fetching. The first step issues two
+cycles after the write is performed. Each step issues REPEAT+1 times in cycles
+that are not bubbles. After its last issue the next step is chosen as follows.
+
+* HALT set: fetching stops. The loop field is ignored.
+* LOOP = 4+L: if the counter of loop L is zero, it is reloaded from
+  ``LOOP_COUNT[L]`` and the next step is PC+1. Otherwise the next step is
+  ``LOOP_START[L]`` and the counter is decremented, unless ``LOOP_COUNT[L]`` is
+  0xFFFF, which repeats the loop until a host halt. A loop body therefore runs
+  ``LOOP_COUNT+1`` times.
+* Otherwise the next step is PC+1, modulo 128.
+
+A step issues in the cycle after the one in which it is read, so a taken loop
+costs no cycle.
+
+``CTRL.HALT`` written while running lets the step in decode issue once more,
+unless it is waiting, in which case it is dropped. Fetching then stops.
+
+The engine is halted when fetching has stopped and every operation started by
+an issued step has completed. That is four cycles after the last issue (the
+execute cycle, the table pass's reduction, the payload read and the output
+push). ``STATUS.RUNNING`` is 1 from the cycle in which the start is performed
+until the engine is halted. When it falls, ``STATUS.DONE`` is set. The host
+memory windows, layer configurations and the other registers listed as
+"halted only" in the interface description are served only while
+``STATUS.RUNNING`` is 0.
+
+3.8 Table layers
+----------------
+
+Each table layer (T1, T2, T3) has ``LANES`` lanes, each a 256x32 macro. A pass
+takes two cycles. In the execute cycle the crossbar forms one index byte per
+lane and the macros latch it as their address. In the next cycle each lane's
+word is rotated, masked and steered into a column of a reduction register.
+A new pass can start in every cycle.
+
+The 64-bit configuration holds the fields below.
+
+.. table:: Table layer configuration
+
+   ===============  ========  ===================================================
+   Bits             Field     Meaning
+   ===============  ========  ===================================================
+   12i+3:12i        xsel_i    byte index for lane i (i = 0 to 3)
+   12i+5:12i+4      rot_i     rotate lane i's word by this many bytes
+   12i+9:12i+6      mask_i    byte mask after rotation, 0 leaves the lane idle
+   12i+11:12i+10    dest_i    destination column for lane i
+   48               src       0 index from ``S[BLK]``, 1 from the layer input
+   49               crc       CRC mode (T1 only, 0 in T2 and T3)
+   52:50            in_sel    layer input (section 3.4)
+   55:53            raddr     register file address for ``in_sel`` 3
+   57:56            red       column base: 0 zero, 1 ``K``, 2 ``R[BLK]``, 3 ``B``
+   58               commit    copy ``R[BLK]`` into ``S[BLK]`` after column 3
+   59               colmode   0 COL offsets index and column, 1 index only
+   60               kload     ``K`` <- input
+   61               bload     ``B`` <- input
+   62               sload     ``S[BLK]`` <- input
+   63               xork      XOR the index byte with the same byte of ``K``
+   ===============  ========  ===================================================
+
+For a step with the layer enabled, column offset ``c`` (COL) and block ``b``
+(BLK), and for each lane ``i`` below ``LANES`` whose ``mask_i`` is not zero:
+
+1. Index cycle. ``x = (xsel_i + 4c) mod 16``. The index is byte ``x`` of the
+   source (``S[b]`` or the input), XORed with byte ``x`` of ``K`` when xork is
+   set. The lane's macro is enabled and latches the index. At the end of this
+   cycle ``K``, ``B`` and ``S[b]`` take the input when kload, bload and sload
+   are set. The index uses the values before these loads.
+2. Reduction cycle. The lane's word ``w`` is rotated so that byte ``j`` of the
+   result is byte ``(j - rot_i) mod 4`` of ``w``, and bytes whose ``mask_i``
+   bit is clear are zeroed. Its column is ``d = dest_i`` when colmode is 1 and
+   ``(dest_i + c) mod 4`` otherwise. Every column ``d`` that one or more lanes
+   name is written with the XOR of those lanes' words and the base that red
+   selects (column ``d`` of ``K`` or ``B``, or of ``R[b]`` itself, read in this
+   cycle). Other columns keep their value. When commit is set and ``c`` is 3,
+   ``S[b]`` takes the new value of ``R[b]`` at the same edge.
+
+Lanes whose ``mask_i`` is zero do not read. A configuration with every mask
+zero only loads registers. At ``LANES`` = 3, lane 3's fields are ignored.
+
+AES-128 encryption on T2 uses the T-table ``Te0`` (byte 0 = 02·S(x), bytes 1
+and 2 = S(x), byte 3 = 03·S(x)) in every lane. A middle round is one
+configuration with ``xsel = 0, 5, 10, 15``, ``rot_i = i``, ``mask = 0xF``,
+``dest = 0``, ``red = 1`` and commit, issued for COL 0 to 3. Lane ``r``
+indexes row ``r`` of column ``c + r``, which is ShiftRows. The last round uses
+``rot_i = (i - 1) mod 4`` and ``mask_i = 1 << i``, which keeps S(x) alone in
+row ``i``. The first round sets xork, so the index is the plaintext XOR the
+first round key, and kload brings each round key in from the input. Two blocks
+are interleaved through BLK, so a round of each takes eight steps. One block
+alone needs a bubble step per round, because its next round reads ``S`` two
+steps after the last column.
+
+AES decryption uses the equivalent inverse cipher (FIPS 197, section 5.3.5)
+with ``Td0`` in T2 (bytes 0 to 3 = 0e, 09, 0d, 0b times IS(x)),
+``xsel = 0, 13, 10, 7`` for InvShiftRows, and round keys 1 to 9 passed through
+InvMixColumns on LA. The last round cannot come from ``Td0`` (no byte of
+``Td0[x]`` equals IS(x) for 255 of the 256 entries), so it runs on T3, whose
+entries hold IS(x) in byte 0.
+
+At ``LANES`` = 3 a column takes two passes. The first pass covers rows 0 to
+2 with red = 1. The second covers row 3 in lane 0 with red = 2, which
+accumulates into the same column.
+
+3.9 Output beats
+----------------
+
+Output beats pass through a four-entry output queue in ``bpe_pbuf``, in the
+order of the execute cycles that produced them. OUT_READ, OUT_DIRECT and CRC
+results all enter the queue at the end of the cycle after their execute cycle.
+When a CRC result and a step's beat enter in the same cycle, the CRC result
+goes first. A step that sends a beat issues only when at least two entries are
+free counting those already claimed, so that one entry is always left for a
+CRC result. A CRC frame completes only when one entry is free.
+
+3.10 CRC on T1
+--------------
+
+With ``CTRL.CRC_STREAM`` set, stream input beats enter the funnel, a queue of
+two beats (32 bytes) that presents the next bytes of the current frame. A T1
+pass whose configuration has crc set takes a group of ``k`` bytes, where ``k``
+is the smaller of ``LANES`` and the number of bytes of the current frame that
+the funnel holds. With no byte held, the step does nothing in T1. A group never
+spans two frames. The last beat of a frame (``tlast``) must have ``tkeep``
+with its ones contiguous from bit 0. Every other beat must have ``tkeep`` all
+ones.
+
+Lane ``j`` holds the slice table ``T[LANES-1-j]``, where ``T[m][x]`` is the
+CRC register change caused by byte ``x`` followed by ``m`` zero bytes. For a
+group of ``k`` bytes ``d[0..k-1]`` and CRC register ``c``, byte ``i`` of the
+group is looked up in lane ``LANES-k+i`` at index ``d[i] ^ cb(i)``, and the new
+register is the XOR of the ``k`` words and ``c`` shifted by ``8k`` bits. In the
+reflected form the register is right-aligned, ``cb(i)`` is bits ``8i+7:8i``
+and the shift is to the right. In the plain form the register is left-aligned
+in 32 bits, ``cb(i)`` is bits ``31-8i:24-8i`` and the shift is to the left.
+Lanes below ``LANES-k`` do not read. The first group of a frame uses
+``CRC_INIT`` as ``c``.
+
+The loop closes in one cycle. The words read in cycle ``n`` form the register
+value, which feeds the indices of the group taken in the same cycle, so T1
+takes ``LANES`` bytes every cycle while the funnel holds them, and CRC-32 runs
+at one byte per lane per cycle.
+
+When the last group of a frame completes, the result ``(reflected ? c : c >>
+(32 - width)) ^ CRC_XOROUT``, cut to the width, is sent as an output beat with
+the result in ``tdata[31:0]``, other bits zero, ``tkeep`` 0x000F and ``tlast``
+1. It is also stored in ``CRC_LAST`` and counts in ``CRC_FRAMES``.
+``CTRL.CRC_CLEAR`` empties the funnel and restarts the frame.
+
+3.11 Layer LA
+-------------
+
+LA computes ``O`` from its input ``in`` in the execute cycle. Multiplications
+are byte-wise in GF(2^8) with the field polynomial ``0x100 | LA_POLY``, except
+MixColumns and InvMixColumns, which always use 0x11B. ``bcast(v)`` repeats byte
+``v`` in all 16 bytes.
+
+.. table:: LA configuration
+
+   ========  ========  ========================================================
+   Bits      Field     Meaning
+   ========  ========  ========================================================
+   2:0       in_sel    input (section 3.4)
+   5:3       raddr     register file address
+   9:6       op        operation (table below)
+   13:10     bsel      byte select
+   14        kload     ``K`` <- input
+   15        cload     ``C`` <- input
+   16        bload     ``B`` <- input
+   17        kxor      XOR the result with ``K``
+   33:18     bmask     bytes of ``O`` written, bit ``j`` for byte ``j``
+   63:34     reserved
+   ========  ========  ========================================================
+
+.. table:: LA operations
+
+   ====  =======  =====================================================================
+   Op    Name     Result
+   ====  =======  =====================================================================
+   0     PASS     ``in``
+   1     XORK     ``in ^ K``
+   2     MIX      MixColumns(``in``)
+   3     INVMIX   InvMixColumns(``in``)
+   4     MULC     ``in * C``
+   5     MACC     ``O * C ^ in``
+   6     MACB     ``O * C ^ bcast(B byte 0)``, and ``B`` shifts down one byte
+   7     MULK     ``in * K``
+   8     SCALE    ``in * bcast(K byte bsel)``
+   9     DOT      ``bcast(XOR over j of in[j] * K[j])``
+   10    SHR      bytes ``bsel`` to ``bsel+15`` of the 32-byte value ``{B, in}``
+   11    PERM     byte ``j`` is byte ``LA_PERM[4j+3:4j]`` of ``in``
+   12    XORO     ``O ^ in``
+   13    SUMB     ``bcast(XOR of the bytes of in)``
+   14    SELNZ    byte ``j`` is ``in[j]`` where ``K[j]`` is not zero, else ``O[j]``
+   15    MULO     ``O * C``
+   ====  =======  =====================================================================
+
+``O`` takes the result, XORed with ``K`` when kxor is set, in the bytes that
+bmask enables. The operation reads ``K``, ``C`` and ``B`` before any load of the
+same step. In SHR, ``{B, in}`` has ``in`` as bytes 0 to 15 and ``B`` as bytes
+16 to 31. In MACB, ``B`` shifts so that byte ``j`` takes byte ``j+1`` and byte
+15 becomes zero, unless bload is set, which takes precedence.
+
+A write of ``LA_POLY`` starts a unit that computes the reduction constants
+``x^8`` to ``x^14`` modulo the polynomial. It takes eight cycles, and LA must
+not run in them. Each product then takes one cycle.
+
+3.12 Layer LB
+-------------
+
+LB holds the shared LFSR of 16 cells of 32 bits (ZUC uses the low 31 bits of
+each), the FSM registers ``R1``, ``R2`` and ``R3``, and ``WREG`` and ``RREG``.
+
+.. table:: LB configuration
+
+   ========  ========  ========================================================
+   Bits      Field     Meaning
+   ========  ========  ========================================================
+   2:0       in_sel    input (section 3.4)
+   5:3       raddr     register file address
+   9:6       op        operation (table below)
+   11:10     quarter   LFSR quarter for LFSR_LOAD and LFSR_READ
+   12        init      initialization mode for ZUC_UPD and SNOW_UPD
+   13        kload     ``K`` <- input
+   14        bload     ``B`` <- input
+   63:15     reserved
+   ========  ========  ========================================================
+
+.. table:: LB operations
+
+   ====  ==========  ==================================================================
+   Op    Name        Action
+   ====  ==========  ==================================================================
+   0     PASS        ``O`` <- ``in``
+   1     XOR         ``O`` <- ``in ^ K``
+   2     AND         ``O`` <- ``in & K``
+   3     ADD32       each word of ``O`` <- word of ``in`` + word of ``K``, modulo 2^32
+   4     XORO        ``O`` <- ``O ^ in``
+   5     NZMASK      byte ``j`` of ``O`` <- 0xFF if byte ``j`` of ``in`` is not zero, else 0
+   6     SELK        ``O`` <- ``(in & K) | (O & ~K)``
+   7     reserved    as PASS
+   8     LFSR_LOAD   cells ``4q`` to ``4q+3`` <- words 0 to 3 of ``in`` (``q`` = quarter)
+   9     FSM_LOAD    ``R1``, ``R2``, ``R3`` <- words 0, 1, 2 of ``in``
+   10    ZUC_F       ZUC bit reorganization and F (below)
+   11    ZUC_UPD     ZUC FSM and LFSR update (below)
+   12    SNOW_F      SNOW 3G FSM output (below)
+   13    SNOW_UPD    SNOW 3G FSM and LFSR update (below)
+   14    LFSR_READ   ``O`` <- cells ``4q`` to ``4q+3``
+   15    reserved    as PASS
+   ====  ==========  ==================================================================
+
+ZUC follows the ZUC specification (3GPP "Specification of the 3GPP
+Confidentiality and Integrity Algorithms 128-EEA3 & 128-EIA3, Document 2: ZUC
+Specification", sections 3.3 to 3.6). ZUC_F forms ``X0`` to ``X3`` from the
+cells, computes ``W = (X0 ^ R1) + R2``, ``W1 = R1 + X1``, ``W2 = R2 ^ X2``,
+``U = L1(W1L || W2H)`` and ``V = L2(W2L || W1H)``, and sets ``O`` to ``{W, V,
+U, W ^ X3}`` (words 3 to 0) and ``WREG`` to ``W``. The S-boxes run on T3, whose
+table holds S1(x), S0(x), S1(x), S0(x) in bytes 0 to 3. ZUC_UPD sets ``R1`` and
+``R2`` from words 0 and 1 of ``in`` and clocks the LFSR, in initialization mode
+with ``u = WREG >> 1``. The modulo 2^31-1 sum takes two cycles.
+
+SNOW 3G follows "Specification of the 3GPP Confidentiality and Integrity
+Algorithms UEA2 & UIA2, Document 2: SNOW 3G Specification" (sections 3 and
+4). SNOW_F computes ``F = (s15 + R1) ^ R2`` and sets ``O`` to ``{s0[31:24],
+16'b0, s11[7:0], R2, R1, F ^ s0}`` (byte 15 to byte 0), ``WREG`` to ``F`` and
+``RREG`` to ``R2 + (R3 ^ s5)``. T3 then looks up S1(R1), S2(R2), MULalpha and
+DIValpha. SNOW_UPD takes those as words 0 to 3 of ``in``, sets ``R3`` to word
+1, ``R2`` to word 0 and ``R1`` to ``RREG``, and clocks the LFSR with ``v = (s0
+<< 8) ^ word 2 ^ s2 ^ (s11 >> 8) ^ word 3``, XORed with ``WREG`` in
+initialization mode.
+
+3.13 Register file and payload buffer
+-------------------------------------
+
+Register file writes take effect at the end of the execute cycle. The payload
+buffer is a single-port macro. A program makes at most one access a cycle, and
+the host reaches it only while the engine is halted, so no access waits. The
+full-load program makes one access in every four cycles on average (table
+6.1).
+
+4. Clocks and resets
+====================
+
+4.1 Clocks
+----------
+
+``clk`` runs the core at 888.9 ps. ``s_axil_aclk`` runs the host port at
+1777.8 ps. The SoC makes both from one source, so every second rising edge of
+``clk`` coincides with a rising edge of ``s_axil_aclk`` at the block's pins.
+Paths between the domains are ordinary synchronous paths with one ``clk``
+period for setup. The skew between the two clock pins must be at most 20 ps.
+This is an integration requirement, and the constraints add it to the setup and
+hold uncertainty of every path between the two clocks.
+
+The ``s_axil_aclk`` domain holds the AXI4-Lite channel registers, the response
+logic and the ``irq`` flip-flop. Every ``s_axil_*`` input is captured, and every
+``s_axil_*`` output and ``irq`` is launched, by an ``s_axil_aclk`` flip-flop,
+because a ``clk`` flip-flop launching on an odd edge would leave less than the
+890 ps output budget. Every configuration register, memory and status bit is
+in the ``clk`` domain.
+
+4.2 Host request handshake
+--------------------------
+
+``bpe_axil`` presents a request (address, data, write flag) for exactly one
+``s_axil_aclk`` cycle. ``bpe_regs`` takes it at the first ``clk`` edge after
+it appears, performs it, and holds its response for two ``clk`` cycles from the
+third ``clk`` edge, so that exactly one ``s_axil_aclk`` edge, two after the
+request was launched, samples it. The service time is therefore fixed at two
+``s_axil_aclk`` cycles for every register and memory. ``bpe_axil`` reads the
+response at that edge only. If the response's valid bit is 0 there, because
+``rst_n`` acted in between, the transfer is answered with SLVERR. A write
+answered so has an undefined effect. ``bpe_regs`` ignores a request that was
+already present when its reset ended, so a request taken before ``rst_n`` is
+never performed afterwards.
+
+4.3 Resets
+----------
+
+``rst_n`` and ``s_axil_aresetn`` are asserted asynchronously by the SoC. Each
+is sampled by a two-stage synchronizer (``bpe_reset_sync``) in its own domain
+and acts synchronously, because no ASAP7 scan flip-flop has an asynchronous
+reset. The synchronizers and the clock-gate enable registers run on the
+ungated root clock. Every clock gate's enable is ORed with its domain's
+synchronized reset, so a synchronous reset reaches flip-flops behind closed
+gates.
+
+While ``rst_n`` is active (from the third ``clk`` edge after it falls until the
+third after it rises):
+
+* ``s_axis_tready``, ``m_axis_tvalid`` and ``irq`` are low.
+* ``bpe_axil`` accepts no transfer (``awready``, ``wready`` and ``arready``
+  low). A transfer in flight is answered with SLVERR as section 4.2 says.
+* The sequencer is halted, every register of the ``clk`` domain returns to its
+  reset value, the queues and the funnel are empty, and the memory contents are
+  kept.
+
+While ``s_axil_aresetn`` is active:
+
+* ``bpe_axil`` accepts no transfer and drops the response of any transfer in
+  flight. The channel outputs ``bvalid`` and ``rvalid`` are low.
+* Configuration registers, memories and a running program are not affected.
+* After the reset ends, the readies stay low until the core holds no request.
+
+4.4 Minimum reset lengths
+-------------------------
+
+The minimum lengths follow from the synchronizer depth, the gate latch and the
+widest handshake that each reset must clear.
+
+.. table:: Minimum reset lengths
+
+   ==================  =========================================  ============
+   Reset               Derivation                                 Minimum
+   ==================  =========================================  ============
+   ``rst_n``           2 edges to pass the synchronizer, 1 for    4 ``clk``
+                       the gate latch to open, and 1 more so that cycles
+                       the ``s_axil_aclk`` domain samples the     (3.56 ns)
+                       core reset on at least one edge
+   ``s_axil_aresetn``  2 edges to pass the synchronizer, 1 to     4
+                       clear the channel registers, and 1 for the ``s_axil_aclk``
+                       request that the core may still hold       cycles
+                                                                  (7.11 ns)
+   ==================  =========================================  ============
+
+5. Interfaces and registers
+===========================
+
+Ports, registers, host windows and the order of requests that meet on one
+resource are specified in the interface description (Halesia-BPE interface
+description, sections 1 to 5).
+
+6. Throughput and budgets
+=========================
+
+6.1 Workloads
+-------------
+
+Three workloads are defined for throughput and power.
+
+.. table:: Workloads
+
+   ============  ==================================================================
+   Workload      Content
+   ============  ==================================================================
+   Full load     CRC-32 on T1 over the input stream, AES-128 CTR on T2 with two
+                 blocks interleaved and LB XOR, RS(255,239) syndromes and Chien
+                 search on LA with T3 log and inverse lookups, in the same steps
+   CRC-only      CRC-32 on T1 over the input stream, one step in a loop
+   Idle          engine halted, clocks running, no traffic
+   ============  ==================================================================
+
+The CRC throughput figure is the CRC payload bytes completed between two CRC
+completions divided by ``LANES`` times the cycles between them. Its goal is at
+least 0.99.
+
+6.2 Memory enables
+------------------
+
+A macro is enabled only in a cycle whose read is used or that writes it. Table
+lanes read only in a pass's execute cycle with a non-zero mask, or in CRC mode
+for the lanes that a group uses. The program memory reads only the step that
+will issue next. The payload buffer reads only for READ, OUT_READ and host
+reads. When idle no macro is enabled, and on CRC-only only T1's macros are.
+
+6.3 CRC loop timing
+-------------------
+
+The CRC recurrence is the tightest single-cycle path.
+
+.. table:: CRC loop budget at SS
+
+   ================================================  ======
+   Segment                                           ps
+   ================================================  ======
+   Period less setup uncertainty                     862
+   Macro clock to read data, 218 ps derated 10%      240
+   Macro address setup, 50 ps derated 10%            55
+   Skew between T1 macros                            15
+   Four-lane XOR, shift XOR, data XOR, group         552
+   steering, frame-start select and wire
+   ================================================  ======
+
+The logic share allows about nine gate levels at SS plus 70 um of wire, so
+T1's macros and loop logic are kept within a 60 x 50 um cluster.
