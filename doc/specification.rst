@@ -170,6 +170,9 @@ the producing step to the issue of the first step that may read it.
 
 A step that reads a value before its latency has passed reads either the old
 or the new value, and such a program is invalid. The reference model flags it.
+A program is also invalid if one edge would write a state register both by a
+load and by a commit (sload and commit on the same ``S``), or if a step
+executes in the second cycle of a ZUC_UPD and writes the LFSR.
 
 A step waits in decode, and the cycle is a bubble, when it is a stream-input
 step and no beat is held, or when it sends a beat and fewer than two output
@@ -226,8 +229,10 @@ same entry, port 1 wins.
 3.5 Payload buffer and stream operations
 ----------------------------------------
 
-Each PBOP other than 0 uses the AGU named by the AGU field. The access address
-is that AGU's ``PTR``, and the pointer then advances as section 3.6 says.
+Each PBOP from 1 to 5 uses the AGU named by the AGU field. The access address
+is that AGU's ``PTR``, and the pointer then advances as section 3.6 says, also
+for OUT_DIRECT, which does not access the buffer. IN_REG and NONE leave every
+AGU alone.
 
 .. table:: PBOP codes
 
@@ -287,7 +292,8 @@ push). ``STATUS.RUNNING`` is 1 from the cycle in which the start is performed
 until the engine is halted. When it falls, ``STATUS.DONE`` is set. The host
 memory windows, layer configurations and the other registers listed as
 "halted only" in the interface description are served only while
-``STATUS.RUNNING`` is 0.
+``STATUS.RUNNING`` is 0. ``STATUS.DONE`` stays set until the host clears it,
+also across runs, and ``STATUS.PC`` is not defined after a halt.
 
 3.8 Table layers
 ----------------
@@ -345,21 +351,24 @@ zero only loads registers. At ``LANES`` = 3, lane 3's fields are ignored.
 AES-128 encryption on T2 uses the T-table ``Te0`` (byte 0 = 02·S(x), bytes 1
 and 2 = S(x), byte 3 = 03·S(x)) in every lane. A middle round is one
 configuration with ``xsel = 0, 5, 10, 15``, ``rot_i = i``, ``mask = 0xF``,
-``dest = 0``, ``red = 1`` and commit, issued for COL 0 to 3. Lane ``r``
-indexes row ``r`` of column ``c + r``, which is ShiftRows. The last round uses
-``rot_i = (i - 1) mod 4`` and ``mask_i = 1 << i``, which keeps S(x) alone in
-row ``i``. The first round sets xork, so the index is the plaintext XOR the
-first round key, and kload brings each round key in from the input. Two blocks
-are interleaved through BLK, so a round of each takes eight steps. One block
-alone needs a bubble step per round, because its next round reads ``S`` two
-steps after the last column.
+``dest = 0`` and commit, issued for COL 0 to 3. Lane ``r`` indexes row ``r`` of
+column ``c + r``, which is ShiftRows. The round key is the column base taken
+from ``B`` (red = 3), loaded by bload before the round starts. ``K`` cannot
+serve here, because with two blocks interleaved one block's rounds would need
+two keys in ``K`` in the same cycles. The last round uses ``rot_i = (i - 1)
+mod 4`` and ``mask_i = 1 << i``, which keeps S(x) alone in row ``i``. The first
+AddRoundKey is an LB XOR, and its result enters ``S[BLK]`` by sload. Two
+blocks are interleaved through BLK, so a round of each takes eight steps. One
+block alone needs a bubble step per round, because its next round reads ``S``
+two steps after the last column. The host expands the key.
 
 AES decryption uses the equivalent inverse cipher (FIPS 197, section 5.3.5)
 with ``Td0`` in T2 (bytes 0 to 3 = 0e, 09, 0d, 0b times IS(x)),
 ``xsel = 0, 13, 10, 7`` for InvShiftRows, and round keys 1 to 9 passed through
 InvMixColumns on LA. The last round cannot come from ``Td0`` (no byte of
 ``Td0[x]`` equals IS(x) for 255 of the 256 entries), so it runs on T3, whose
-entries hold IS(x) in byte 0.
+entries hold IS(x) in byte 0, the RS inverse in byte 1, log in byte 2 and
+antilog in byte 3.
 
 At ``LANES`` = 3 a column takes two passes. The first pass covers rows 0 to
 2 with red = 1. The second covers row 3 in lane 0 with red = 2, which
@@ -408,7 +417,10 @@ When the last group of a frame completes, the result ``(reflected ? c : c >>
 (32 - width)) ^ CRC_XOROUT``, cut to the width, is sent as an output beat with
 the result in ``tdata[31:0]``, other bits zero, ``tkeep`` 0x000F and ``tlast``
 1. It is also stored in ``CRC_LAST`` and counts in ``CRC_FRAMES``.
-``CTRL.CRC_CLEAR`` empties the funnel and restarts the frame.
+``CTRL.CRC_CLEAR`` empties the funnel and restarts the frame. It is served only
+while halted. Beats accepted while ``CRC_STREAM`` is 0 stay in the stream input
+skid for stream-input steps. A T1 pass in CRC mode leaves ``R``, ``S``, ``K``
+and ``B`` unchanged.
 
 3.11 Layer LA
 -------------
@@ -465,8 +477,10 @@ same step. In SHR, ``{B, in}`` has ``in`` as bytes 0 to 15 and ``B`` as bytes
 15 becomes zero, unless bload is set, which takes precedence.
 
 A write of ``LA_POLY`` starts a unit that computes the reduction constants
-``x^8`` to ``x^14`` modulo the polynomial. It takes eight cycles, and LA must
-not run in them. Each product then takes one cycle.
+``x^8`` to ``x^14`` modulo the polynomial. It takes eight cycles counting the
+write's cycle, and LA must not execute in them. The core reset counts as a
+write of the reset value 0, so LA must not execute in the first eight cycles
+after reset either. Each product then takes one cycle.
 
 3.12 Layer LB
 -------------
@@ -520,7 +534,10 @@ cells, computes ``W = (X0 ^ R1) + R2``, ``W1 = R1 + X1``, ``W2 = R2 ^ X2``,
 U, W ^ X3}`` (words 3 to 0) and ``WREG`` to ``W``. The S-boxes run on T3, whose
 table holds S1(x), S0(x), S1(x), S0(x) in bytes 0 to 3. ZUC_UPD sets ``R1`` and
 ``R2`` from words 0 and 1 of ``in`` and clocks the LFSR, in initialization mode
-with ``u = WREG >> 1``. The modulo 2^31-1 sum takes two cycles.
+with ``u = WREG >> 1``. The modulo 2^31-1 sum takes two cycles. ZUC reads only
+bits 30 to 0 of each cell and writes the new cell with bit 31 clear. LFSR_LOAD,
+LFSR_READ and SNOW 3G use all 32 bits. LFSR_LOAD, FSM_LOAD, ZUC_UPD and
+SNOW_UPD leave ``O`` unchanged.
 
 SNOW 3G follows "Specification of the 3GPP Confidentiality and Integrity
 Algorithms UEA2 & UIA2, Document 2: SNOW 3G Specification" (sections 3 and
@@ -531,6 +548,10 @@ DIValpha. SNOW_UPD takes those as words 0 to 3 of ``in``, sets ``R3`` to word
 1, ``R2`` to word 0 and ``R1`` to ``RREG``, and clocks the LFSR with ``v = (s0
 << 8) ^ word 2 ^ s2 ^ (s11 >> 8) ^ word 3``, XORed with ``WREG`` in
 initialization mode.
+
+At ``LANES`` = 3, T3 has three lanes, so SNOW 3G looks up S1 and S2 on T3 and
+MULalpha and DIValpha on T2, and one clock takes eleven steps instead of
+seven.
 
 3.13 Register file and payload buffer
 -------------------------------------
