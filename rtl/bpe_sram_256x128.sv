@@ -1,0 +1,44 @@
+// ============================================================================
+// bpe_sram_256x128.sv   Payload buffer macro wrapper
+// ============================================================================
+
+module bpe_sram_256x128 (
+    input  logic         clk,
+    input  logic         enable,
+    input  logic         write,
+    input  logic [7:0]   address,
+    input  logic [127:0] write_data,
+    output logic [127:0] read_data,
+    input  logic         read_used,
+    input  logic         check_reset
+);
+
+    logic read_pending;
+
+    fakeram_256x128 u_macro (
+        .clk     (clk),
+        .ce_in   (enable),
+        .we_in   (write),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+    // Memory-enable rule: every enabled read is consumed in the next cycle,
+    // and read data is consumed only in the cycle after an enabled read.
+    // The check waits for the unit reset, because the start state is random.
+    always_ff @(posedge clk) begin
+        read_pending <= enable && !write;
+        if (!check_reset) begin
+            if (read_pending) begin
+                assert (read_used)
+                    else $error("%m: macro read with unused data");
+            end
+            else begin
+                assert (!read_used)
+                    else $error("%m: read data used without a read");
+            end
+        end
+    end
+
+endmodule

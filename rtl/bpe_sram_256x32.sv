@@ -1,0 +1,41 @@
+// ============================================================================
+// bpe_sram_256x32.sv   Table lane macro wrapper
+// ============================================================================
+
+module bpe_sram_256x32 (
+    input  logic        clk,
+    input  logic        rst,
+    input  logic        enable,
+    input  logic        write,
+    input  logic [7:0]  address,
+    input  logic [31:0] write_data,
+    output logic [31:0] read_data,
+    input  logic        read_used
+);
+
+    logic read_pending;
+
+    fakeram7_256x32 u_macro (
+        .clk     (clk),
+        .ce_in   (enable),
+        .we_in   (write),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+    // Memory-enable rule: every enabled read is consumed in the next cycle,
+    // and read data is consumed only in the cycle after an enabled read.
+    always_ff @(posedge clk) begin
+        read_pending <= enable && !write;
+        if (!rst && read_pending) begin
+            assert (read_used)
+                else $error("%m: macro read with unused data");
+        end
+        if (!rst && !read_pending) begin
+            assert (!read_used)
+                else $error("%m: read data used without a read");
+        end
+    end
+
+endmodule
