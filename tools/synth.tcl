@@ -1,0 +1,60 @@
+# ============================================================================
+# synth.tcl   Flat synthesis of the top at the slow corner
+# ============================================================================
+
+set top         $::env(DESIGN_NAME)
+set out_dir     $::env(SYNTH_DIR)
+set lib_dir     $::env(LIB_DIR)
+set macro_libs  $::env(MACRO_LIBS)
+set sources     $::env(RTL_FILES)
+
+set_thread_count $::env(NUM_CORES)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# Standard cells come first because the first library sets the time unit (ps).
+set cell_libs {}
+foreach vt {R L SL} {
+    lappend cell_libs \
+        $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+read_liberty {*}$cell_libs {*}$macro_libs
+
+# DFFHQx4 has no scan twin, and scan cells and clock gates come from the
+# scan and RTL steps alone. The small x1p and xp cells are barred by the
+# platform to ease routing.
+set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+read_rtl -top $top -parameter LANES=$::env(SYNTH_LANES) {*}$sources
+
+# Registers keep their RTL names and polarity, so that the scan swap and the
+# equivalence check can pair them with the source.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Logic is optimised across unit borders, and the borders are kept only so
+# that every cell carries the path of its unit for placement guidance.
+set_keep_hierarchy -all -across
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# ----------------------------------------------------------------------------
+# Build and write
+# ----------------------------------------------------------------------------
+
+synthesize -effort $::env(SYNTH_EFFORT)
+
+report_results
+report_cell_usage -flat
+write_netlist -flat -paths $out_dir/$top.v
