@@ -1,0 +1,94 @@
+# ============================================================================
+# config.mk   Layout flow settings for the bpe block
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and platform
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME               = bpe
+export DESIGN_NICKNAME           = bpe
+export PLATFORM                  = asap7
+
+export PROJECT_DIR              ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_DIR                  = $(PROJECT_DIR)/flow
+
+# The first threshold gives the flops, taps, ties and clock buffers.
+export ASAP7_USE_VT              = RVT LVT SLVT
+
+export TABLE_LANES              ?= 4
+export MACRO_NAMES               = fakeram7_256x32 fakeram7_128x64 fakeram_256x128
+export ADDITIONAL_LEFS           = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS           = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# ----------------------------------------------------------------------------
+# Corners and constraints
+# ----------------------------------------------------------------------------
+
+export CORNER                    = WC
+export CORNERS                   = slow fast
+export SLOW_LIB_FILES            = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES            = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The flow times mission mode with scan_en free, so that shift paths also get
+# hold repair.
+export SDC_FILE                  = $(PROJECT_DIR)/constraints/bpe_func.sdc
+export SCAN_EN_FREE              = 1
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The netlist comes from the project's own synthesis step.
+export SYNTH_NETLIST_FILES       = $(BPE_BUILD)/synth/bpe.v
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export CORE_UTILIZATION_TARGET   = 48
+export CORE_ASPECT_TARGET        = 1.6
+export CORE_MARGIN_UM            = 2.16
+
+# Set DIE_WIDTH_UM and DIE_HEIGHT_UM to freeze the outline. Left unset, the
+# outline is derived from the synthesized area at every floorplan run.
+export DIE_WIDTH_UM             ?=
+export DIE_HEIGHT_UM            ?=
+
+export PRE_FLOORPLAN_TCL         = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL             = $(FLOW_DIR)/notch.tcl
+export MACRO_PLACEMENT_TCL       = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO          = 2 2
+export MACRO_ROWS_HALO_X         = 2
+export MACRO_ROWS_HALO_Y         = 2
+export TAPCELL_TCL               = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL                   = $(FLOW_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER         = M2
+export MAX_ROUTING_LAYER         = M7
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 6 take the clk registers and one more chain the s_axil_aclk
+# registers.
+export SCAN_CORE_CHAINS          = 7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Ports are placed after a first placement of the cells, on the sides that
+# pins.tcl gives them. Streams cross the payload buffer on M6, above the
+# memory obstructions.
+export PRE_IO_PLACEMENT_TCL      = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H               = M6
+export IO_PLACER_V               = M5
+export PLACE_PINS_ARGS           = -corner_avoidance $(CORE_MARGIN_UM) -min_distance 2 -min_distance_in_tracks
+
+export PLACE_DENSITY             = 0.60
+export GPL_TIMING_DRIVEN         = 1
+export GPL_ROUTABILITY_DRIVEN    = 1
+export TNS_END_PERCENT           = 100
+export POST_RESIZE_TCL           = $(FLOW_DIR)/place_repair.tcl

@@ -1,0 +1,51 @@
+# ============================================================================
+# pdn.tcl   Power grid from the rails to the M9 mesh
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# The block is fed from bumps over the M9 mesh, so its supply pins are the
+# M9 straps.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.900 -pitch 5.0  -offset 1.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.900 -pitch 5.0  -offset 1.000
+
+# Via arrays above M6 use wider cut pitches than the defaults, which break the
+# via spacing rules of the kit (V6, and the M8 to M9 cuts in the GDS).
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Macro grids
+# ----------------------------------------------------------------------------
+
+# Each memory gets M5 straps over its M4 supply pins, tied into the core M6.
+define_pdn_grid -name memories -voltage_domains CORE -macro \
+    -cells {fakeram7_256x32 fakeram7_128x64 fakeram_256x128} \
+    -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+
+add_pdn_stripe -grid memories -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7 -offset 0.300
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
