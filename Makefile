@@ -7,7 +7,7 @@ DESIGN_JSON   ?= design.json
 BUILD         ?= build/$(DESIGN)
 NUM_CORES     ?= 8
 SYNTH_EFFORT  ?= medium
-LANES         ?= 4
+LANES         ?= 3
 
 include tools/tools.mk
 
@@ -36,7 +36,7 @@ FLOW_SETTINGS  = flow/config.mk =NUM_CORES=$(NUM_CORES) =LANES=$(LANES) \
                  =DIE_WIDTH_UM=$(DIE_WIDTH_UM) =DIE_HEIGHT_UM=$(DIE_HEIGHT_UM)
 
 .PHONY: all rtl-check synth floorplan scan-swap global-place scan-stitch place \
-        cts route final signoff early bench bench-lanes3 model ci-flow floorplan-check clean
+        cts route final signoff early bench bench-lanes4 model ci-flow floorplan-check clean
 
 all: place
 
@@ -61,8 +61,8 @@ rtl-check:
 bench:
 	tb/run.sh
 
-bench-lanes3:
-	tb/run.sh LANES=3
+bench-lanes4:
+	tb/run.sh LANES=4
 
 model:
 	python3 -m pytest -q model/tests
@@ -191,3 +191,6 @@ early: place
 
 clean:
 	rm -rf $(BUILD)
+
+# Project checks beyond the sign-off command
+-include checks/checks.mk

@@ -16,7 +16,7 @@ export FLOW_DIR                  = $(PROJECT_DIR)/flow
 # The first threshold gives the flops, taps, ties and clock buffers.
 export ASAP7_USE_VT              = RVT LVT SLVT
 
-export TABLE_LANES              ?= 4
+export TABLE_LANES              ?= 3
 export MACRO_NAMES               = fakeram7_256x32 fakeram7_128x64 fakeram_256x128
 export ADDITIONAL_LEFS           = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS           = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)

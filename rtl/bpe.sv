@@ -3,7 +3,7 @@
 // ============================================================================
 
 module bpe #(
-    parameter int LANES = 4
+    parameter int LANES = 3
 ) (
     input  logic         clk,
     input  logic         rst_n,

@@ -27,9 +27,19 @@ module bpe_sram_128x64 (
     // Memory-enable rule: every enabled read is consumed in the next cycle,
     // and read data is consumed only in the cycle after an enabled read.
     // The check waits for the unit reset, because the start state is random.
+    // The checks start once a reset has been seen, because the state before
+    // the first reset is arbitrary.
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (check_reset) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     always_ff @(posedge clk) begin
         read_pending <= enable && !write;
-        if (!check_reset) begin
+        if (checks_armed && !check_reset) begin
             if (read_pending) begin
                 assert (read_used)
                     else $error("%m: macro read with unused data");

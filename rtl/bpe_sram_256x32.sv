@@ -26,13 +26,23 @@ module bpe_sram_256x32 (
 
     // Memory-enable rule: every enabled read is consumed in the next cycle,
     // and read data is consumed only in the cycle after an enabled read.
+    // The checks start once a reset has been seen, because the state before
+    // the first reset is arbitrary.
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     always_ff @(posedge clk) begin
         read_pending <= enable && !write;
-        if (!rst && read_pending) begin
+        if (checks_armed && !rst && read_pending) begin
             assert (read_used)
                 else $error("%m: macro read with unused data");
         end
-        if (!rst && !read_pending) begin
+        if (checks_armed && !rst && !read_pending) begin
             assert (!read_used)
                 else $error("%m: read data used without a read");
         end

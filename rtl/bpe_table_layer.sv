@@ -67,14 +67,18 @@ module bpe_table_layer #(
     assign issue_crc    = CRC_CAPABLE && issue_config[49];
 
     // Configuration fields
+    logic             issue_pass;
     logic [LANES-1:0] issue_lane_read;
     logic [15:0]      issue_byte_select [LANES];
     logic [7:0]       issue_input_select;
     logic [2:0]       issue_source_select;
 
+    // A CRC step leaves the layer registers alone
+    assign issue_pass = issue_enable && !issue_crc;
+
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
-            issue_lane_read[lane]   = issue_enable && !issue_crc && issue_config[12*lane+6 +: 4] != 4'd0;
+            issue_lane_read[lane]   = issue_pass && issue_config[12*lane+6 +: 4] != 4'd0;
             issue_byte_select[lane] = 16'd0;
             if (issue_lane_read[lane]) begin
                 issue_byte_select[lane] = 16'd1 << (issue_config[12*lane +: 4] + {issue_column, 2'b00});
@@ -118,6 +122,7 @@ module bpe_table_layer #(
     logic             key_load;
     logic             bypass_load;
     logic             state_load;
+    logic             commit;
     logic [1:0]       rotate [LANES];
     logic [3:0]       mask [LANES];
     logic [1:0]       destination [LANES];
@@ -125,7 +130,6 @@ module bpe_table_layer #(
     logic             block;
     logic             column_fixed;
     logic [1:0]       base_code;
-    logic             commit;
 
     // Enables and selects clear in every cycle without an issue for this layer.
     always_ff @(posedge clk) begin
@@ -146,6 +150,7 @@ module bpe_table_layer #(
             key_load      <= 1'b0;
             bypass_load   <= 1'b0;
             state_load    <= 1'b0;
+            commit        <= 1'b0;
             rf_want       <= 1'b0;
             for (int lane = 0; lane < LANES; lane++) begin
                 byte_select[lane] <= 16'd0;
@@ -156,9 +161,10 @@ module bpe_table_layer #(
             input_select  <= issue_input_select;
             source_select <= issue_source_select;
             key_xor       <= issue_enable && issue_config[63];
-            key_load      <= issue_enable && issue_config[60];
-            bypass_load   <= issue_enable && issue_config[61];
-            state_load    <= issue_enable && issue_config[62];
+            key_load      <= issue_pass && issue_config[60];
+            bypass_load   <= issue_pass && issue_config[61];
+            state_load    <= issue_pass && issue_config[62];
+            commit        <= issue_pass && issue_config[58] && issue_column == 2'd3;
             rf_want       <= issue_enable && issue_config[52:50] == 3'd3;
             byte_select   <= issue_byte_select;
         end
@@ -170,7 +176,6 @@ module bpe_table_layer #(
             block        <= 1'b0;
             column_fixed <= 1'b0;
             base_code    <= 2'd0;
-            commit       <= 1'b0;
             rf_address   <= 3'd0;
             for (int lane = 0; lane < LANES; lane++) begin
                 rotate[lane]      <= 2'd0;
@@ -183,7 +188,6 @@ module bpe_table_layer #(
             block        <= issue_block;
             column_fixed <= issue_config[59];
             base_code    <= issue_config[57:56];
-            commit       <= issue_config[58];
             rf_address   <= issue_config[55:53];
             for (int lane = 0; lane < LANES; lane++) begin
                 rotate[lane]      <= issue_config[12*lane+4 +: 2];
@@ -271,7 +275,7 @@ module bpe_table_layer #(
             reduce_valid <= 1'b0;
         end
         else begin
-            reduce_valid <= |lane_read;
+            reduce_valid <= |lane_read || commit;
         end
     end
 
@@ -289,7 +293,7 @@ module bpe_table_layer #(
         else begin
             column_written <= column_named;
             reduce_block   <= block;
-            reduce_commit  <= commit && column == 2'd3;
+            reduce_commit  <= commit;
             reduce_base    <= base_code == 2'd0 ? 3'd0 : 3'd1 << (base_code - 2'd1);
             for (int lane = 0; lane < LANES; lane++) begin
                 reduce_rotate[lane] <= lane_read[lane] ? 4'd1 << rotate[lane] : 4'd0;
@@ -338,8 +342,8 @@ module bpe_table_layer #(
     // Register writes
     // ------------------------------------------------------------------------
 
-    // A load of S in the execute cycle takes precedence over the commit of
-    // the previous pass, which lands on the same edge.
+    // A load and a commit of the same S on one edge make an invalid
+    // program. The load wins.
     always_ff @(posedge gclk) begin
         if (rst) begin
             state0     <= 128'd0;
@@ -415,9 +419,9 @@ module bpe_table_layer #(
             end
         end
 
-        // A last group waits while the previous result is still on its way
-        // into the output queue, because out_free does not count it yet.
-        assign take       = execute_crc && group_count != 3'd0 && (!group_last || (out_free && !crc_final));
+        // A last group waits for a free output entry. out_free already
+        // counts a result that enters the queue in this cycle.
+        assign take       = execute_crc && group_count != 3'd0 && (!group_last || out_free);
         assign group_take = take;
         assign use_words  = crc_reduce && !frame_start;
 
