@@ -53,7 +53,10 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Build and write
 # ----------------------------------------------------------------------------
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The stages folder guides the equivalence check and leaves the netlist as
+# it is. It is emptied first, so that no stage of an older run is left.
+file delete -force $out_dir/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 report_results
 report_cell_usage -flat

@@ -23,3 +23,5 @@ PNR_RUN         = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 
 # The layout tool stands in for OpenROAD inside the flow scripts.
 FLOW_TOOL_VARS  = OPENROAD_EXE=$(PNR_EXE)
+
+include tools/equiv.mk
