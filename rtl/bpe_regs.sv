@@ -424,7 +424,11 @@ module bpe_regs #(
         if (rst) begin
             staging <= '0;
         end else if (store && (in_program || in_payload || in_rf) && !last_part) begin
-            staging[staging_part*32 +: 32] <= op_data;
+            case (staging_part)
+                2'd0:    staging[31:0]  <= op_data;
+                2'd1:    staging[63:32] <= op_data;
+                default: staging[95:64] <= op_data;
+            endcase
         end
     end
 
