@@ -2,6 +2,7 @@
 # =============================================================================
 # gen_cases.py   testbench command files from the cycle model
 # =============================================================================
+import copy
 import os
 import random
 import sys
@@ -9,12 +10,13 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "model"))
 
-from bpe_model import crc, engine, isa  # noqa: E402
+from bpe_model import crc, engine, isa, rs  # noqa: E402
 from bpe_model.programs import aes as aes_program  # noqa: E402
 from bpe_model.programs import crc as crc_program  # noqa: E402
 from bpe_model.programs import workload as workload_program  # noqa: E402
 
 from bpe_model.programs import random as random_program  # noqa: E402
+from bpe_model.programs import rs as rs_program  # noqa: E402
 from bpe_model.programs import stream as stream_program  # noqa: E402
 
 OP_WRITE = 0x01
@@ -384,8 +386,10 @@ def case_workload(lanes):
     frames = workload_program.frames(count)
 
     case = Case("workload", lanes, "Full load: CRC-32 on T1 in every step with AES-128 CTR on"
-                " T2 and LB, two blocks interleaved.")
-    case.load_program(program)
+                " T2 and LB, two blocks interleaved, RS syndromes on LA and symbol lookups on T3.")
+    entries = {(table, lane, e) for (table, lane) in program.tables for e in range(256)
+               if table != isa.TABLE_T3 or e in program.rs_entries}
+    case.load_program(program, entries)
     case.write(isa.REG_CTRL, isa.CTRL_CRC_STREAM)
     stream_frames(case, frames)
     case.expect_outputs()
@@ -405,11 +409,21 @@ def case_workload(lanes):
         check(case.engine.payload[slot] == value, "workload AES slot %d" % slot)
         for part in range(4):
             case.read(isa.PAYLOAD_BASE + 16 * slot + 4 * part)
+    syndromes, lookups = program.rs_expected
+    check(case.engine.rf[workload_program.RF_POWERS] == syndromes, "workload RS syndromes")
+    check(case.engine.rf[workload_program.RF_ZERO] == lookups, "workload T3 lookups")
+    for entry in (workload_program.RF_POWERS, workload_program.RF_ZERO):
+        for part in range(4):
+            case.read(isa.RF_BASE + 16 * entry + 4 * part)
     case.read(isa.REG_CRC_FRAMES)
     case.note("%d frames of %d bytes with the input always valid and m_axis_tready always 1."
               % (count, workload_program.FRAME_BYTES))
     case.note("%d AES-CTR pairs; the last %d blocks are read back from the payload ring."
               % (pairs, len(program.out_slots)))
+    case.note("RS: %d symbols of a received word with %d errors (and a zero byte, repeated) through"
+              " LA MACB; syndromes read back from RF %d, T3 inverse and log sums from RF %d."
+              % (len(program.rs_stream), workload_program.RS_ERRORS, workload_program.RF_POWERS,
+                 workload_program.RF_ZERO))
     case.note("Program run: %d cycles. Predicted FIGURE crc_bytes_per_lane_cycle %.4f."
               % (cycles, figure))
     case.figure = figure
@@ -469,6 +483,58 @@ def case_stream_ciphers(lanes):
     return case
 
 
+# RS words as (errors, fixed positions), the other positions drawn from the seed
+RS_WORDS = (
+    (0, ()),
+    (1, (254,)),
+    (4, (0, 15, 16)),
+    (8, ()),
+    (9, ()),
+)
+
+
+def load_run(case, run, entries):
+    """Registers that already hold their value are not written again."""
+    pending = copy.copy(run)
+    pending.registers = [(address, value) for address, value in run.registers
+                         if case.engine.host_read(address)[1] != value]
+    case.load_program(pending, entries)
+
+
+def case_rs(lanes):
+    case = Case("rs", lanes, "RS(255,239) decoding in four runs against the algorithm package.")
+    decoder = rs_program.Decoder(lanes)
+    entries = rs_program.table_entries(lanes)
+    rnd = random.Random(40 + lanes)
+    for errors, fixed in RS_WORDS:
+        message = bytes(rnd.randrange(256) for _ in range(rs.K))
+        received = bytearray(rs.encode(message))
+        others = [p for p in range(rs.N) if p not in fixed]
+        positions = list(fixed) + rnd.sample(others, errors - len(fixed))
+        for position in positions:
+            received[position] ^= rnd.randrange(1, 256)
+        decoder.load_word(received)
+        for run in decoder.runs:
+            load_run(case, run, entries)
+            case.start()
+            case.wait_done()
+        corrected, status = rs_program.expected(received)
+        words = case.engine.payload[rs_program.CODEWORD:rs_program.CODEWORD + 16]
+        check(rs_program.codeword_bytes(words) == corrected, "rs word with %d errors" % errors)
+        check(case.engine.payload[rs_program.STATUS] == status, "rs status with %d errors" % errors)
+        for w in range(16):
+            for part in range(4):
+                case.read(isa.PAYLOAD_BASE + 16 * (rs_program.CODEWORD + w) + 4 * part)
+        for part in range(2):
+            case.read(isa.PAYLOAD_BASE + 16 * rs_program.STATUS + 4 * part)
+        failed = status & 1
+        where = ", ".join(str(p) for p in sorted(positions)) or "none"
+        case.note("Errors %d, at %s: %s." % (errors, where, "decoding failed" if failed else
+                                             "%d corrected" % (status >> 32)))
+    case.note("Status word: bits 31:0 are 1 when decoding failed, bits 63:32 the errors corrected.")
+    return case
+
+
 CASES = {
     "idle": case_idle,
     "crc_only": case_crc_only,
@@ -476,6 +542,7 @@ CASES = {
     "aes": case_aes,
     "workload": case_workload,
     "stream_ciphers": case_stream_ciphers,
+    "rs": case_rs,
     "random": case_random,
 }
 
