@@ -553,7 +553,35 @@ At ``LANES`` = 3, T3 has three lanes, so SNOW 3G looks up S1 and S2 on T3 and
 MULalpha and DIValpha on T2, and one clock takes eleven steps instead of
 seven.
 
-3.13 Register file and payload buffer
+3.13 RS(255,239) decoding
+------------------------
+
+A layer holds eight configurations and the sequencer four loops, so the
+decoder runs as four programs that stay together in program memory. The host
+writes each program's configurations, pointers and loop registers and starts
+it, and computes nothing itself. Data passes between the runs in the payload
+buffer and the register file.
+
+.. table:: RS decoding runs
+
+   ===  ===================================================================
+   Run  Work
+   ===  ===================================================================
+   1    syndromes with MACB, one received byte a step
+   2    Berlekamp-Massey in the branch-free form of Sarwate and Shanbhag
+        ("High-speed architectures for Reed-Solomon decoders", IEEE
+        Transactions on VLSI Systems, 2001), sixteen iterations
+   3    Chien search and Forney, sixteen positions a word, inverses on T3
+   4    codeword check, write-back of the corrected word, status word
+   ===  ===================================================================
+
+Byte 0 of the received word is the coefficient of x^254. The status word is
+payload word 63, with 1 in bits 31:0 on failure and the number of corrected
+errors in bits 63:32. A word that is not a codeword after correction is
+reported as a failure and written back unchanged. Every word takes the same
+number of cycles whatever its error count.
+
+3.14 Register file and payload buffer
 -------------------------------------
 
 Register file writes take effect at the end of the execute cycle. The payload
@@ -668,8 +696,8 @@ Three workloads are defined for throughput and power.
    Workload      Content
    ============  ==================================================================
    Full load     CRC-32 on T1 over the input stream, AES-128 CTR on T2 with two
-                 blocks interleaved and LB XOR, RS(255,239) syndromes and Chien
-                 search on LA with T3 log and inverse lookups, in the same steps
+                 blocks interleaved and LB XOR, RS(255,239) syndromes on LA and
+                 T3 inverse and log lookups, in the same steps
    CRC-only      CRC-32 on T1 over the input stream, one step in a loop
    Idle          engine halted, clocks running, no traffic
    ============  ==================================================================
