@@ -735,3 +735,88 @@ The CRC recurrence is the tightest single-cycle path.
 
 The logic share allows about nine gate levels at SS plus 70 um of wire, so
 T1's macros and loop logic are kept within a 60 x 50 um cluster.
+
+7. Size and LANES
+=================
+
+The first synthesis, with the flow's scan-ready flip-flops and the RTL clock
+gates, gave the counts below. ``LANES`` is set to 3, the size nearest the
+planned 50,000 cells.
+
+.. table:: Cell count at the first synthesis
+
+   =======  ========  =========  ===================  ========
+   LANES    Cells     Registers  Area incl. macros    Macros
+   =======  ========  =========  ===================  ========
+   4        69,473    10,873     15,325 um2           14
+   3        67,439    10,726     14,020 um2           11
+   =======  ========  =========  ===================  ========
+
+Both counts lie about 35% above the plan's estimate. The plan counted about
+6,000 flip-flops, but the engine holds 10,726. The five layers' eight
+configurations take 2,560, the register file 1,024, the table layers' state,
+reduction, key and bypass registers about 2,700, LA and LB about 1,800 and the
+stream queues, payload registers and sequencer about 2,000. The combinational
+share follows the flip-flops and the three crossbars, sixteen GF(2^8)
+multipliers and the LB arithmetic. The design is neither padded nor cut to
+meet the estimate.
+
+8. Floorplan
+============
+
+The die is an L whose bounding box has an aspect ratio of 1.6, with the
+northeast quarter notched out for the LDPC decoder. The outline follows from
+48% starting utilization of the synthesized cells and macros over the
+L-shaped core, with a 2.16 um margin between die and core on every edge,
+notch edges included.
+
+.. table:: Outline at LANES = 3 (from the first synthesis)
+
+   ==========================  ==================
+   Item                        Value
+   ==========================  ==================
+   Synthesized cells, macros   9,094 + 4,926 um2
+   L-shaped core needed        29,209 um2
+   Die bounding box            258.768 x 162.000 um
+   Notch                       x > 129.384 um and y > 81.000 um
+   ==========================  ==================
+
+The macros are placed from the data flow as the table below gives. Macros keep
+a 2 um halo, are placed on the manufacturing grid, are never rotated by 90
+degrees and never touch a notch edge.
+
+.. table:: Placement regions
+
+   =================  ==================================================================
+   Region             Contents
+   =================  ==================================================================
+   West edge          payload buffer at mid height, flush with the core edge, pins east
+   Northwest quarter  T1 macros in a row on the north core edge, pins facing down to
+                      the T1 loop logic
+   Southwest quarter  host port and registers by the south pins, sequencer and program
+                      memory, register file, LA
+   Southeast quarter  T2 and T3 macros in a row on the south core edge as mirrored
+                      pairs, pins up; LB between them
+   =================  ==================================================================
+
+Stream ports are on M6 along the west edge, because the payload buffer blocks
+M1 to M4 there and M5 and M7 are vertical. The host port, clocks, resets,
+``irq`` and scan are on the west half of the south edge. The notch edges carry
+no pin.
+
+9. Power grid
+=============
+
+M1 and M2 carry the cell rails. M5 and M6 carry straps at a 5.4 um pitch, M7 a
+0.544 um strap every 10.8 um, and M8 and M9 a dense mesh of 1.5 um straps at
+a 5 um pitch. Each macro has its own grid from its M4 pins to M5. No strap
+crosses the notch. Signals use M1 to M7 only.
+
+Power enters from bumps on a 50 um grid with VDD and VSS alternating, so each
+rail's nearest bumps are 70.7 um apart. The grid is offset so that the long
+leg holds two rows, 10 um and 60 um above the south edge, and a column lies
+10 um from the east edge. A bump whose 16 um pad would reach over the notch is
+left out, which leaves twelve bumps. The bump map is generated from the
+floorplan database by the flow, and its feed points on M9 are sign-off's power
+sources. Static drop must stay within 2.4% of the supply at full-load power,
+which is 3% at 1.25 times that power.
