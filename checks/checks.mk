@@ -1,0 +1,149 @@
+# ============================================================================
+# checks.mk   Project checks beyond the sign-off command
+# ============================================================================
+
+include tools/checks_tools.mk
+
+CHECK_THREADS        ?= 4
+CHECKS_BUILD         ?= build/checks
+CHECKS_LOGS           = $(CHECKS_BUILD)/logs
+
+# The routed layout once it exists, else the placed one
+CHECKS_STAGE         ?= $(if $(wildcard $(DB)/final.def),final,place)
+CHECKS_DEF           ?= $(DB)/$(CHECKS_STAGE).def
+CHECKS_PLACED_DEF    ?= $(DB)/place.def
+CHECKS_SPEF          ?= $(if $(filter final,$(CHECKS_STAGE)),$(CHECKS_BUILD)/final.spef)
+CHECKS_NETLIST        = $(CHECKS_BUILD)/netlist/bpe.v
+CHECKS_SYNTH_NETLIST  = $(BUILD)/synth/bpe.v
+CHECKS_CELL_MODELS    = $(CHECKS_BUILD)/models/files.f
+CHECKS_IR_FOLDER     ?= build/signoff/bpe/ir
+
+CHECKS_CLOCK_RUNS     = SS_func FF_func SS_scan_shift FF_scan_shift
+CHECKS_WORKLOADS      = workload crc_only idle
+CHECKS_NAMES          = scan_shift xstate_rtl xstate_netlist vt_mix clock_gating \
+                        $(addprefix clock_tree_,$(CHECKS_CLOCK_RUNS)) utilization power ir_map
+
+# The mission-mode constraints hold scan_en at 0 unless SCAN_EN_FREE is set.
+CHECKS_ENV            = env -u SCAN_EN_FREE PLATFORM_DIR=$(PLATFORM_DIR) CELL_MODELS=$(CHECKS_CELL_MODELS) \
+                        CHECK_SIM_RUN='$(CHECK_SIM_RUN)' CHECK_SIM_WINDOW='$(CHECK_SIM_WINDOW)' \
+                        CHECK_PNR_RUN='$(CHECK_PNR_RUN)'
+
+# Runs one check, keeps its log and prints its result lines
+define run_check
+	@mkdir -p $(CHECKS_LOGS)
+	@echo "check $(1)"
+	@$(2) > $(CHECKS_LOGS)/$(1).log 2>&1; status=$$?; \
+	    grep -h '^RESULT' $(CHECKS_LOGS)/$(1).log || echo "  no result; see $(CHECKS_LOGS)/$(1).log"; \
+	    exit $$status
+endef
+
+.PHONY: checks checks-selftest check-scan_shift check-xstate check-xstate_rtl check-xstate_netlist \
+        check-vt_mix check-clock_gating check-clocks check-utilization check-power check-ir_map
+
+# ----------------------------------------------------------------------------
+# Views for the checks
+# ----------------------------------------------------------------------------
+
+$(CHECKS_NETLIST): $(CHECKS_DEF) checks/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	DEF_IN=$< NETLIST_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_PNR_RUN) checks/write_netlist.tcl > $@.log 2>&1 \
+	    || (tail -5 $@.log; false)
+
+$(CHECKS_CELL_MODELS): checks/cell_models.sh $(wildcard tb/models/fakeram*.sv)
+	checks/cell_models.sh $(PLATFORM_DIR)/verilog/stdcell tb/models $(dir $@)
+
+$(CHECKS_BUILD)/final.spef: $(CHECKS_DEF) checks/extract.tcl
+	DEF_IN=$< SPEF_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_PNR_RUN) checks/extract.tcl > $@.log 2>&1 \
+	    || (tail -5 $@.log; false)
+
+# ----------------------------------------------------------------------------
+# Scan and reset simulations
+# ----------------------------------------------------------------------------
+
+check-scan_shift: $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS)
+	$(call run_check,scan_shift,$(CHECKS_ENV) python3 checks/scan_shift.py --netlist $(CHECKS_NETLIST) \
+	    --models $(CHECKS_CELL_MODELS) --work $(CHECKS_BUILD)/scan_shift)
+
+check-xstate: check-xstate_rtl check-xstate_netlist
+
+check-xstate_rtl: $(CHECKS_CELL_MODELS)
+	$(call run_check,xstate_rtl,$(CHECKS_ENV) python3 checks/xstate.py --view rtl \
+	    --models $(CHECKS_CELL_MODELS) --work $(CHECKS_BUILD)/xstate_rtl)
+
+check-xstate_netlist: $(CHECKS_CELL_MODELS)
+	$(call run_check,xstate_netlist,$(CHECKS_ENV) python3 checks/xstate.py --view $(CHECKS_SYNTH_NETLIST) \
+	    --models $(CHECKS_CELL_MODELS) --work $(CHECKS_BUILD)/xstate_netlist)
+
+# ----------------------------------------------------------------------------
+# Layout figures
+# ----------------------------------------------------------------------------
+
+check-vt_mix:
+	$(call run_check,vt_mix,$(CHECKS_ENV) DEF_IN=$(CHECKS_DEF) $(CHECK_PNR_RUN) checks/vt_mix.tcl)
+
+check-clock_gating:
+	$(call run_check,clock_gating,$(CHECKS_ENV) DEF_IN=$(CHECKS_DEF) $(CHECK_PNR_RUN) checks/clock_gating.tcl)
+
+check-clocks: $(addprefix check-clock_tree_,$(CHECKS_CLOCK_RUNS))
+
+# One corner and mode a run, named CORNER_MODE
+check-clock_tree_%: $(CHECKS_SPEF)
+	$(call run_check,clock_tree_$*,$(CHECKS_ENV) DEF_IN=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF) \
+	    CHECK_CORNER=$(firstword $(subst _, ,$*)) CHECK_MODE=$(patsubst SS_%,%,$(patsubst FF_%,%,$*)) \
+	    CHECK_SDC=constraints/bpe_$(patsubst SS_%,%,$(patsubst FF_%,%,$*)).sdc \
+	    $(CHECK_PNR_RUN) checks/clock_tree.tcl)
+
+# The floorplan check holds utilization to its planned window. It reads the
+# placed layout, because fill and decap cells of the routed one count as
+# cell area there.
+check-utilization:
+	$(call run_check,utilization,$(MAKE) --no-print-directory floorplan-check CHECK_DEF=$(CHECKS_PLACED_DEF) \
+	    NUM_CORES=$(CHECK_THREADS) > $(CHECKS_LOGS)/floorplan_check.log 2>&1; \
+	    checks/utilization.sh $(CHECKS_LOGS)/floorplan_check.log)
+
+# ----------------------------------------------------------------------------
+# Workload power and memory enables
+# ----------------------------------------------------------------------------
+
+# The memories' views are the sign-off copies without power groups.
+check-power: $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) $(MACRO_VIEWS) $(CHECKS_SPEF)
+	$(call run_check,power,for workload in $(CHECKS_WORKLOADS); do \
+	    rm -f $(CHECKS_BUILD)/power/$$workload/power.json; \
+	    $(CHECKS_ENV) python3 checks/workload_activity.py --netlist $(CHECKS_NETLIST) --models $(CHECKS_CELL_MODELS) \
+	        --workload $$workload --work $(CHECKS_BUILD)/power/$$workload \
+	    && $(CHECKS_ENV) DEF_IN=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF) CHECK_CORNER=TT \
+	        CHECK_SDC=constraints/bpe_func.sdc CHECK_MACRO_LIBS="$(MACRO_VIEWS)" \
+	        CHECK_ACTIVITY=$(CHECKS_BUILD)/power/$$workload/pins.saif \
+	        CHECK_POWER_JSON=$(CHECKS_BUILD)/power/$$workload/power.json \
+	        $(CHECK_PNR_RUN) checks/power.tcl > $(CHECKS_BUILD)/power/$$workload/power.log 2>&1; \
+	    done; python3 checks/power_report.py --folder $(CHECKS_BUILD)/power)
+
+# ----------------------------------------------------------------------------
+# IR map
+# ----------------------------------------------------------------------------
+
+# Drawn from the drop files of the last whole sign-off run
+check-ir_map:
+	$(call run_check,ir_map,python3 checks/ir_map.py --folder $(CHECKS_IR_FOLDER) --def $(CHECKS_DEF) \
+	    --output $(CHECKS_BUILD)/ir/ir_map.png)
+
+# ----------------------------------------------------------------------------
+# All checks
+# ----------------------------------------------------------------------------
+
+checks:
+	@rm -rf $(CHECKS_LOGS)
+	@echo "checks on $(CHECKS_DEF)"
+	@for name in $(CHECKS_NAMES); do $(MAKE) --no-print-directory check-$$name || true; done
+	@python3 checks/summary.py $(CHECKS_LOGS) $(CHECKS_NAMES)
+
+# Each check must fail once on a bad input made from the current views.
+checks-selftest: $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) $(CHECKS_SPEF)
+	$(CHECKS_ENV) checks/tests/run.sh $(CHECKS_DEF) $(CHECKS_PLACED_DEF) $(CHECKS_NETLIST) $(CHECKS_SYNTH_NETLIST) \
+	    "$(CHECKS_SPEF)" $(CHECKS_BUILD)/selftest
+
+# SIGNOFF OPEN, with every miss on the pending list, passes like SIGNOFF PASS.
+signoff:
+	@status=0; signoff run signoff/bpe.toml || status=$$?; \
+	    $(MAKE) --no-print-directory checks || status=1; \
+	    exit $$status

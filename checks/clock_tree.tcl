@@ -1,0 +1,132 @@
+# ============================================================================
+# clock_tree.tcl   Insertion delay, skew, offset and slew of the clocks
+# ============================================================================
+
+set corner  $::env(CHECK_CORNER)
+set mode    $::env(CHECK_MODE)
+set offset_limit 30.0
+
+# A clock-path slew limit may be set anywhere in the constraints, so the
+# command records the value that it is given.
+set slew_limits {}
+rename ::sta::set_max_transition ::sta::set_max_transition_unrecorded
+catch {rename ::set_max_transition {}}
+proc ::sta::set_max_transition {args} {
+    if {"-clock_path" in $args} {
+        lappend ::slew_limits [lindex [lsearch -all -inline -not -glob $args -*] 0]
+    }
+    uplevel 1 [list ::sta::set_max_transition_unrecorded {*}$args]
+}
+interp alias {} ::set_max_transition {} ::sta::set_max_transition
+
+source [file dirname [info script]]/load_design.tcl
+
+# Insertion delays are compared without on-chip variation.
+unset_timing_derate
+
+# ----------------------------------------------------------------------------
+# Clock tree pins and sinks
+# ----------------------------------------------------------------------------
+
+proc tree_of {clock} {
+    set pins {}
+    set sinks {}
+    set queue [list [get_nets -of_objects [get_ports $clock]]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach pin [get_pins -quiet -of_objects $net] {
+            lappend pins $pin
+            if {[get_property $pin direction] ne "input"} continue
+            set cell [get_cells -of_objects $pin]
+            set reference [get_property $cell ref_name]
+            set cell_pin [get_property [get_property $pin liberty_port] name]
+            if {[regexp {^(BUF|INV|HB|CKINV)} $reference] || ([string match ICG* $reference] && $cell_pin eq "CLK")} {
+                foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                    lappend pins $output
+                    lappend queue [get_nets -of_objects $output]
+                }
+            } elseif {[regexp {^(SDF|DFF|fakeram)} $reference]} {
+                lappend sinks $pin
+            } else {
+                puts "note: $clock reaches [get_full_name $pin] ($reference)"
+            }
+        }
+    }
+    return [list $pins $sinks]
+}
+
+# ----------------------------------------------------------------------------
+# Insertion delay, skew and slew of each clock
+# ----------------------------------------------------------------------------
+
+set worst_slew 0.0
+set worst_pin ""
+set over {}
+set limit [expr {[llength $slew_limits] ? [tcl::mathfunc::min {*}$slew_limits] : ""}]
+
+puts [format "%-12s %6s %9s %9s %9s %9s   (ps, %s, %s)" clock sinks earliest mean latest skew $corner $mode]
+foreach clock {clk s_axil_aclk} {
+    lassign [tree_of $clock] pins sinks
+    set arrivals {}
+    set untimed 0
+    foreach pin $sinks {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            lappend arrivals $arrival
+        } else {
+            incr untimed
+        }
+    }
+    if {![llength $arrivals] || ($untimed && $mode eq "func")} {
+        puts "fault: $clock has [llength $arrivals] timed sinks and $untimed untimed ones"
+        exit 1
+    }
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest   [tcl::mathfunc::max {*}$arrivals]
+    set mean     [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+    dict set insertion $clock $mean
+    dict set skew $clock [expr {$latest - $earliest}]
+    puts [format "%-12s %6d %9.1f %9.1f %9.1f %9.1f" $clock [llength $sinks] $earliest $mean $latest [expr {$latest - $earliest}]]
+
+    set clock_worst 0.0
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        set clock_worst [expr {max($clock_worst, $slew)}]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin [get_full_name $pin]
+        }
+        if {$limit ne "" && $slew > $limit} {
+            lappend over [format "%s %.1f" [get_full_name $pin] $slew]
+        }
+    }
+    puts [format "%-12s %6d tree pins, worst slew %.1f ps" "" [llength $pins] $clock_worst]
+}
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+if {$mode eq "func"} {
+    set offset [expr {abs([dict get $insertion clk] - [dict get $insertion s_axil_aclk])}]
+    set ok [expr {$offset <= $offset_limit}]
+    puts [format "RESULT clock offset %s | %.1f ps (clk %.1f skew %.1f, s_axil_aclk %.1f skew %.1f) | at most %.0f ps | %s" \
+        $corner $offset [dict get $insertion clk] [dict get $skew clk] \
+        [dict get $insertion s_axil_aclk] [dict get $skew s_axil_aclk] $offset_limit [expr {$ok ? "PASS" : "FAIL"}]]
+} else {
+    set ok 1
+}
+
+foreach entry [lrange $over 0 9] {
+    puts "over: $entry"
+}
+if {$limit eq ""} {
+    puts [format "RESULT clock slew %s %s | %.1f ps at %s | no clock-path limit in the constraints | N/A" \
+        $corner $mode $worst_slew $worst_pin]
+} else {
+    set slew_ok [expr {[llength $over] == 0}]
+    set ok [expr {$ok && $slew_ok}]
+    puts [format "RESULT clock slew %s %s | %.1f ps at %s, %d pins over | at most %s ps | %s" \
+        $corner $mode $worst_slew $worst_pin [llength $over] $limit [expr {$slew_ok ? "PASS" : "FAIL"}]]
+}
+exit [expr {$ok ? 0 : 1}]

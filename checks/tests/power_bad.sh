@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# ============================================================================
+# power_bad.sh   Power check rejects a busy idle run
+# ============================================================================
+
+set -euo pipefail
+work=$1
+rm -rf "$work"
+mkdir -p "$work"
+
+# Idle draws as much as full load and keeps a T2 macro enabled, and the
+# CRC-only run enables a T3 macro.
+python3 - "$work" <<'PYTHON'
+import json
+import os
+import sys
+
+folder = sys.argv[1]
+power = {group: {"internal": 0.0, "switching": 0.0, "leakage": 0.0, "total": 0.0}
+         for group in ("Sequential", "Combinational", "Clock", "Macro", "Pad")}
+power["Sequential"]["total"] = 0.02
+power["Total"] = {"internal": 0.0, "switching": 0.0, "leakage": 0.0, "total": 0.02}
+enables = {"workload": {"u_t1.g_lane[0].u_ram.u_macro": 900, "u_t2.g_lane[0].u_ram.u_macro": 900,
+                        "u_t3.g_lane[0].u_ram.u_macro": 900},
+           "crc_only": {"u_t1.g_lane[0].u_ram.u_macro": 900, "u_t2.g_lane[0].u_ram.u_macro": 0,
+                        "u_t3.g_lane[0].u_ram.u_macro": 12},
+           "idle": {"u_t1.g_lane[0].u_ram.u_macro": 0, "u_t2.g_lane[0].u_ram.u_macro": 5,
+                    "u_t3.g_lane[0].u_ram.u_macro": 0}}
+for workload, counts in enables.items():
+    os.makedirs(os.path.join(folder, workload))
+    macros = {name: {"master": "fakeram7_256x32", "enabled_cycles": count, "unknown_cycles": 0}
+              for name, count in counts.items()}
+    json.dump({"workload": workload, "window_cycles": 1000, "period_ps": 889, "pin_coverage": 1.0,
+               "activity": "", "macros": macros}, open(os.path.join(folder, workload, "activity.json"), "w"))
+    json.dump(power, open(os.path.join(folder, workload, "power.json"), "w"))
+PYTHON
+
+if python3 checks/power_report.py --folder "$work" > "$work/run.log" 2>&1; then
+  echo "FAIL: the power check passed a busy idle run"
+  exit 1
+fi
+grep '^RESULT' "$work/run.log"
+grep -q '^RESULT power idle share .*| FAIL$' "$work/run.log"
+grep -q '^RESULT power CRC-only share .*| FAIL$' "$work/run.log"
+grep -q '^RESULT memory enables idle .*| FAIL$' "$work/run.log"
+grep -q '^RESULT memory enables CRC-only .*| FAIL$' "$work/run.log"
+
+# A missing run fails too.
+rm -r "$work/idle"
+if python3 checks/power_report.py --folder "$work" > "$work/missing.log" 2>&1; then
+  echo "FAIL: the power check passed without an idle run"
+  exit 1
+fi
+echo "PASS: the power check rejects a busy idle run and a missing one"

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh   Bad-input tests of the project checks
+# ============================================================================
+
+set -uo pipefail
+
+# Arguments: LAYOUT PLACED_LAYOUT NETLIST SYNTH_NETLIST SPEF WORK
+
+layout=$1
+placed_layout=$2
+netlist=$3
+synth_netlist=$4
+spef=$5
+work=$6
+
+run_test() {
+  local name=$1
+  shift
+  echo "== $name"
+  if checks/tests/$name.sh "$@" > "$work/$name.log" 2>&1; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  tail -n 1 "$work/$name.log"
+}
+
+mkdir -p "$work"
+passed=0
+failed=0
+run_test scan_shift_bad "$netlist" "$work/scan_shift"
+run_test xstate_bad "$synth_netlist" "$work/xstate"
+run_test vt_mix_bad "$layout" "$work/vt_mix"
+run_test clock_gating_bad "$layout" "$work/clock_gating"
+run_test clock_tree_bad "$layout" "$spef" "$work/clock_tree"
+run_test utilization_bad "$placed_layout" "$work/utilization"
+run_test power_bad "$work/power"
+run_test memory_enable_bad "$netlist" "$work/memory_enable"
+run_test ir_map_bad "$layout" "$work/ir_map"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
