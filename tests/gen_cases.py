@@ -430,22 +430,34 @@ def case_workload(lanes):
     return case
 
 
+def run_random(case, program, entries, inputs):
+    case.load_program(program, entries)
+    case.expect_outputs(random_ready=True)
+    for data in inputs:
+        case.stream_in(data, random_gaps=True)
+    case.start()
+    case.wait_done()
+    case.wait_out()
+    return case.close_outputs()
+
+
 def case_random(lanes):
     case = Case("random", lanes, "Random valid programs over every unit against the model.")
     for index in range(6):
         program, entries, inputs = random_program.build(lanes, seed=1000 * lanes + index,
                                                          base=case.engine)
-        case.load_program(program, entries)
-        case.expect_outputs(random_ready=True)
-        for data in inputs:
-            case.stream_in(data, random_gaps=True)
-        case.start()
-        case.wait_done()
-        case.wait_out()
-        case.close_outputs()
+        run_random(case, program, entries, inputs)
         for address in program.readback:
             case.read(address)
         case.note("Program %d: %d steps, %d input beats." % (index, len(program.steps), len(inputs)))
+
+    # SUMB and LFSR_READ results
+    program, entries, inputs = random_program.build_readout(lanes, seed=1000 * lanes + 99)
+    beats = run_random(case, program, entries, inputs)
+    check([b.data for b in beats] == program.expected, "random: SUMB and LFSR_READ results")
+    case.note("Readout: SUMB of %d random register words, and LFSR_READ of every quarter after"
+              " it is loaded with a random value and then with its complement. Every result is"
+              " sent out." % random_program.READOUT_WORDS)
     return case
 
 

@@ -97,6 +97,23 @@ def test_random_programs_run(lanes):
 
 
 @pytest.mark.parametrize("lanes", [3, 4])
+def test_readout_bits(lanes):
+    program, _, inputs = random_program.build_readout(lanes, seed=5)
+    e = run(program, lanes, [(value,) for value in inputs], ready=lambda t: t % 2 == 0)
+    e.run_until_halted()
+    e.run_until(e.idle_output, 100)
+    results = [b.data for b in e.outputs]
+    assert results == program.expected
+    sums = results[0::2]
+    assert all(s == engine.bcast(s & 0xFF) for s in sums)
+    assert random_program._both_values([s & 0xFF for s in sums], 8)
+    quarters = results[1::2]
+    assert quarters == inputs
+    for quarter in range(4):
+        assert random_program._both_values(quarters[2 * quarter:2 * quarter + 2], 128)
+
+
+@pytest.mark.parametrize("lanes", [3, 4])
 def test_zuc_and_snow3g(lanes):
     from bpe_model.programs import stream
     program = stream.zuc_program(lanes, bytes(16), bytes(16), 3)

@@ -142,3 +142,66 @@ def build(lanes, seed, steps=STEPS, base=None):
     for index in range(REGION, REGION + REGION_WORDS):
         program.readback.append(isa.PAYLOAD_BASE + 16 * index)
     return program, used, inputs
+
+
+# -----------------------------------------------------------------------------
+# SUMB and LFSR_READ readout
+# -----------------------------------------------------------------------------
+
+READOUT_WORDS = 8
+
+
+def _byte_sum(value):
+    total = 0
+    for byte in engine.to_bytes(value):
+        total ^= byte
+    return total
+
+
+def _both_values(values, width):
+    full = (1 << width) - 1
+    ones = zeros = 0
+    for value in values:
+        ones |= value
+        zeros |= ~value & full
+    return ones == full and zeros == full
+
+
+def build_readout(lanes, seed):
+    """SUMB of random register words and LFSR_READ of random quarters, every result sent out."""
+    rnd = random.Random(seed)
+    program = Program(lanes, "readout")
+
+    # Words are drawn again until every bit of their byte sums takes both values.
+    while True:
+        words = [rnd.getrandbits(128) for _ in range(READOUT_WORDS)]
+        if _both_values([_byte_sum(value) for value in words], 8):
+            break
+
+    # Every quarter takes a random value and then its complement.
+    inputs = []
+    for _quarter in range(4):
+        value = rnd.getrandbits(128)
+        inputs += [value, value ^ engine.M128]
+
+    for index, value in enumerate(words):
+        program.rf[index] = value
+        program.config(isa.LAYER_LA, index, LaConfig(in_sel=isa.IN_RF, raddr=index, op=isa.LA_SUMB))
+    for quarter in range(4):
+        program.config(isa.LAYER_LB, quarter,
+                       LbConfig(in_sel=isa.IN_SIR, op=isa.LB_LFSR_LOAD, quarter=quarter))
+        program.config(isa.LAYER_LB, 4 + quarter, LbConfig(op=isa.LB_LFSR_READ, quarter=quarter))
+
+    program.expected = []
+    for index, value in enumerate(inputs):
+        quarter = index // 2
+        program.steps += [
+            Step(pbop=isa.PB_IN_REG, la_en=1, la_cfg=index),
+            Step(lb_en=1, lb_cfg=quarter, pbop=isa.PB_OUT_DIRECT, ds=isa.SRC_LA_E0),
+            Step(lb_en=1, lb_cfg=4 + quarter),
+            Step(pbop=isa.PB_OUT_DIRECT, ds=isa.SRC_LB_E0),
+        ]
+        program.expected += [engine.bcast(_byte_sum(words[index])), value]
+    program.steps.append(Step(halt=1))
+    program.readback = []
+    return program, set(), inputs
