@@ -60,6 +60,11 @@ class Case:
         self.expect_at = None
         self.random_stream = False
         self.random_ready = False
+        # Memories and the register file are not reset, so an entry counts as
+        # known only once this case has written it from the host.
+        self.known_payload = set()
+        self.known_rf = set()
+        self.known_program = set()
 
     # raw commands
     def command(self, opcode, flags=0, address=0, count=0, mask=0, last=0, keep=0, data=0):
@@ -107,14 +112,18 @@ class Case:
             if self.engine.configs[layer][index] != int(config):
                 self.writes(isa.config_writes(layer, index, config))
         for index, value in sorted(program.payload.items()):
-            if self.engine.payload[index] != value:
+            if index not in self.known_payload or self.engine.payload[index] != value:
                 self.writes(isa.payload_writes(index, value))
+                self.known_payload.add(index)
         for index, value in sorted(program.rf.items()):
-            if self.engine.rf[index] != value:
+            if index not in self.known_rf or self.engine.rf[index] != value:
                 self.writes(isa.rf_writes(index, value))
+                self.known_rf.add(index)
         for n, step in enumerate(program.steps):
-            if self.engine.program[program.base + n] != int(step):
-                self.writes(isa.program_writes([step], program.base + n))
+            address = program.base + n
+            if address not in self.known_program or self.engine.program[address] != int(step):
+                self.writes(isa.program_writes([step], address))
+                self.known_program.add(address)
         self.write(isa.REG_START_PC, program.start_pc + program.base)
 
     # streams
