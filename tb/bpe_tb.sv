@@ -578,7 +578,6 @@ module bpe_tb;
   int     address_beats_taken;
   int     data_beats_taken;
   longint last_response_edge;
-  int     ready_lag;
 
   task automatic host_monitor();
     longint     state_edge;
@@ -616,7 +615,7 @@ module bpe_tb;
           error("s_axil_bvalid or s_axil_rvalid high while s_axil_aresetn is active");
         end
       end
-      if (in_window(state_edge, core_first + ready_lag, core_last)) begin
+      if (in_window(state_edge, core_first, core_last)) begin
         if (s_axil_awready || s_axil_wready || s_axil_arready) begin
           error("s_axil ready high while rst_n is active");
         end
@@ -1511,6 +1510,10 @@ module bpe_tb;
     check_register(START_PC_ADDRESS, 32'h0);
     check_register(loop_count_address(0), 32'hFFFF);
 
+    // CRC_CLEAR is halted only, and a refused CTRL write sets nothing
+    write_register(CTRL_ADDRESS, 32'h10 | CTRL_IRQ_EN, SLVERR);
+    check_register(CTRL_ADDRESS, 32'h0);
+
     // START while running is accepted and does nothing
     write_register(CTRL_ADDRESS, CTRL_START);
     check_register(STATUS_ADDRESS, STATUS_RUNNING, STATUS_RUNNING);
@@ -1942,6 +1945,22 @@ module bpe_tb;
     write_register(CTRL_ADDRESS, CTRL_HALT | CTRL_CRC_STREAM);
     wait_halted(8, "CRC frames that pause after their first beat");
     check_register(CRC_LAST_ADDRESS, 32'(result));
+
+    // CRC_CLEAR while halted drops the first beat of an unfinished frame
+    input_queue.push_back({1'b0, 16'hFFFF, random_word(test_random)});
+    wait_cycles(24);
+    write_register(CTRL_ADDRESS, CTRL_CRC_STREAM | 32'h10);
+    write_register(CTRL_ADDRESS, CTRL_START | CTRL_CRC_STREAM);
+    data = random_word(test_random);
+    register = init;
+    for (int position = 0; position < 5; position++) begin
+      register = crc8_byte(register, data[8 * position +: 8]);
+    end
+    input_queue.push_back({1'b1, 16'h001F, data});
+    expect_queue.push_back({1'b1, 16'h000F, 120'h0, register ^ xorout});
+    wait_output_empty(500, "a CRC frame after CRC_CLEAR");
+    write_register(CTRL_ADDRESS, CTRL_HALT | CTRL_CRC_STREAM);
+    wait_halted(8, "a CRC frame after CRC_CLEAR");
     write_register(CTRL_ADDRESS, 32'h0);
     crc_stream_shadow = 1'b0;
   endtask
@@ -1969,9 +1988,9 @@ module bpe_tb;
       write_register(config_address(3, quarter, 0), 32'(3 | quarter << 3 | 8 << 6 | quarter << 10));
       write_register(config_address(3, quarter + 4, 0), 32'(3 | 14 << 6 | quarter << 10));
     end
-    write_register(config_address(1, 0, 0), 32'(3 | 13 << 6 | 16'h3FFF << 18));
+    write_register(config_address(1, 0, 0), 32'(3 | 13 << 6 | 32'h3FFF << 18));
     write_register(config_address(1, 0, 1), 32'h3);
-    write_register(config_address(1, 1, 0), 32'(3 | 2 << 3 | 13 << 6 | 16'h3FFF << 18));
+    write_register(config_address(1, 1, 0), 32'(3 | 2 << 3 | 13 << 6 | 32'h3FFF << 18));
     write_register(config_address(1, 1, 1), 32'h3);
 
     // Steps 30 to 33 load, 34 to 37 read, each read written one step later
@@ -2656,7 +2675,6 @@ module bpe_tb;
     address_beats_taken = 0;
     data_beats_taken = 0;
     last_response_edge = 0;
-    ready_lag = 0;
     read_latency = -1;
     write_latency = -1;
     latency_checks = 1'b1;
