@@ -36,7 +36,8 @@ FLOW_SETTINGS  = flow/config.mk =NUM_CORES=$(NUM_CORES) =LANES=$(LANES) \
                  =DIE_WIDTH_UM=$(DIE_WIDTH_UM) =DIE_HEIGHT_UM=$(DIE_HEIGHT_UM)
 
 .PHONY: all rtl-check synth floorplan scan-swap global-place scan-stitch place \
-        cts route final signoff early bench bench-lanes4 model ci-flow floorplan-check clean
+        cts global-route route eco final pictures macro-views signoff \
+        early bench bench-lanes4 model ci-flow floorplan-check clean
 
 all: place
 
@@ -154,10 +155,106 @@ do-place:
 	cp $(RESULTS)/3_5_place_dp.odb $(DB)/place.odb
 	$(MAKE) --no-print-directory def STAGE_DB=place
 
-# Clock tree, routing, final views and the full sign-off run follow the same
-# pattern and start from $(DB)/place.odb.
-cts route final signoff:
-	@echo "$@: not part of the flow yet" >&2; false
+cts: place
+	@$(STAGE) $(STAMPS)/cts.stamp $(DB)/cts.odb \
+	    $(STAMPS)/place.stamp $(FLOW_SETTINGS) $(CONSTRAINTS) \
+	    flow/cts_pre.tcl flow/cts_post.tcl flow/clock_report.tcl -- \
+	    $(MAKE) --no-print-directory do-cts
+
+.PHONY: do-cts
+do-cts:
+	cp $(DB)/place.odb $(RESULTS)/3_place.odb
+	cp $(RESULTS)/2_floorplan.sdc $(RESULTS)/3_place.sdc
+	$(ORFS) do-4_1_cts do-4_cts
+	cp $(RESULTS)/4_cts.odb $(DB)/cts.odb
+	cp $(RESULTS)/4_cts.sdc $(DB)/cts.sdc
+
+global-route: cts
+	@$(STAGE) $(STAMPS)/global_route.stamp $(DB)/global_route.odb \
+	    $(STAMPS)/cts.stamp $(FLOW_SETTINGS) -- \
+	    $(MAKE) --no-print-directory do-global-route
+
+.PHONY: do-global-route
+do-global-route:
+	cp $(DB)/cts.odb $(RESULTS)/4_cts.odb
+	cp $(DB)/cts.sdc $(RESULTS)/4_cts.sdc
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $(DB)/global_route.odb
+	cp $(RESULTS)/5_1_grt.sdc $(DB)/global_route.sdc
+
+route: global-route
+	@$(STAGE) $(STAMPS)/route.stamp $(DB)/route.odb \
+	    $(STAMPS)/global_route.stamp $(FLOW_SETTINGS) -- \
+	    $(MAKE) --no-print-directory do-route
+
+.PHONY: do-route
+do-route:
+	cp $(DB)/global_route.odb $(RESULTS)/5_1_grt.odb
+	cp $(DB)/global_route.sdc $(RESULTS)/5_1_grt.sdc
+	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $(DB)/route.odb
+
+eco: route
+	@$(STAGE) $(STAMPS)/eco.stamp $(DB)/eco.odb \
+	    $(STAMPS)/route.stamp $(FLOW_SETTINGS) flow/eco.tcl -- \
+	    $(MAKE) --no-print-directory do-eco
+
+.PHONY: do-eco
+do-eco:
+	cp $(DB)/route.odb $(RESULTS)/5_2_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_4_eco.odb $(DB)/eco.odb
+
+# Fill, the final database and DEF with parasitics and reports, and the GDS
+# merged by the open tools with the platform's layer map.
+final: eco
+	@$(STAGE) $(STAMPS)/final.stamp $(DB)/final.gds \
+	    $(STAMPS)/eco.stamp $(FLOW_SETTINGS) flow/final_pre.tcl flow/final_post.tcl flow/clock_report.tcl -- \
+	    $(MAKE) --no-print-directory do-final
+
+.PHONY: do-final
+do-final:
+	cp $(DB)/eco.odb $(RESULTS)/5_2_route.odb
+	cp $(DB)/global_route.sdc $(RESULTS)/5_1_grt.sdc
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(RESULTS)/6_final.odb $(DB)/final.odb
+	cp $(RESULTS)/6_final.def $(DB)/final.def
+	cp $(RESULTS)/6_final.v $(DB)/final.v
+	cp $(RESULTS)/6_final.gds $(DB)/final.gds
+
+# ----------------------------------------------------------------------------
+# Pictures and sign-off
+# ----------------------------------------------------------------------------
+
+PICTURE_RUN    = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+
+$(DB)/%.png: $(DB)/%.def flow/picture.tcl
+	DEF_IN=$< IMAGE_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(PICTURE_RUN) flow/picture.tcl > $@.log 2>&1
+
+.PHONY: pictures
+pictures: $(DB)/place.png $(DB)/final.png
+
+# Sign-off reads the memories' timing views without their power groups, so
+# that the assumed macro power of the specification is counted once.
+MACRO_VIEWS    = $(foreach m,$(MACRO_NAMES),$(BUILD)/views/$(m).lib)
+
+$(BUILD)/views/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/macro_views.tcl
+	@mkdir -p $(dir $@)
+	tclsh flow/macro_views.tcl $< $@
+
+.PHONY: macro-views
+macro-views: $(MACRO_VIEWS)
+
+# The bump feed points in signoff/bpe.toml are a copy of those that the
+# floorplan gives, and must follow it.
+.PHONY: bumps-check
+bumps-check:
+	python3 -c 'import sys, tomllib; a, b = (tomllib.load(open(f, "rb"))["power"]["sources"] for f in sys.argv[1:]); \
+	    sys.exit(0 if a == b else "bump feed points in " + sys.argv[2] + " differ from " + sys.argv[1])' \
+	    $(DB)/bumps.toml signoff/bpe.toml
+
+# The run itself and the project's own checks are in checks/checks.mk.
+signoff: final macro-views bumps-check
 
 # A DEF beside a saved database, for the open tools and the checks
 .PHONY: def

@@ -50,10 +50,12 @@ export CORE_UTILIZATION_TARGET   = 48
 export CORE_ASPECT_TARGET        = 1.6
 export CORE_MARGIN_UM            = 2.16
 
-# Set DIE_WIDTH_UM and DIE_HEIGHT_UM to freeze the outline. Left unset, the
-# outline is derived from the synthesized area at every floorplan run.
-export DIE_WIDTH_UM             ?=
-export DIE_HEIGHT_UM            ?=
+# The outline is frozen at that of the first synthesis at three lanes, so
+# that the bump map and its feed points stay put while synthesis moves the
+# cell area by a few tenths of a percent. Set both empty to derive it from
+# the synthesized area again.
+export DIE_WIDTH_UM             ?= 258.768
+export DIE_HEIGHT_UM            ?= 162.000
 
 export PRE_FLOORPLAN_TCL         = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL             = $(FLOW_DIR)/notch.tcl
@@ -92,3 +94,24 @@ export GPL_TIMING_DRIVEN         = 1
 export GPL_ROUTABILITY_DRIVEN    = 1
 export TNS_END_PERCENT           = 100
 export POST_RESIZE_TCL           = $(FLOW_DIR)/place_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Timing is repaired in the post-tree hook, once the SDC has been read again
+# against the built tree. SDC_FILE is no longer set at that step.
+export PRE_CTS_TCL               = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL              = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING    = 1
+export BPE_SDC                   = $(SDC_FILE)
+
+export SETUP_SLACK_MARGIN        = 10
+export HOLD_SLACK_MARGIN         = 10
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL      = $(FLOW_DIR)/final_pre.tcl
+export POST_FINAL_REPORT_TCL     = $(FLOW_DIR)/final_post.tcl

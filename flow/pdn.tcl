@@ -25,8 +25,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.900 -pitch 5.0  -offset 1.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.900 -pitch 5.0  -offset 1.000
+
+# Straps over 1 um wide need 1 um of spacing on M8 and M9.
+add_pdn_stripe -grid core -layer M8 -width 1.500 -spacing 1.000 -pitch 5.0  -offset 1.000
+add_pdn_stripe -grid core -layer M9 -width 1.500 -spacing 1.000 -pitch 5.0  -offset 1.000
 
 # Via arrays above M6 use wider cut pitches than the defaults, which break the
 # via spacing rules of the kit (V6, and the M8 to M9 cuts in the GDS).

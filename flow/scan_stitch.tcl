@@ -112,6 +112,11 @@ proc drive_port {name net} {
         if {[llength [lsearch -all -inline -not -glob [lmap inst $ties { [$inst getMaster] getName }] TIE*]] == 0} {
             foreach inst $ties { odb::dbInst_destroy $inst }
             odb::dbNet_destroy $old
+        } elseif {[[ord::get_db_block] findBTerm [$old getName]] ne "NULL"} {
+            # The tie also feeds logic and stays. Its net keeps the name of a
+            # port, so it is renamed, or a netlist written from the layout
+            # drives that port twice.
+            $old rename "[string map {\[ _ \] {}} [$old getName]]_tie"
         }
     }
     $port connect $net

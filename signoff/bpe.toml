@@ -5,11 +5,19 @@
 include = "signoff/bpe.limits.toml"
 design  = "design.json"
 
+# Both clocks come from one source and every second clk edge meets an
+# s_axil_aclk edge, so paths between them are timed as synchronous.
+related_clocks = [["clk", "s_axil_aclk"]]
+
+# The build folder can be given on the command line (-D build=...).
+[vars]
+build = "build/bpe"
+
 # Layouts reach sign-off as DEF, written by the final stage of the flow.
 [files]
-synth = "build/bpe/synth/bpe.v"
-def   = "build/bpe/db/final.def"
-gds   = "build/bpe/db/final.gds"
+synth = "$build/synth/bpe.v"
+def   = "$build/db/final.def"
+gds   = "$build/db/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -37,16 +45,58 @@ input_ns = [0.0, 0.355]
 # Memories
 # ----------------------------------------------------------------------------
 
+# The kit's views charge every clock edge and full leakage to each memory.
+# Copies without power groups (make macro-views) leave the power of the
+# memories to power.macro_mw alone.
 [[macro]]
-name = "fakeram7_256x32"
+name  = "fakeram7_256x32"
+lib   = "$build/views/fakeram7_256x32.lib"
 
 [[macro]]
-name = "fakeram_256x128"
+name  = "fakeram_256x128"
+lib   = "$build/views/fakeram_256x128.lib"
 
 # The kit ships only an empty stub of this memory.
 [[macro]]
 name  = "fakeram7_128x64"
+lib   = "$build/views/fakeram7_128x64.lib"
 model = ["tb/models/fakeram7_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Supply
+# ----------------------------------------------------------------------------
+
+# Feed points on the M9 straps under each bump pad, as flow/bumps.tcl writes
+# them from the floorplan (make bumps-check compares the two).
+[power]
+sources.VDD = [
+    ["M9", 255.660,  10.000], ["M9", 250.660,  10.000], ["M9", 245.660,  10.000], ["M9", 155.660,  10.000],
+    ["M9", 150.660,  10.000], ["M9", 145.660,  10.000], ["M9",  55.660,  10.000], ["M9",  50.660,  10.000],
+    ["M9",  45.660,  10.000], ["M9", 205.660,  60.000], ["M9", 200.660,  60.000], ["M9", 195.660,  60.000],
+    ["M9", 105.660,  60.000], ["M9", 100.660,  60.000], ["M9",  95.660,  60.000], ["M9",  55.660, 110.000],
+    ["M9",  50.660, 110.000], ["M9",  45.660, 110.000],
+]
+sources.VSS = [
+    ["M9", 203.160,  10.000], ["M9", 198.160,  10.000], ["M9", 193.160,  10.000], ["M9", 103.160,  10.000],
+    ["M9",  98.160,  10.000], ["M9",  93.160,  10.000], ["M9", 253.160,  60.000], ["M9", 248.160,  60.000],
+    ["M9", 243.160,  60.000], ["M9", 153.160,  60.000], ["M9", 148.160,  60.000], ["M9", 143.160,  60.000],
+    ["M9",  53.160,  60.000], ["M9",  48.160,  60.000], ["M9",  43.160,  60.000], ["M9", 103.160, 110.000],
+    ["M9",  98.160, 110.000], ["M9",  93.160, 110.000],
+]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tkeep[0]", "m_axis_tkeep[1]", "m_axis_tkeep[2]", "m_axis_tkeep[3]"]
+reason = "every output beat keeps its low four bytes, all ones or 0x000F on a CRC result"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
+reason = "accesses are 32 bits and aligned, so the two low address bits are ignored, and so is the protection type"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -1,0 +1,46 @@
+# ============================================================================
+# clock_report.tcl   Insertion delay, skew and offset of both trees
+# ============================================================================
+
+# Latency of each rising-edge register of a clock at one corner, midway
+# between the early and late arrival. Memories and clock gates are no
+# register sinks and are left out.
+proc register_latencies {clock corner} {
+    set latencies {}
+    set pattern "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)"
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set inst [get_cells -of_objects $pin]
+        if {[get_property $inst is_memory] || [string match ICG* [get_property $inst ref_name]]} continue
+        with_output_to_variable arrival { report_arrival -scene $corner -digits 3 $pin }
+        if {[regexp $pattern $arrival -> early late]} {
+            lappend latencies [expr {($early + $late) / 2.0}]
+        }
+    }
+    return $latencies
+}
+
+proc mean_latency {clock corner} {
+    set latencies [register_latencies $clock $corner]
+    expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
+}
+
+proc report_clock_trees {} {
+    puts "Clock trees (ps, register arrivals midway between early and late)"
+    puts [format "  %-6s %-12s %6s %8s %8s %8s %8s" corner clock sinks mean lowest highest skew]
+    foreach corner $::env(CORNERS) {
+        set means {}
+        foreach clock {clk s_axil_aclk} {
+            set latencies [register_latencies $clock $corner]
+            set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+            set lowest  [tcl::mathfunc::min {*}$latencies]
+            set highest [tcl::mathfunc::max {*}$latencies]
+            lappend means $mean
+            puts [format "  %-6s %-12s %6d %8.1f %8.1f %8.1f %8.1f" $corner $clock [llength $latencies] \
+                $mean $lowest $highest [expr {$highest - $lowest}]]
+        }
+        puts [format "  %-6s %-12s %6s %8.1f" $corner offset "" [expr {[lindex $means 0] - [lindex $means 1]}]]
+    }
+    foreach corner $::env(CORNERS) {
+        report_clock_skew -setup -scenes $corner -digits 1
+    }
+}

@@ -1,0 +1,29 @@
+# ============================================================================
+# cts_pre.tcl   Output port buffers and clock wire estimate
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Output port buffers
+# ----------------------------------------------------------------------------
+
+# A scan output joins the output net of the last flip-flop of its chain, and
+# that net can also feed logic. Every output that switches gets a buffer of
+# its own, so that the port sees no logic.
+foreach port [get_ports -filter "direction == output"] {
+    set net    [get_nets -of_objects $port]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set master [get_property $driver ref_name]
+    if {[string match TIE* $master]} continue
+    if {[string match BUF* $master] && [llength [get_pins -of_objects $net -filter "direction == input"]] == 0} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $port -buffer_name port_buffer -net_name port_buffer
+    puts "Port buffer on [get_full_name $port] (driven by $master)"
+}
+
+# ----------------------------------------------------------------------------
+# Clock wire estimate
+# ----------------------------------------------------------------------------
+
+# The platform prices clock wires at 51 ohm/um. Routed, the trees spread
+# over M2 to M7 (leaves low, trunks on M6 and M7), and their length-weighted
+# resistance of 28 ohm/um is that of M4 and M3 taken together.
+set_wire_rc -clock -layers {M4 M3}

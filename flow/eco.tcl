@@ -1,0 +1,62 @@
+# ============================================================================
+# eco.tcl   Timing repair on the routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+load_design 5_2_route.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+source $::env(FLOW_DIR)/clock_report.tcl
+
+proc read_routed_parasitics {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    }
+}
+
+proc report_corners {} {
+    puts [format "  %-6s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+    foreach corner $::env(CORNERS) {
+        puts [format "  %-6s %10.1f %12.1f %10.1f %12.1f" $corner \
+            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# ----------------------------------------------------------------------------
+# Timing as routed
+# ----------------------------------------------------------------------------
+
+read_routed_parasitics 5_4_eco_before
+report_corners
+
+set setup_slack [worst_slack -max]
+set hold_slack  [worst_slack -min]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Cells are sized and buffers added on extracted wires. Only the nets whose
+# pins changed lose their wires, and the router then mends them.
+if {$setup_slack < 0 || $hold_slack < 0} {
+    global_route -start_incremental
+    repair_design_helper
+    repair_timing_helper
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    global_connect
+
+    read_routed_parasitics 5_4_eco_after
+    report_corners
+}
+
+report_clock_trees
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

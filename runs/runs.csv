@@ -1,0 +1,9 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,core_area_um2,notes
+pd01,2026-12-25,uncommitted,cts,,,,,,29641,tree built with memory clock pins cut off and left on clk; memories kept on clk
+pd02,2026-12-25,uncommitted,route,15.9,0,8.9,1573,163,29514,flow figures on extracted wires; M8 and M9 straps 0.9 um apart break the 1.0 um wide-wire spacing
+pd03,2026-12-25,uncommitted,final,22.3,0,9.4,2823,0,29514,sign-off timing and layout groups; scan_out[7] without port buffer
+pd04,2026-12-25,uncommitted,final,25.5,0,9.5,2798,0,29514,first whole sign-off: layout timing and decks pass; structure crossings gatesim and record fail
+pd05,2026-12-25,uncommitted,global-route,-5.4,-50.6,10.0,965,,29514,placement density 0.50 against 0.60: overflow down by two thirds but setup fails on u_la.o_reg; density kept at 0.60
+pd06,2026-12-25,uncommitted,final,25.5,0,9.5,2798,0,29514,tie net renamed in the scan stitch; allow entries and related clocks; structure crossings electrical and slack pass
+pd07,2026-12-25,uncommitted,final,21.6,0,8.4,914,0,29641,outline frozen at 258.768 x 162.000 um; whole sign-off recorded: 27 checks pass; gatesim fails only on stale pending rows
+pd08,2026-12-25,uncommitted,global-place,,,,,,29641,unit regions for T2 T3 LB and the register block refused by the placer (regions closed to all other cells); dropped
