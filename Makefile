@@ -37,7 +37,7 @@ FLOW_SETTINGS  = flow/config.mk =NUM_CORES=$(NUM_CORES) =LANES=$(LANES) \
 
 .PHONY: all rtl-check synth floorplan scan-swap global-place scan-stitch place \
         cts global-route route eco final pictures macro-views signoff \
-        early bench bench-lanes4 model ci-flow floorplan-check clean
+        early bench bench-lanes4 model ci ci-flow floorplan-check clean
 
 all: place
 
@@ -285,6 +285,23 @@ ci-flow: scan-stitch
 
 early: place
 	signoff run signoff/bpe.toml --early $(DB)/place.def
+
+# ----------------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------------
+
+# The checks of every landing: the model, the RTL, sign-off's function group,
+# the flow through global placement and scan stitching with its design and
+# floorplan checks, the equivalence proofs and sign-off's early check.
+.PHONY: ci
+ci:
+	$(MAKE) --no-print-directory model
+	$(MAKE) --no-print-directory rtl-check
+	signoff run signoff/bpe.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	$(MAKE) --no-print-directory ci-flow
+	tests/floorplan_check_bad.sh
+	$(MAKE) --no-print-directory equiv
+	signoff run signoff/bpe.toml --early $(DB)/scan_stitch.def --out $(BUILD)/signoff_early
 
 clean:
 	rm -rf $(BUILD)
