@@ -43,12 +43,13 @@ by their plusarg (``test=aes``), flow runs by their make target.
                    transfer                                         present at reset release are ignored               the first cycle after each reset)
    R8    high      A host read of T1 while a CRC program runs       memory windows served only while halted, else      ``test=host`` (window access while running,
                    waits without bound or corrupts the CRC index    SLVERR with no effect                              program result unchanged)
-   R9    high      A centred bump grid leaves the east end of the   grid offset for two rows in the long leg and a     IR estimate on the placed floorplan, sign-off
-                   long leg 99 um from a VDD bump (3.3% drop)       column within 15 um of the east edge               ``ir``
+   R9    high      A centred bump grid leaves the east end of the   grid offset for two rows in the long leg and a     sign-off ``ir`` on the routed block (run
+                   long leg 99 um from a VDD bump (3.3% drop)       column within 15 um of the east edge               pd07: 1.45% on VDD); no separate estimate
+                                                                                                                       on the placed floorplan was made
    R10   high      The fakeram Liberty charges power on every       sign-off and the power script read copies of the   sign-off ``power`` macro share
                    clock edge, so macro power is counted twice      macro views with the power groups removed
-   R11   medium    294 west pins cannot cross the payload buffer    west pins on M6, skid registers east of the        floorplan check in CI, global-route overflow
-                   on M1 to M4                                      buffer
+   R11   medium    294 west pins cannot cross the payload buffer    west pins on M6, skid registers east of the        floorplan check in CI (pin sides and
+                   on M1 to M4                                      buffer                                             layers), routed with no violation (run pd07)
    R12   low       The CRC loop has about 70 um of wire, not 60     budget restated, T1 kept in a 60 x 50 um cluster   placed and routed slack of the CRC loop at SS
    R13   medium    The locked cell setting admits 150,000 cells     none; the count at the first synthesis is          cell count recorded with the ``LANES`` choice
                                                                     recorded with the ``LANES`` choice
@@ -71,11 +72,11 @@ written and is fixed in the specification.
                    ``c >> 24`` term is missing on every cycle
    S2    high      Interleaved AES needs 16 T2 configurations       COL and BLK fields in the step word offset the     ``test=aes``, ``test=workload``
                    (four columns, two blocks, two round kinds)      crossbar, destination column and registers
-   S3    high      A host read two cycles after a halt step sees    halted means fetch stopped and every started       ``test=host`` (read right after DONE)
-                   a payload write that has not landed              operation done, four cycles after the last issue
-   S4    medium    Output backpressure with steps in flight loses   output steps wait in decode until two entries      ``test=crc`` and ``test=aes`` with random
-                   words                                            are free counting claims; issued steps never       ``m_axis_tready``
-                                                                    stall
+   S3    high      A host read two cycles after a halt step sees    halted means fetch stopped and every started       ``test=aes``, ``test=rs`` (payload read back
+                   a payload write that has not landed              operation done, four cycles after the last issue   as soon as DONE is seen)
+   S4    medium    Output backpressure with steps in flight loses   output steps wait in decode until two entries      ``test=crc`` (random ``m_axis_tready``),
+                   words                                            are free counting claims; issued steps never       ``test=host`` (CRC results beside a looping
+                                                                    stall                                              output step under backpressure)
    S5    high      A core reset between the core's write and the    fixed service time; a response missing at its      ``test=resets`` (reset in each cycle of a
                    host port's capture leaves ``bvalid`` low for    edge is answered SLVERR, and the write's effect    transfer)
                    ever                                             is then undefined

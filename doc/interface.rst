@@ -2,9 +2,9 @@
 .. interface.rst   Halesia-BPE ports, registers and host windows
 .. ============================================================================
 
-===============================
+=================================
 Halesia-BPE Interface Description
-===============================
+=================================
 
 1. Ports
 ========

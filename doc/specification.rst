@@ -2,9 +2,9 @@
 .. specification.rst   Halesia-BPE engine specification
 .. ============================================================================
 
-==============================
+=================================
 Halesia-BPE Bit-Processing Engine
-==============================
+=================================
 
 1. Design
 =========
