@@ -29,20 +29,20 @@ The engine is built from the units below. Every module is in its own file under
 
 .. table:: Units
 
-   ==================  ==================================================================
-   Unit                Function
-   ==================  ==================================================================
-   ``bpe_axil``        AXI4-Lite slave in the ``s_axil_aclk`` domain, one request at a time
-   ``bpe_regs``        control, status, layer configurations, host windows into memories
-   ``bpe_seq``         step sequencer with the 128x64 program macro
-   ``bpe_agu``         four payload buffer address generators
-   ``bpe_rf``          register file, eight 128-bit entries, three read and two write ports
-   ``bpe_pbuf``        256x128 payload buffer, stream input and output windows
-   ``bpe_table_layer`` byte crossbar, ``LANES`` 256x32 macros, reduction (T1, T2, T3)
-   ``bpe_logic_a``     layer LA: sixteen GF(2^8) multipliers, MixColumns, permutation
-   ``bpe_logic_b``     layer LB: ZUC and SNOW 3G arithmetic, XOR, AND, 32-bit add
-   ``bpe_crc_funnel``  byte funnel in front of T1
-   ==================  ==================================================================
+   ====================  ==================================================================
+   Unit                  Function
+   ====================  ==================================================================
+   ``bpe_axil``          AXI4-Lite slave in the ``s_axil_aclk`` domain, one request at a time
+   ``bpe_regs``          control, status, layer configurations, host windows into memories
+   ``bpe_seq``           step sequencer with the 128x64 program macro
+   ``bpe_agu``           four payload buffer address generators
+   ``bpe_rf``            register file, eight 128-bit entries, three read and two write ports
+   ``bpe_pbuf``          256x128 payload buffer, stream input and output windows
+   ``bpe_table_layer``   byte crossbar, ``LANES`` 256x32 macros, reduction (T1, T2, T3)
+   ``bpe_logic_a``       layer LA: sixteen GF(2^8) multipliers, MixColumns, permutation
+   ``bpe_logic_b``       layer LB: ZUC and SNOW 3G arithmetic, XOR, AND, 32-bit add
+   ``bpe_crc_funnel``    byte funnel in front of T1
+   ====================  ==================================================================
 
 The wrappers ``bpe_sram_256x32``, ``bpe_sram_128x64``, ``bpe_sram_256x128``,
 ``bpe_clock_gate`` and ``bpe_reset_sync`` hold every macro, clock gate and
@@ -55,9 +55,9 @@ macro at ``g_lane[i].u_ram.u_macro``, the program memory is
 1.1 Sizing parameter
 --------------------
 
-``LANES`` sets the table lanes per layer, 4 by default and 3 at the smallest
-accepted size. It changes the macro count (14 or 11), the CRC rate and the
-number of passes an AES column takes. Every other width is fixed.
+``LANES`` sets the table lanes per layer, 3 or 4. It is 3 by default, the size
+chosen from the first synthesis (section 7). It changes the macro count (11 or
+14), the CRC rate and the number of passes an AES column takes. Every other width is fixed.
 
 2. Data conventions
 ===================
@@ -554,7 +554,7 @@ MULalpha and DIValpha on T2, and one clock takes eleven steps instead of
 seven.
 
 3.13 RS(255,239) decoding
-------------------------
+-------------------------
 
 A layer holds eight configurations and the sequencer four loops, so the
 decoder runs as four programs that stay together in program memory. The host
