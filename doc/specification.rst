@@ -662,18 +662,17 @@ widest handshake that each reset must clear.
 
 .. table:: Minimum reset lengths
 
-   ==================  =========================================  ============
-   Reset               Derivation                                 Minimum
-   ==================  =========================================  ============
-   ``rst_n``           2 edges to pass the synchronizer, 1 for    4 ``clk``
-                       the gate latch to open, and 1 more so that cycles
-                       the ``s_axil_aclk`` domain samples the     (3.56 ns)
-                       core reset on at least one edge
-   ``s_axil_aresetn``  2 edges to pass the synchronizer, 1 to     4
-                       clear the channel registers, and 1 for the ``s_axil_aclk``
-                       request that the core may still hold       cycles
-                                                                  (7.11 ns)
-   ==================  =========================================  ============
+   ==================  ============================================  ==================
+   Reset               Derivation                                    Minimum
+   ==================  ============================================  ==================
+   ``rst_n``           2 edges to pass the synchronizer, 1 for the   4 ``clk`` cycles
+                       gate latch to open, and 1 more so that the    (3.56 ns)
+                       ``s_axil_aclk`` domain samples the core
+                       reset on at least one edge
+   ``s_axil_aresetn``  2 edges to pass the synchronizer, 1 to clear  4 ``s_axil_aclk``
+                       the channel registers, and 1 for the request  cycles (7.11 ns)
+                       that the core may still hold
+   ==================  ============================================  ==================
 
 5. Interfaces and registers
 ===========================
