@@ -14,7 +14,6 @@ from bpe_model import crc, engine, isa, rs  # noqa: E402
 from bpe_model.programs import aes as aes_program  # noqa: E402
 from bpe_model.programs import crc as crc_program  # noqa: E402
 from bpe_model.programs import workload as workload_program  # noqa: E402
-
 from bpe_model.programs import random as random_program  # noqa: E402
 from bpe_model.programs import rs as rs_program  # noqa: E402
 from bpe_model.programs import stream as stream_program  # noqa: E402

@@ -1,4 +1,3 @@
-"""Halesia-BPE independent Python reference models (standard library only).
-
-Modules: gf, aes, rs, snow3g, zuc, crc.
-"""
+# =============================================================================
+# __init__.py   reference models, standard library only
+# =============================================================================

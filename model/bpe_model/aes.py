@@ -1,20 +1,23 @@
-"""AES-128 (FIPS 197) with CTR and CBC modes (NIST SP 800-38A).
-
-Byte layout follows FIPS 197: a 16-byte block is the state with column c =
-bytes 4c..4c+3 (row 0 first), so state byte r + 4c is s[r][c].
-S-box and inverse S-box are computed from GF(2^8) inversion (poly 0x11B)
-followed by the affine transform of FIPS 197 section 5.1.1.
-"""
+# =============================================================================
+# aes.py   AES-128 block cipher, modes and T-tables
+# =============================================================================
 from . import gf
 
+# FIPS 197 "Advanced Encryption Standard (AES)". A 16-byte block is the state
+# with column c in bytes 4c..4c+3, row 0 first, so byte r + 4c is s[r][c].
 POLY = 0x11B
 
+
+# -----------------------------------------------------------------------------
+# S-box and T-tables
+# -----------------------------------------------------------------------------
 
 def _rotl8(x, n):
     return ((x << n) | (x >> (8 - n))) & 0xFF
 
 
 def _make_sbox():
+    """Inversion in GF(2^8) and the affine transform of FIPS 197 section 5.1.1."""
     sbox = []
     for x in range(256):
         b = gf.inverse(x, POLY)
@@ -37,15 +40,19 @@ def _m(a, b):
     return gf.mul(a, b, POLY)
 
 
-# T-tables: Te0[x] = bytes (02*S(x), 01*S(x), 01*S(x), 03*S(x)), row 0 = most
-# significant byte; Td0[x] = (0e, 09, 0d, 0b) * IS(x).
 def _word(b0, b1, b2, b3):
     return (b0 << 24) | (b1 << 16) | (b2 << 8) | b3
 
 
+# Te0[x] holds (02, 01, 01, 03) * S(x) and Td0[x] holds (0e, 09, 0d, 0b) * IS(x),
+# row 0 in the most significant byte
 TE0 = [_word(_m(2, s), s, s, _m(3, s)) for s in SBOX]
 TD0 = [_word(_m(0x0E, s), _m(0x09, s), _m(0x0D, s), _m(0x0B, s)) for s in INV_SBOX]
 
+
+# -----------------------------------------------------------------------------
+# Round transforms
+# -----------------------------------------------------------------------------
 
 def sub_bytes(s):
     return bytes(SBOX[b] for b in s)
@@ -77,7 +84,6 @@ def _mix(s, coef):
 
 
 def mix_columns(s):
-    """MixColumns on a 16-byte state (column c = bytes 4c..4c+3)."""
     return _mix(s, (2, 3, 1, 1))
 
 
@@ -89,8 +95,12 @@ def add_round_key(s, k):
     return bytes(a ^ b for a, b in zip(s, k))
 
 
+# -----------------------------------------------------------------------------
+# Key schedule and block cipher
+# -----------------------------------------------------------------------------
+
 def expand_key(key):
-    """AES-128 key expansion: list of 11 round keys of 16 bytes each."""
+    """Eleven round keys of 16 bytes (FIPS 197 section 5.2)."""
     assert len(key) == 16
     w = [list(key[4 * i:4 * i + 4]) for i in range(4)]
     rcon = 1
@@ -105,7 +115,7 @@ def expand_key(key):
 
 
 def key_words(key):
-    """The 44 key-schedule words w[0..43] as 32-bit ints (FIPS 197 5.2)."""
+    """Key schedule words w[0..43] as 32-bit integers (FIPS 197 section 5.2)."""
     return [int.from_bytes(rk[4 * j:4 * j + 4], "big") for rk in expand_key(key) for j in range(4)]
 
 
@@ -118,7 +128,7 @@ def encrypt_block(key, block, round_keys=None):
 
 
 def decrypt_block(key, block, round_keys=None):
-    """Straightforward inverse cipher (FIPS 197 5.3)."""
+    """Inverse cipher of FIPS 197 section 5.3."""
     rk = round_keys or expand_key(key)
     s = add_round_key(bytes(block), rk[10])
     for r in range(9, 0, -1):
@@ -127,14 +137,14 @@ def decrypt_block(key, block, round_keys=None):
 
 
 def equivalent_decrypt_keys(key):
-    """Round keys for the equivalent inverse cipher (FIPS 197 5.3.5):
+    """Round keys of the equivalent inverse cipher (FIPS 197 section 5.3.5),
     dk[0] = rk[10], dk[r] = InvMixColumns(rk[10 - r]) for r = 1..9, dk[10] = rk[0]."""
     rk = expand_key(key)
     return [rk[10]] + [inv_mix_columns(rk[10 - r]) for r in range(1, 10)] + [rk[0]]
 
 
 def decrypt_block_equivalent(key, block, dec_keys=None):
-    """Equivalent inverse cipher (FIPS 197 5.3.5): same round order as encryption."""
+    """Equivalent inverse cipher (FIPS 197 section 5.3.5), in the round order of encryption."""
     dk = dec_keys or equivalent_decrypt_keys(key)
     s = add_round_key(bytes(block), dk[0])
     for r in range(1, 10):
@@ -142,13 +152,20 @@ def decrypt_block_equivalent(key, block, dec_keys=None):
     return add_round_key(inv_shift_rows(inv_sub_bytes(s)), dk[10])
 
 
+# -----------------------------------------------------------------------------
+# Modes of operation
+# -----------------------------------------------------------------------------
+
+# NIST SP 800-38A "Recommendation for Block Cipher Modes of Operation"
+
 def inc_counter(ctr):
-    """SP 800-38A B.1 standard incrementing function on the whole 128-bit block."""
+    """Standard incrementing function of SP 800-38A Appendix B.1, over the whole
+    128-bit block."""
     return ((int.from_bytes(ctr, "big") + 1) % (1 << 128)).to_bytes(16, "big")
 
 
 def ctr_crypt(key, counter, data):
-    """CTR encrypt = decrypt. Any length; the last block's keystream is truncated."""
+    """CTR encryption and decryption. The keystream of a short last block is truncated."""
     rk = expand_key(key)
     out = bytearray()
     ctr = bytes(counter)

@@ -1,21 +1,17 @@
-"""Generic CRC (width 8..32) and the slicing-table form used by the hardware.
-
-params = Params(width, poly, init, reflected, xorout); "reflected" means
-refin = refout = True. poly and init are given unreflected (catalogue form).
-
-Register forms used by the table/slicing functions:
-  reflected: width-bit register right-aligned in 32 bits, shifted right;
-  plain:     width-bit register left-aligned in 32 bits, shifted left.
-"""
+# =============================================================================
+# crc.py   bit-serial and sliced CRC, widths 8 to 32
+# =============================================================================
 from collections import namedtuple
 
+# poly and init are given unreflected, as in the catalogues, and reflected
+# means refin = refout = True
 Params = namedtuple("Params", "width poly init reflected xorout")
 
 M32 = 0xFFFFFFFF
 
-# Polynomial sources: CRC-32 is the ITU-T V.42 / IEEE 802.3 CRC-32; CRC-24 is
-# the OpenPGP CRC of RFC 4880 section 6.1. The remaining parameter sets are the
-# usual catalogue definitions of the named CRCs.
+# CRC-32 is the CRC of ITU-T V.42 and IEEE 802.3, and CRC-24 the one of RFC 4880
+# "OpenPGP Message Format" section 6.1. The other sets are the catalogue
+# definitions of the named CRCs.
 CRC8 = Params(8, 0x07, 0x00, False, 0x00)
 CRC16_CCITT_FALSE = Params(16, 0x1021, 0xFFFF, False, 0x0000)
 CRC16_ARC = Params(16, 0x8005, 0x0000, True, 0x0000)
@@ -33,7 +29,7 @@ def reflect(v, nbits):
 
 
 def crc(params, data):
-    """Bit-serial CRC (Rocksoft model): the reference for everything else."""
+    """Bit-serial CRC in the Rocksoft model, the reference for the sliced forms."""
     w = params.width
     mask = (1 << w) - 1
     reg = params.init & mask
@@ -50,6 +46,13 @@ def crc(params, data):
     return reg ^ params.xorout
 
 
+# -----------------------------------------------------------------------------
+# Table form
+# -----------------------------------------------------------------------------
+
+# The width-bit register sits in 32 bits, right-aligned and shifted right if
+# reflected, left-aligned and shifted left if plain.
+
 def init_register(params):
     """Register value before the first byte, in the 32-bit table form."""
     if params.reflected:
@@ -65,8 +68,8 @@ def final_value(params, reg):
 
 
 def slicing_tables(params, count=4):
-    """tables[k][x] = register contribution of byte x followed by k zero bytes
-    (k = 0..count-1), in the reflected or plain 32-bit form of params."""
+    """tables[k][x] is the register contribution of byte x followed by k zero
+    bytes (k = 0..count-1), in the 32-bit form of params."""
     t0 = []
     if params.reflected:
         p = reflect(params.poly, params.width)
@@ -95,10 +98,11 @@ def slicing_tables(params, count=4):
 def slice_step(params, reg, group, tables):
     """One hardware step on k = len(group) valid bytes (1 <= k <= len(tables)).
 
-    Byte i of the group is XORed with CRC byte i (reflected: register bits
-    8i+7..8i; plain: bits 31-8i..24-8i) and looked up in table k-1-i; the new
-    register is the XOR of the lookups and the old register shifted by 8k bits
-    (right if reflected, left if plain; bits shifted out are dropped)."""
+    Byte i of the group is XORed with CRC byte i (register bits 8i+7..8i if
+    reflected, bits 31-8i..24-8i if plain) and looked up in table k-1-i. The
+    new register is the XOR of the lookups and of the old register shifted by
+    8k bits, right if reflected and left if plain, with the bits shifted out
+    dropped."""
     k = len(group)
     assert 1 <= k <= len(tables)
     new = 0
@@ -116,9 +120,8 @@ def slice_step(params, reg, group, tables):
 
 
 def crc_slice(params, data, lanes, tables=None, trace=None):
-    """CRC of data processed `lanes` bytes per step with slice_step (the last
-    group may be shorter). If trace is a list, the register after each step
-    is appended to it."""
+    """CRC of data taken `lanes` bytes per slice_step, the last group possibly
+    shorter. The register after each step is appended to trace if it is a list."""
     tables = tables or slicing_tables(params, lanes)
     reg = init_register(params)
     for pos in range(0, len(data), lanes):

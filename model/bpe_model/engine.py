@@ -24,11 +24,11 @@ CRC_WIDTHS = (8, 16, 24, 32)
 
 
 class ProgramError(Exception):
-    """The program or the host did something the specification makes invalid."""
+    """Raised when the program or the host breaks a rule of the engine."""
 
 
 # -----------------------------------------------------------------------------
-# Byte helpers
+# Byte and word packing
 # -----------------------------------------------------------------------------
 
 def to_bytes(value):
@@ -1005,6 +1005,7 @@ class Engine:
     def _logic_b(self, cfg, rf_data, issue, writes):
         lb = self.lb
         op = cfg.op
+        # reserved codes 7 and 15 act as PASS
         if op in (7, 15):
             op = isa.LB_PASS
         uses_input = op in (isa.LB_PASS, isa.LB_XOR, isa.LB_AND, isa.LB_ADD32, isa.LB_XORO,

@@ -1,8 +1,8 @@
-"""GF(2^8) arithmetic for any degree-8 polynomial given as 0x1xx.
+# =============================================================================
+# gf.py   GF(2^8) arithmetic for any degree-8 polynomial
+# =============================================================================
 
-The polynomial is an int with bit 8 set, e.g. 0x11B (AES) or 0x11D (RS,
-x^8+x^4+x^3+x^2+1).
-"""
+# A polynomial is an integer with bit 8 set, 0x11B for AES and 0x11D for RS.
 
 
 def mul(a, b, poly):
@@ -28,7 +28,7 @@ def clmul(a, b):
 
 
 def reduction_constants(poly):
-    """[x^8 mod p, x^9 mod p, ..., x^14 mod p] (7 bytes), as hardware stores them."""
+    """[x^8 mod p, x^9 mod p, ..., x^14 mod p], the 7 bytes the hardware stores."""
     consts = []
     v = poly & 0xFF  # x^8 mod p
     for _ in range(7):
@@ -38,8 +38,8 @@ def reduction_constants(poly):
 
 
 def mul_hw(a, b, consts):
-    """Multiply as the hardware does: carry-less product, then fold each of
-    the product bits 8..14 back with its constant x^k mod p (k = 8..14)."""
+    """Multiply as the hardware does, folding each of the carry-less product's
+    bits 8..14 back with its constant x^k mod p."""
     p = clmul(a, b)
     r = p & 0xFF
     for k in range(8, 15):
@@ -64,8 +64,8 @@ def inverse(a, poly):
 
 
 def exp_log_tables(poly, alpha=2):
-    """(exp, log) for a primitive polynomial: exp[i] = alpha^i for
-    i = 0..509 (doubled to skip a mod 255), log[x] for x = 1..255 (log[0] = None)."""
+    """(exp, log) of a primitive element, exp[i] = alpha^i for i = 0..509 and
+    log[x] for x = 1..255 (log[0] is None). exp is doubled to save a mod 255."""
     exp = [0] * 510
     log = [None] * 256
     x = 1

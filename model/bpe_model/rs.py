@@ -1,13 +1,16 @@
-"""RS(255,239) over GF(2^8), field polynomial 0x11D (x^8+x^4+x^3+x^2+1),
-alpha = 0x02, generator g(x) = prod_{i=0..15} (x - alpha^i) (first consecutive
-root 0). Same code parameters as ITU-T G.709 Annex A.
-
-Byte order: word[0] is the coefficient of x^254 (message first, then the 16
-parity bytes), so byte index j is error locator X = alpha^(254 - j).
-Polynomials inside are lists of coefficients, lowest degree first.
-"""
+# =============================================================================
+# rs.py   RS(255,239) encoder and decoders over GF(2^8)
+# =============================================================================
 from . import gf
 
+# The code parameters are those of ITU-T G.709 "Interfaces for the optical
+# transport network" Annex A. The field polynomial is x^8+x^4+x^3+x^2+1, alpha
+# is 0x02 and g(x) is the product of (x - alpha^i) for i = 0..15, so the first
+# consecutive root is alpha^0.
+#
+# word[0] is the coefficient of x^254 (message first, then the 16 parity
+# bytes), so byte j has the error locator X = alpha^(254 - j). Polynomials
+# are coefficient lists, lowest degree first.
 POLY = 0x11D
 N, K = 255, 239
 NPAR = N - K          # 16 = 2t
@@ -63,7 +66,7 @@ GEN = generator()
 def encode(msg):
     """Systematic encoder: 239 message bytes -> 255-byte codeword (msg + parity)."""
     assert len(msg) == K
-    # LFSR division of msg(x) * x^16 by g(x); reg[15] is the highest degree.
+    # LFSR division of msg(x) * x^16 by g(x), reg[15] the highest degree
     reg = [0] * NPAR
     for m in msg:
         fb = m ^ reg[-1]
@@ -110,12 +113,12 @@ def _trim(p):
 
 
 def ribm(s):
-    """Reformulated inversionless BM (riBM) of Sarwate and Shanbhag,
-    "High-speed architectures for Reed-Solomon decoders", IEEE Trans. VLSI 2001.
+    """Reformulated inversionless BM (riBM) of "High-speed architectures for
+    Reed-Solomon decoders", IEEE Transactions on VLSI Systems, 2001.
 
-    Returns (lam, omega_h): lam = scaled Lambda(x) (coefficients 0..t),
-    omega_h = delta_0..delta_{t-1} after 2t steps = the same scale times the
-    coefficients x^{2t}..x^{3t-1} of Lambda(x)S(x) (the "high" evaluator)."""
+    Returns (lam, omega_h). lam is a scaled Lambda(x) (coefficients 0..t).
+    omega_h is delta_0..delta_{t-1} after 2t steps, which equals the same scale
+    times coefficients x^{2t}..x^{3t-1} of Lambda(x)S(x), the high evaluator."""
     t = T
     lam = [1] + [0] * t
     b = [1] + [0] * t
@@ -145,17 +148,17 @@ def chien(lam):
 
 
 def _deriv(p):
-    # formal derivative in characteristic 2: keep odd-degree terms
+    # formal derivative, odd-degree terms only in characteristic 2
     return [p[i] if i % 2 == 1 else 0 for i in range(1, len(p))] or [0]
 
 
 def decode(word, use_ribm=False):
-    """Decode a 255-byte word. Returns (corrected_bytes, n_errors, failed).
+    """Decode a 255-byte word into (corrected_bytes, n_errors, failed).
 
-    failed = True when deg Lambda is 0 or > 8 with nonzero syndromes, or the
-    Chien search finds a number of roots different from deg Lambda; then the
-    input word is returned unchanged and n_errors = 0. use_ribm selects the
-    riBM key-equation solver instead of the classic Berlekamp-Massey."""
+    Decoding fails when deg Lambda is 0 or above 8 with nonzero syndromes, or
+    when the Chien search finds a root count other than deg Lambda. The word is
+    then returned unchanged with n_errors = 0. use_ribm selects the riBM solver
+    in place of the classic Berlekamp-Massey."""
     word = bytes(word)
     assert len(word) == N
     s = syndromes(word)

@@ -1,18 +1,13 @@
-"""SNOW 3G keystream generator, per "Specification of the 3GPP Confidentiality
-and Integrity Algorithms UEA2 & UIA2, Document 2: SNOW 3G Specification"
-(ETSI/SAGE, version 1.1).
-
-All tables are computed: S_R is the AES S-box; S_Q(x) = g49(x) ^ 0x25 with the
-Dickson polynomial g49(x) = x + x^9 + x^13 + x^15 + x^33 + x^41 + x^45 + x^47
-+ x^49 over GF(2^8) with polynomial x^8+x^6+x^5+x^3+1 (0x169); MULalpha and
-DIValpha from MULxPOW with constant 0xA9.
-
-State: a dict {"s": [s0..s15], "R1", "R2", "R3"} of 32-bit words.
-Key k = [k0, k1, k2, k3], IV = [IV0, IV1, IV2, IV3] as in the specification
-(section 4.1), e.g. as the reference Initialize(k, IV) takes them.
-"""
+# =============================================================================
+# snow3g.py   SNOW 3G keystream generator
+# =============================================================================
 from . import aes, gf
 
+# "Specification of the 3GPP Confidentiality and Integrity Algorithms UEA2 &
+# UIA2, Document 2: SNOW 3G Specification" (ETSI/SAGE, version 1.1). Key and IV
+# are word lists [k0, k1, k2, k3] and [IV0, IV1, IV2, IV3] in the order of its
+# section 4.1. The state is a dict of 32-bit words, the LFSR in "s" and the FSM
+# in "R1", "R2" and "R3".
 M32 = 0xFFFFFFFF
 SR = aes.SBOX
 
@@ -24,6 +19,9 @@ def _g49(x):
     return r
 
 
+# S_Q(x) = g49(x) ^ 0x25, with the Dickson polynomial
+# g49(x) = x + x^9 + x^13 + x^15 + x^33 + x^41 + x^45 + x^47 + x^49
+# over GF(2^8) mod x^8+x^6+x^5+x^3+1 (0x169)
 SQ = [_g49(x) ^ 0x25 for x in range(256)]
 
 
@@ -42,6 +40,7 @@ def _w(b0, b1, b2, b3):
     return (b0 << 24) | (b1 << 16) | (b2 << 8) | b3
 
 
+# MULalpha and DIValpha from MULxPOW with c = 0xA9
 MUL_ALPHA = [_w(mulxpow(c, 23, 0xA9), mulxpow(c, 245, 0xA9),
                 mulxpow(c, 48, 0xA9), mulxpow(c, 239, 0xA9)) for c in range(256)]
 DIV_ALPHA = [_w(mulxpow(c, 16, 0xA9), mulxpow(c, 39, 0xA9),
@@ -49,8 +48,8 @@ DIV_ALPHA = [_w(mulxpow(c, 16, 0xA9), mulxpow(c, 39, 0xA9),
 
 
 def _s_box32(w, box, c):
-    """Common shape of S1 (box S_R, c = 0x1B) and S2 (box S_Q, c = 0x69):
-    byte substitution then an AES-like MixColumn with MULx(., c)."""
+    """S1 (box S_R, c = 0x1B) and S2 (box S_Q, c = 0x69), a byte substitution
+    followed by an AES-like MixColumn with MULx(., c)."""
     s0, s1, s2, s3 = (box[(w >> sh) & 0xFF] for sh in (24, 16, 8, 0))
     r0 = mulx(s0, c) ^ s1 ^ s2 ^ mulx(s3, c) ^ s3
     r1 = mulx(s0, c) ^ s0 ^ mulx(s1, c) ^ s2 ^ s3
@@ -68,7 +67,7 @@ def S2(w):
 
 
 def clock_fsm(st):
-    """ClockFSM (section 3.4.6); returns F."""
+    """ClockFSM (section 3.4.6), returning F."""
     s = st["s"]
     f = ((s[15] + st["R1"]) & M32) ^ st["R2"]
     r = (st["R2"] + (st["R3"] ^ s[5])) & M32
@@ -109,7 +108,7 @@ def init(key, iv):
 
 
 def generate(st, n):
-    """Keystream mode (section 4.2): one discarded FSM clock, then n words."""
+    """Keystream mode (section 4.2), one discarded FSM clock and then n words."""
     clock_fsm(st)
     clock_lfsr_keystream(st)
     out = []

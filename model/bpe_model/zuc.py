@@ -1,18 +1,17 @@
-"""ZUC keystream generator, per "Specification of the 3GPP Confidentiality and
-Integrity Algorithms 128-EEA3 & 128-EIA3, Document 2: ZUC Specification"
-(ETSI/SAGE, version 1.6).
+# =============================================================================
+# zuc.py   ZUC keystream generator
+# =============================================================================
 
-The S-boxes S0 and S1 are typed in from that document (section 3.4.2); they
-are not derived here. The tests check that both are permutations and that S1
-is affine-equivalent to inversion in GF(2^8) (poly x^8+x^7+x^3+x+1).
-
-State: dict {"s": [s0..s15] (31-bit), "R1", "R2"} (32-bit).
-key and iv are 16-byte strings (k0 = key[0], iv0 = iv[0]).
-"""
-
+# "Specification of the 3GPP Confidentiality and Integrity Algorithms 128-EEA3 &
+# 128-EIA3, Document 2: ZUC Specification" (ETSI/SAGE, version 1.6). key and iv
+# are 16-byte strings with k0 = key[0] and iv0 = iv[0]. The state is a dict of
+# 31-bit LFSR cells in "s" and the 32-bit words "R1" and "R2".
 M31 = 0x7FFFFFFF
 M32 = 0xFFFFFFFF
 
+# S0 and S1 are typed in from section 3.4.2, not derived. The tests check that
+# both are permutations and that S1 is affine-equivalent to inversion in GF(2^8)
+# mod x^8+x^7+x^3+x+1.
 S0 = bytes.fromhex(
     "3e 72 5b 47 ca e0 00 33 04 d1 54 98 09 b9 6d cb"
     "7b 1b f9 32 af 9d 6a a5 b8 2d fc 1d 08 53 03 90"
@@ -94,7 +93,7 @@ def lfsr_work_mode(st):
 
 
 def bit_reorganization(s):
-    """(X0, X1, X2, X3) of section 3.3; H = bits 30..15, L = bits 15..0."""
+    """(X0, X1, X2, X3) of section 3.3, H being bits 30..15 and L bits 15..0."""
     def hi(x):
         return (x >> 15) & 0xFFFF
 
@@ -113,13 +112,13 @@ def L2(x):
 
 
 def S(x):
-    """32-bit S-box layer: S0, S1, S0, S1 on bytes from the most significant."""
+    """32-bit S-box layer with S0, S1, S0 and S1 from the most significant byte."""
     return ((S0[x >> 24] << 24) | (S1[(x >> 16) & 0xFF] << 16)
             | (S0[(x >> 8) & 0xFF] << 8) | S1[x & 0xFF])
 
 
 def F(st, x0, x1, x2):
-    """Nonlinear function F (section 3.4); updates R1, R2 and returns W."""
+    """Nonlinear function F (section 3.4), which updates R1 and R2 and returns W."""
     w = ((x0 ^ st["R1"]) + st["R2"]) & M32
     w1 = (st["R1"] + x1) & M32
     w2 = st["R2"] ^ x2
@@ -140,7 +139,7 @@ def init(key, iv):
 
 
 def generate(st, n):
-    """Working stage (section 3.6.2): one discarded round, then n words."""
+    """Working stage (section 3.6.2), one discarded round and then n words."""
     x0, x1, x2, _x3 = bit_reorganization(st["s"])
     F(st, x0, x1, x2)
     lfsr_work_mode(st)

@@ -1,22 +1,25 @@
+# =============================================================================
+# test_aes.py   AES-128 model against FIPS 197 and SP 800-38A
+# =============================================================================
 import random
 
 from bpe_model import aes
 
 H = bytes.fromhex
 
-# FIPS 197 "Advanced Encryption Standard (AES)", Appendix C.1 (AES-128 example vector).
+# FIPS 197 "Advanced Encryption Standard (AES)", Appendix C.1 (AES-128 example vector)
 C1_KEY = H("000102030405060708090a0b0c0d0e0f")
 C1_PT = H("00112233445566778899aabbccddeeff")
 C1_CT = H("69c4e0d86a7b0430d8cdb78070b4c55a")
 
-# FIPS 197, Appendix A.1 (Expansion of a 128-bit Cipher Key), selected words w[i].
+# FIPS 197, Appendix A.1 (Expansion of a 128-bit Cipher Key), selected words w[i]
 A1_KEY = H("2b7e151628aed2a6abf7158809cf4f3c")
 A1_WORDS = {0: 0x2B7E1516, 3: 0x09CF4F3C, 4: 0xA0FAFE17, 5: 0x88542CB1,
             6: 0x23A33939, 7: 0x2A6C7605, 40: 0xD014F9A8, 41: 0xC9EE2589,
             42: 0xE13F0CC8, 43: 0xB6630CA6}
 
 # NIST SP 800-38A "Recommendation for Block Cipher Modes of Operation",
-# Appendix F.2.1 / F.2.2 (CBC-AES128.Encrypt / .Decrypt).
+# Appendix F.2.1 and F.2.2 (CBC-AES128.Encrypt and CBC-AES128.Decrypt)
 SP_KEY = H("2b7e151628aed2a6abf7158809cf4f3c")
 SP_PT = H("6bc1bee22e409f96e93d7e117393172a"
           "ae2d8a571e03ac9c9eb76fac45af8e51"
@@ -27,8 +30,8 @@ CBC_CT = H("7649abac8119b246cee98e9b12e9197d"
            "5086cb9b507219ee95db113a917678b2"
            "73bed6b8e3c1743b7116e69e22229516"
            "3ff1caa1681fac09120eca307586e1a7")
-# NIST SP 800-38A, Appendix F.5.1 / F.5.2 (CTR-AES128.Encrypt / .Decrypt),
-# same key and plaintext as F.2.1.
+# NIST SP 800-38A, Appendix F.5.1 and F.5.2 (CTR-AES128.Encrypt and
+# CTR-AES128.Decrypt), with the key and plaintext of F.2.1
 CTR_INIT = H("f0f1f2f3f4f5f6f7f8f9fafbfcfdfeff")
 CTR_CT = H("874d6191b620e3261bef6864990db6ce"
            "9806f66b7970fdff8617187bb9fffdff"
@@ -39,7 +42,7 @@ CTR_CT = H("874d6191b620e3261bef6864990db6ce"
 def test_sbox_is_permutation_and_inverse():
     assert sorted(aes.SBOX) == list(range(256))
     assert all(aes.INV_SBOX[aes.SBOX[x]] == x for x in range(256))
-    # no fixed points and no opposite fixed points (FIPS 197 design property)
+    # no fixed points and no opposite fixed points, by design of the S-box
     assert all(aes.SBOX[x] != x and aes.SBOX[x] != x ^ 0xFF for x in range(256))
 
 
@@ -88,7 +91,8 @@ def _ror(w, n):
 
 
 def _t_round(s, table, rk, inverse):
-    """One T-table round: column c out = XOR over rows r of ROR(T[s[r][c+-r]], 8r) ^ key."""
+    """One T-table round, output column c being the XOR over rows r of
+    ROR(T[s[r][c +- r]], 8r), then the round key."""
     out = bytearray()
     for c in range(4):
         w = 0

@@ -1,12 +1,15 @@
+# =============================================================================
+# test_crc.py   CRC check values and sliced forms
+# =============================================================================
 import random
 
 import pytest
 
 from bpe_model import crc
 
-# Standard "check" values: the CRC of the ASCII string "123456789" for each
-# parameter set. Polynomial sources: CRC-32 is the ITU-T V.42 / IEEE 802.3
-# CRC-32; CRC-24/OPENPGP is from RFC 4880 section 6.1.
+# Catalogue check values, the CRC of the ASCII string "123456789" for each
+# parameter set. CRC-32 is the CRC of ITU-T V.42 and IEEE 802.3, and
+# CRC-24/OPENPGP is from RFC 4880 "OpenPGP Message Format" section 6.1.
 CHECKS = [
     (crc.CRC8, 0xF4),
     (crc.CRC16_CCITT_FALSE, 0x29B1),
@@ -44,8 +47,8 @@ def test_lanes_1_2_and_trace(params):
 
 
 def _ref_table_entry(params, x, k):
-    """Contribution of byte x followed by k zero bytes, via the bit-serial CRC
-    with init 0 and xorout 0, converted to the table's register form."""
+    """Contribution of byte x followed by k zero bytes, from the bit-serial CRC
+    with init 0 and xorout 0, in the register form of the table."""
     p0 = params._replace(init=0, xorout=0)
     v = crc.crc(p0, bytes([x]) + bytes(k))
     return v if params.reflected else (v << (32 - params.width)) & crc.M32

@@ -1,3 +1,6 @@
+# =============================================================================
+# test_rs.py   RS(255,239) encoder and decoders
+# =============================================================================
 import random
 
 import pytest
@@ -67,10 +70,10 @@ def test_burst_and_edge_positions():
 
 
 def test_nine_errors_flagged_or_miscorrected():
-    # With 9 errors (> t = 8) RS can miscorrect: the word may land within
-    # distance 8 of a different codeword. Then the decoder returns that other
-    # codeword without a flag. It must never return the sent codeword, and
-    # most random 9-error patterns must be flagged.
+    # With 9 errors (more than t = 8) the word can land within distance 8 of
+    # another codeword, which the decoder then returns without a flag. The
+    # sent codeword must not come back, and most 9-error patterns must be
+    # flagged.
     rnd = random.Random(13)
     trials, flagged = 100, 0
     for _ in range(trials):
@@ -105,8 +108,8 @@ def test_ribm_agrees_with_bm_random():
             assert rs.syndromes(res[0]) == [0] * 16
 
 
-# Fixed-seed case list: (seed, number of errors). Expected results are the
-# sent codeword for <= 8 errors; for more, decode must not return the sent word.
+# (seed, number of errors). Up to 8 errors the sent codeword must come back,
+# and beyond that decode must not return it.
 FIXED_CASES = [(1, 0), (2, 1), (3, 2), (4, 4), (5, 7), (6, 8), (7, 8), (8, 9), (9, 12), (10, 16)]
 
 

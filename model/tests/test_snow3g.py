@@ -1,3 +1,6 @@
+# =============================================================================
+# test_snow3g.py   SNOW 3G keystream against the conformance data
+# =============================================================================
 import pytest
 
 from bpe_model import aes, snow3g
@@ -17,8 +20,8 @@ def test_test_set_1_z1_z2():
 
 @pytest.mark.xfail(reason="published value not available offline", run=False)
 def test_test_set_1_z2500():
-    # Document 4 also lists z2500 for the test sets; the value for test set 1
-    # is not known with certainty here, so it is not typed in.
+    # Document 4 also lists z2500 for each test set. The value for test set 1
+    # could not be confirmed, so it is not typed in.
     raise NotImplementedError
 
 
@@ -41,7 +44,7 @@ def test_tables():
 
 
 def test_mulx_examples_from_definition():
-    # MULx(V, c): shift left, XOR c if the top bit of V was set.
+    # MULx(V, c) shifts left and XORs c if the top bit of V was set
     assert snow3g.mulx(0x01, 0x1B) == 0x02
     assert snow3g.mulx(0x80, 0x1B) == 0x1B
     assert snow3g.mulxpow(0x01, 8, 0x1B) == 0x1B
@@ -50,8 +53,8 @@ def test_mulx_examples_from_definition():
 
 
 def test_s1_is_aes_column_with_bytes_reversed():
-    # S1 (coefficient rows (2,1,1,3), ...) is AES SubBytes + MixColumns on one
-    # column with the byte order reversed on input and output.
+    # S1 (coefficient rows (2,1,1,3), ...) is AES SubBytes and MixColumns on
+    # one column, with the byte order reversed on input and output
     for w in (0, 0x01234567, 0xDEADBEEF, 0xFFFFFFFF, 0x80402010):
         col = aes.mix_columns(aes.sub_bytes(w.to_bytes(4, "little") + bytes(12)))[:4]
         assert snow3g.S1(w) == int.from_bytes(col, "little")

@@ -1,3 +1,6 @@
+# =============================================================================
+# test_zuc.py   ZUC keystream and S-box structure
+# =============================================================================
 import pytest
 
 from bpe_model import gf, zuc
@@ -32,8 +35,8 @@ def test_sboxes_are_permutations():
 
 
 def test_s1_affine_equivalent_to_inversion():
-    # S1(x) = A * x^-1 + 0x55 in GF(2^8) mod x^8+x^7+x^3+x+1 (0x18B), A linear:
-    # a single wrong entry in the typed-in table would break this.
+    # S1(x) = A * x^-1 + 0x55 in GF(2^8) mod x^8+x^7+x^3+x+1 (0x18B) with A
+    # linear, so a single wrong entry in the typed-in table breaks this
     inv = [gf.inverse(x, 0x18B) for x in range(256)]
     cols = [zuc.S1[inv[1 << i]] ^ 0x55 for i in range(8)]
 

@@ -1,5 +1,5 @@
 # =============================================================================
-# aes.py   AES-128 CTR and CBC programs on T2, LB and T3
+# aes.py   AES-128 CTR and CBC step programs
 # =============================================================================
 from .. import aes, isa
 from ..isa import Lane, LbConfig, LaConfig, TableConfig
@@ -79,7 +79,7 @@ def round_length(lanes):
 
 
 # -----------------------------------------------------------------------------
-# Shared configurations
+# Common configurations
 # -----------------------------------------------------------------------------
 
 def lb(program, **fields):

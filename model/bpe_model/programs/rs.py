@@ -1,5 +1,5 @@
 # =============================================================================
-# rs.py   RS(255,239) decoding on LA, LB, T1, T2 and T3
+# rs.py   RS(255,239) decoding program in four runs
 # =============================================================================
 from .. import isa, rs
 from ..isa import Lane, LaConfig, LbConfig, TableConfig
@@ -129,7 +129,7 @@ def table_entries(lanes):
 
 
 # -----------------------------------------------------------------------------
-# Configuration helpers
+# Configuration shorthands
 # -----------------------------------------------------------------------------
 
 def la(program, **fields):
@@ -226,12 +226,11 @@ def counter_passes():
 
 def key_equation(lanes, base=0):
     """Reformulated inversionless Berlekamp-Massey algorithm (RiBM) of
-    Sarwate and Shanbhag ("High-speed architectures for Reed-Solomon
-    decoders", IEEE Transactions on VLSI Systems, 2001). Byte q of a 32-byte
-    array holds delta(31-q), so the high word starts as the reversed
-    syndromes and delta(0) sits in byte 15. LA takes its operands from T1.B
-    and LB from T2.B, because eight configurations per layer cannot name
-    every register file entry."""
+    "High-speed architectures for Reed-Solomon decoders", IEEE Transactions
+    on VLSI Systems, 2001. Byte q of a 32-byte array holds delta(31-q), so
+    the high word starts as the reversed syndromes and delta(0) sits in
+    byte 15. LA takes its operands from T1.B and LB from T2.B, because eight
+    configurations per layer cannot name every register file entry."""
     program = new_run(lanes, "rs_key_equation", base)
     for lane in range(lanes):
         program.table(isa.TABLE_T2, lane, COUNTER)
@@ -275,7 +274,7 @@ def key_equation(lanes, base=0):
     count_up = lb(program, in_sel=isa.IN_PRED_E0, op=isa.LB_PASS)
     count_flip = lb(program, in_sel=isa.IN_PRED_E1, op=isa.LB_SELK)
 
-    # start values: delta(24) = 1, theta = delta, gamma = 1, k = 0
+    # start values delta(24) = 1, theta = delta, gamma = 1 and k = 0
     prologue = Schedule()
     prologue.at(0, **read(0))
     prologue.at(2, **rf_write(0, RF_THETA_LOW, isa.WS_PBR), **read(0))
@@ -314,7 +313,7 @@ def key_equation(lanes, base=0):
     body.at(14, t2_en=1, t2_cfg=pass_a)
     body.at(15, t2_en=1, t2_cfg=pass_b, t2_blk=1, t1_en=1, t1_cfg=t1_high, loop=4)
 
-    # locator and evaluator word for the Chien search: delta(16) to delta(1)
+    # locator and evaluator word for the Chien search, delta(16) to delta(1)
     epilogue = Schedule()
     epilogue.at(0, **read(1))
     epilogue.at(1, la_en=1, la_cfg=load_b)

@@ -1,5 +1,5 @@
 # =============================================================================
-# stream.py   SNOW 3G and ZUC keystream on LB, T3 and T2
+# stream.py   SNOW 3G and ZUC keystream programs
 # =============================================================================
 from .. import isa, snow3g, zuc
 from ..isa import Lane, LbConfig, TableConfig
@@ -127,7 +127,8 @@ def snow_program(lanes, key, iv, words):
         alpha = (tables.SNOW_MUL_ALPHA, tables.SNOW_DIV_ALPHA, tables.SNOW_MUL_ALPHA)
         for lane in range(3):
             program.table(isa.TABLE_T2, lane, alpha[lane])
-        # T3 columns 2 and 3 stay zero once cleared: lane 2 reads entry 0 of MULalpha
+        # T3 columns 2 and 3 are cleared once from lane 2, which reads entry 0 of
+        # MULalpha (zero), and stay zero
         clear = [program.use(isa.LAYER_T3, TableConfig(
             lanes=[Lane(), Lane(), Lane(xsel=0, mask=0xF, dest=d), Lane()], src=1,
             in_sel=isa.IN_RF, raddr=ZERO_RF, colmode=1)) for d in (2, 3)]

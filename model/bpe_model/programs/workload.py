@@ -1,5 +1,5 @@
 # =============================================================================
-# workload.py   full-load program: CRC-32, AES-128 CTR and RS
+# workload.py   full-load program of CRC-32, AES-128 CTR and RS
 # =============================================================================
 import random
 
@@ -156,7 +156,7 @@ def add_rs(program, pairs, seed):
     def merge(index, **fields):
         program.steps[index] = program.steps[index].merge(isa.Step(**fields))
 
-    # prologue: R0 of T3 cleared, then C, O = 0 and the first symbols. LA
+    # Prologue clears R0 of T3, then loads C, O = 0 and the first symbols. LA
     # waits for step 5, which executes eight cycles after a start that
     # follows the LA_POLY write at once.
     for col in range(4):
@@ -165,7 +165,7 @@ def add_rs(program, pairs, seed):
     merge(6, la_en=1, la_cfg=clear)
     merge(7, la_en=1, la_cfg=first)
 
-    # middle rounds. The symbol read at step 1 and its copy into the register
+    # Middle rounds. The symbol read at step 1 and its copy into the register
     # file at step 3 fit between the round key's use at step 0 and its read
     # two steps before the end of the round.
     body = dict(program.registers)[isa.loop_start_address(0)] - program.base
