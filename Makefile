@@ -283,7 +283,7 @@ ci-flow: scan-stitch
 	done
 	! grep -E 'STA-[0-9]+.*(not found|matches no|no objects)' $(LOGS)/ci_design_func.log $(LOGS)/ci_design_scan_shift.log
 
-early: place
+early: place macro-views
 	signoff run signoff/bpe.toml --early $(DB)/place.def
 
 # ----------------------------------------------------------------------------
@@ -301,6 +301,7 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	tests/floorplan_check_bad.sh
 	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory macro-views
 	signoff run signoff/bpe.toml --early $(DB)/scan_stitch.def --out $(BUILD)/signoff_early
 
 clean:
