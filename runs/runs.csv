@@ -1,4 +1,6 @@
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,core_area_um2,notes
+pl01a,2026-12-25,88326f0,place,35.9,0,,,,32189,LANES 4 trial placement: 69473 cells; worst u_t1.rf_want to u_la.o_reg
+pl01b,2026-12-25,8d2e066,place,25.7,0,,,,29209,LANES 3 placement: 67439 cells; LANES set to 3
 pd01,2026-12-25,uncommitted,cts,,,,,,29641,tree built with memory clock pins cut off and left on clk; memories kept on clk
 pd02,2026-12-25,uncommitted,route,15.9,0,8.9,1573,163,29514,flow figures on extracted wires; M8 and M9 straps 0.9 um apart break the 1.0 um wide-wire spacing
 pd03,2026-12-25,uncommitted,final,22.3,0,9.4,2823,0,29514,sign-off timing and layout groups; scan_out[7] without port buffer
