@@ -771,14 +771,14 @@ notch edges included.
 
 .. table:: Outline at LANES = 3 (from the first synthesis)
 
-   ==========================  ==================
+   ==========================  ================================
    Item                        Value
-   ==========================  ==================
+   ==========================  ================================
    Synthesized cells, macros   9,094 + 4,926 um2
    L-shaped core needed        29,209 um2
    Die bounding box            258.768 x 162.000 um
    Notch                       x > 129.384 um and y > 81.000 um
-   ==========================  ==================
+   ==========================  ================================
 
 The macros are placed from the data flow as the table below gives. Macros keep
 a 2 um halo, are placed on the manufacturing grid, are never rotated by 90
@@ -819,3 +819,44 @@ left out, which leaves twelve bumps. The bump map is generated from the
 floorplan database by the flow, and its feed points on M9 are sign-off's power
 sources. Static drop must stay within 2.4% of the supply at full-load power,
 which is 3% at 1.25 times that power.
+
+10. RTL freeze
+==============
+
+The RTL is frozen at the commit that adds this section. Coverage of the ten
+testbench runs was then 99.8% of lines and 99.6% of branches. From here on an
+RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit.
+
+The frozen outline is that of 48% starting utilization of the synthesized
+netlist and macros over the L-shaped core, as the table below gives. The
+flow holds it fixed (``DIE_WIDTH_UM`` and ``DIE_HEIGHT_UM``), and sign-off
+holds the layout to it as goals.
+
+.. table:: Frozen outline
+
+   ======================  ===================================
+   Item                    Value
+   ======================  ===================================
+   Die bounding box        258.768 x 162.000 um (ratio 1.597)
+   Die area of the L       31,440 um2
+   Core area of the L      29,641 um2
+   Notch (die)             x > 129.384 um, y > 81.000 um
+   Core margin             2.16 um on every edge
+   ======================  ===================================
+
+The bumps are placed as the table below gives (centres in die coordinates,
+16 um pads on a 50 um grid).
+
+.. table:: Bump map
+
+   ====  ========  =========  ====  ========  =========
+   Net   x (um)    y (um)     Net   x (um)    y (um)   
+   ====  ========  =========  ====  ========  =========
+   VDD    248.768     10.000  VSS    248.768     60.000
+   VSS    198.768     10.000  VDD    198.768     60.000
+   VDD    148.768     10.000  VSS    148.768     60.000
+   VSS     98.768     10.000  VDD     98.768     60.000
+   VDD     48.768     10.000  VSS     48.768     60.000
+   VSS     98.768    110.000  VDD     48.768    110.000
+   ====  ========  =========  ====  ========  =========

@@ -107,3 +107,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped after the floorplan and the chains stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Frozen outline
+# ----------------------------------------------------------------------------
+
+# The outline of the RTL freeze: the die's bounding box may not grow.
+[[goal]]
+figure = "die_width_um"
+max    = 258.768
+
+[[goal]]
+figure = "die_height_um"
+max    = 162.0
