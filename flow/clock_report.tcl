@@ -40,6 +40,17 @@ proc report_clock_trees {} {
         }
         puts [format "  %-6s %-12s %6s %8.1f" $corner offset "" [expr {[lindex $means 0] - [lindex $means 1]}]]
     }
+    puts "Unit clock gates (ps, arrival at the clock pin midway between early and late)"
+    puts [format "  %-26s %8s %8s" gate {*}$::env(CORNERS)]
+    foreach gate [get_cells -hierarchical *u_gate.u_icg] {
+        set arrivals {}
+        foreach corner $::env(CORNERS) {
+            with_output_to_variable arrival { report_arrival -scene $corner -digits 3 [get_pins [get_full_name $gate]/CLK] }
+            regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> early late
+            lappend arrivals [format %.1f [expr {($early + $late) / 2.0}]]
+        }
+        puts [format "  %-26s %8s %8s" [get_full_name $gate] {*}$arrivals]
+    }
     foreach corner $::env(CORNERS) {
         report_clock_skew -setup -scenes $corner -digits 1
     }

@@ -106,6 +106,8 @@ export POST_CTS_TCL              = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING    = 1
 export BPE_SDC                   = $(SDC_FILE)
 
+# Repairs from the tree on aim 10 ps past zero, of which routing takes up to
+# 8 ps of hold at FF.
 export SETUP_SLACK_MARGIN        = 10
 export HOLD_SLACK_MARGIN         = 10
 
