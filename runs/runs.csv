@@ -10,3 +10,4 @@ pd06,2026-12-25,uncommitted,final,25.5,0,9.5,2798,0,29514,tie net renamed in the
 pd07,2026-12-25,uncommitted,final,21.6,0,8.4,914,0,29641,outline frozen at 258.768 x 162.000 um; whole sign-off recorded: 27 checks pass; gatesim fails only on stale pending rows
 pd08,2026-12-25,uncommitted,global-place,,,,,,29641,unit regions for T2 T3 LB and the register block refused by the placer (regions closed to all other cells); dropped
 pd09,2026-12-25,uncommitted,final,21.6,0,8.4,914,0,29641,clock wire estimate on M4 and M3; stale pending rows removed; SIGNOFF PASS with 28 checks and figures recorded
+bench01,2026-12-25,b98dfa6,gatesim,,,,,,,cases relied on zero-started memories; generator writes every entry; gatesim passes on the synthesized netlist
