@@ -1946,9 +1946,16 @@ module bpe_tb;
     wait_halted(8, "CRC frames that pause after their first beat");
     check_register(CRC_LAST_ADDRESS, 32'(result));
 
-    // CRC_CLEAR while halted drops the first beat of an unfinished frame
+    // The halted funnel takes two beats, also when the second comes later,
+    // and CRC_CLEAR drops them
+    input_queue.push_back({1'b0, 16'hFFFF, random_word(test_random)});
+    wait_cycles(12);
     input_queue.push_back({1'b0, 16'hFFFF, random_word(test_random)});
     wait_cycles(24);
+    if (input_queue.size() != 0) begin
+      error($sformatf("the halted CRC funnel took %0d of two beats", 2 - input_queue.size()));
+      input_queue.delete();
+    end
     write_register(CTRL_ADDRESS, CTRL_CRC_STREAM | 32'h10);
     write_register(CTRL_ADDRESS, CTRL_START | CTRL_CRC_STREAM);
     data = random_word(test_random);
