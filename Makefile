@@ -223,6 +223,49 @@ do-final:
 	cp $(RESULTS)/6_final.gds $(DB)/final.gds
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF          = $(BUILD)/handoff
+HANDOFF_CORNERS  = SS TT FF
+HANDOFF_MODES    = func scan_shift
+HANDOFF_VIEWS    = $(HANDOFF)/bpe.gds $(HANDOFF)/bpe.v $(HANDOFF)/bpe.lef \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bpe_$(corner).lib $(HANDOFF)/bpe_$(corner).spef) \
+                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/bpe_$(mode).sdc)
+HANDOFF_RUN      = PLATFORM_DIR=$(PLATFORM_DIR) ODB_IN=$(DB)/final.odb HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/handoff.tcl
+
+# The views are written from the saved final layout and run no flow stage.
+# The stages hash the constraints, so a prerequisite on final would rebuild
+# the layout from synthesis after any edit there.
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/bpe.gds: $(DB)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/bpe.v: $(DB)/final.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/bpe.lef: $(DB)/final.odb flow/handoff.tcl
+	@mkdir -p $(HANDOFF)/logs
+	HANDOFF_VIEW=abstract $(HANDOFF_RUN) > $(HANDOFF)/logs/bpe.lef.log 2>&1 \
+	    || (tail -5 $(HANDOFF)/logs/bpe.lef.log; false)
+
+# Each corner has a session of its own, because with several corners loaded
+# every view gets the slow clock-to-output.
+$(HANDOFF)/bpe_%.lib $(HANDOFF)/bpe_%.spef: $(DB)/final.odb flow/handoff.tcl $(CONSTRAINTS)
+	@mkdir -p $(HANDOFF)/logs
+	HANDOFF_VIEW=timing HANDOFF_CORNER=$* $(HANDOFF_RUN) > $(HANDOFF)/logs/bpe_$*.log 2>&1 \
+	    || (tail -5 $(HANDOFF)/logs/bpe_$*.log; false)
+
+# The constraints as sign-off reads them, at the slow corner
+$(HANDOFF)/bpe_%.sdc: $(HANDOFF)/bpe_SS.spef flow/handoff.tcl $(CONSTRAINTS)
+	HANDOFF_VIEW=constraints HANDOFF_CORNER=SS HANDOFF_MODE=$* $(HANDOFF_RUN) > $(HANDOFF)/logs/bpe_$*.sdc.log 2>&1 \
+	    || (tail -5 $(HANDOFF)/logs/bpe_$*.sdc.log; false)
+
+# ----------------------------------------------------------------------------
 # Pictures and sign-off
 # ----------------------------------------------------------------------------
 
