@@ -11,3 +11,4 @@ pd07,2026-12-25,uncommitted,final,21.6,0,8.4,914,0,29641,outline frozen at 258.7
 pd08,2026-12-25,uncommitted,global-place,,,,,,29641,unit regions for T2 T3 LB and the register block refused by the placer (regions closed to all other cells); dropped
 pd09,2026-12-25,uncommitted,final,21.6,0,8.4,914,0,29641,clock wire estimate on M4 and M3; stale pending rows removed; SIGNOFF PASS with 28 checks and figures recorded
 bench01,2026-12-25,b98dfa6,gatesim,,,,,,,cases relied on zero-started memories; generator writes every entry; gatesim passes on the synthesized netlist
+clean01,2026-12-25,2a285c6,signoff,21.6,0,8.4,914,0,29641,make signoff from a clean clone: SIGNOFF PASS 29 checks; project checks 13 of 13; final DEF identical to pd09
