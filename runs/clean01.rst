@@ -2,9 +2,9 @@
 .. clean01.rst   make signoff from a clean checkout
 .. ============================================================================
 
-=========================================
+===========================================
 clean01: make signoff from a clean checkout
-=========================================
+===========================================
 
 1. Run
 ======
