@@ -22,16 +22,16 @@ stage, not a make target.
 The tree builder's own summary and the latencies at the memory clock pins
 (slow corner, early and late with derates) are given below.
 
-=============================  ====================  ====================
-Figure                         Pins cut off          Pins on ``clk``
-=============================  ====================  ====================
-``clk`` sinks                  10,568                10,579
-``clk`` latency (tree summary) 305.6 to 320.2 ps     311.9 to 327.9 ps
-``clk`` skew (tree summary)    14.6 ps               16.0 ps
-Tree levels                    6 to 7                6 to 8
-Memory clock pins              not clocked           285.2 to 342.6 ps
-Flip-flop clock pins           \-                    277.3 to 344.3 ps
-=============================  ====================  ====================
+================================  ====================  ====================
+Figure                            Pins cut off          Pins on ``clk``
+================================  ====================  ====================
+``clk`` sinks                     10,568                10,579
+``clk`` latency (tree summary)    305.6 to 320.2 ps     311.9 to 327.9 ps
+``clk`` skew (tree summary)       14.6 ps               16.0 ps
+Tree levels                       6 to 7                6 to 8
+Memory clock pins                 not clocked           285.2 to 342.6 ps
+Flip-flop clock pins              \-                    277.3 to 344.3 ps
+================================  ====================  ====================
 
 With the pins on ``clk``, each memory got a leaf buffer of its own
 (``BUFx12f``) at the level of the register leaves, and its clock arrived
