@@ -53,7 +53,7 @@ stream output a ``clk`` flip-flop, through a buffer.
 4. Power
 ========
 
-The bumps of the specification's bump map (section 10) feed the M9 mesh
+The bumps of the specification's bump map (section 11) feed the M9 mesh
 directly above them. The full-load power of run pd09 is 33.6 mW at TT,
 of which 24.9 mW is the memories' assumed power, so the figure is an
 estimate. Static drop at full load is 1.45% of the supply with those bumps.

@@ -820,7 +820,20 @@ floorplan database by the flow, and its feed points on M9 are sign-off's power
 sources. Static drop must stay within 2.4% of the supply at full-load power,
 which is 3% at 1.25 times that power.
 
-10. RTL freeze
+10. Sign-off
+============
+
+The block is signed off as one flat level by the installed sign-off command,
+configured in ``signoff/bpe.toml`` on top of the locked limits. Because the
+block has no hardened partition, the flat timing across a hierarchy that a
+hierarchical design needs does not apply. The project's own scripts
+(``checks/``) cover what the command does not measure: a scan shift through
+every chain, a four-state reset simulation with the simulator, the SLVT share,
+the share of flip-flops behind clock gates, the clock trees' insertion delay,
+skew and offset, utilization over the L, the three workload power figures
+with each run's own activity, the memory enable counts, and the IR map.
+
+11. RTL freeze
 ==============
 
 The RTL is frozen at the commit that adds this section. Coverage of the ten
