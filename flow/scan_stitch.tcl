@@ -150,6 +150,15 @@ puts [format "  core chains differ by %d cells (%.2f %%)" [expr {$longest - $sho
 # Global placement stops at some overflow and leaves a few cells in the notch
 # keep-out. Legal positions here let the floorplan check hold every cell to
 # the L before repair.
+
+# The density cap of the corner band (notch.tcl) serves global placement
+# alone. The legalizer counts the fixed taps under a capped blockage as
+# misplaced, so the cap is removed ahead of it.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 detailed_placement
 check_placement
 

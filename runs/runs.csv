@@ -12,3 +12,6 @@ pd08,2026-12-25,uncommitted,global-place,,,,,,29641,unit regions for T2 T3 LB an
 pd09,2026-12-25,uncommitted,final,21.6,0,8.4,914,0,29641,clock wire estimate on M4 and M3; stale pending rows removed; SIGNOFF PASS with 28 checks and figures recorded
 bench01,2026-12-25,b98dfa6,gatesim,,,,,,,cases relied on zero-started memories; generator writes every entry; gatesim passes on the synthesized netlist
 clean01,2026-12-25,2a285c6,signoff,21.6,0,8.4,914,0,29641,make signoff from a clean clone: SIGNOFF PASS 29 checks; project checks 13 of 13; final DEF identical to pd09
+pd10,2026-12-25,uncommitted,global-route,6.9,0,10.6,430,,29641,placement band capped at 35% from 18 um west to 9 um east of the notch corner: overflow halved and moved to the strap columns east of the band
+pd11,2026-12-25,uncommitted,final,33.1,0,6.9,236,0,29641,band widened to 22 um east of the corner: global route overflow 914 to 236 tracks with setup +13.8 ps; sign-off timing and layout pass; overflow not cleared and flow files restored
+pd12,2026-12-25,uncommitted,global-route,-29.7,-2597.1,11.8,535,,29641,second band capped at 45% west of the first: cells pushed above the T2 row and setup fails on u_t1.rf_want to u_la.o_reg; dropped
