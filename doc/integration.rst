@@ -36,7 +36,7 @@ assume.
    ========================  ==============================================================
 
 The block balances its two clock trees to within 30 ps of each other. Their
-insertion delay is 300 to 313 ps at SS and 156 to 165 ps at FF (run pd09),
+insertion delay is 308 to 316 ps at SS and 163 to 171 ps at FF (run pd13),
 which the SoC clock tree must allow for at the block's clock pins.
 
 3. Ports
@@ -54,9 +54,9 @@ stream output a ``clk`` flip-flop, through a buffer.
 ========
 
 The bumps of the specification's bump map (section 11) feed the M9 mesh
-directly above them. The full-load power of run pd09 is 33.6 mW at TT,
+directly above them. The full-load power of run pd13 is 34.1 mW at TT,
 of which 24.9 mW is the memories' assumed power, so the figure is an
-estimate. Static drop at full load is 1.45% of the supply with those bumps.
+estimate. Static drop at full load is 1.54% of the supply with those bumps.
 
 5. Hand-off views
 =================
