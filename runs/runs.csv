@@ -16,3 +16,4 @@ pd10,2026-12-25,uncommitted,global-route,6.9,0,10.6,430,,29641,placement band ca
 pd11,2026-12-25,uncommitted,final,33.1,0,6.9,236,0,29641,band widened to 22 um east of the corner: global route overflow 914 to 236 tracks with setup +13.8 ps; sign-off timing and layout pass; overflow not cleared and flow files restored
 pd12,2026-12-25,uncommitted,global-route,-29.7,-2597.1,11.8,535,,29641,second band capped at 45% west of the first: cells pushed above the T2 row and setup fails on u_t1.rf_want to u_la.o_reg; dropped
 pd13,2026-12-25,0873c8d,signoff,33.1,0,6.9,236,0,29641,corner density band adopted; whole sign-off PASS with figures recorded; project checks 13 of 13
+clean02,2026-12-25,fed481a,signoff,33.1,0,6.9,236,0,29641,make signoff from a clean clone: SIGNOFF PASS 29 checks with the recorded figures; project checks 13 of 13; final DEF identical to pd13
