@@ -104,3 +104,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_crc_bytes_per_lane_cycle"
 min    = 0.99
+
+# Frozen outline at 48% starting utilization over the L: the bounding box of
+# the die, 258.768 x 162.000 um, notch included.
+[[goal]]
+figure = "die_area_um2"
+max    = 41921
