@@ -63,12 +63,24 @@ lib   = "$build/views/fakeram7_128x64.lib"
 model = ["tb/models/fakeram7_128x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Power window
+# ----------------------------------------------------------------------------
+
+# Power and static drop are taken over the full-load window of the workload
+# run, between its marks 1 and 2, whose rising clk edges the bench prints in
+# ns. Host programming and table loading before it are left out. The
+# project's power check uses the same window.
+[power]
+workload = "test=workload"
+from_ns  = "window_from_ns"
+to_ns    = "window_to_ns"
+
+# ----------------------------------------------------------------------------
 # Supply
 # ----------------------------------------------------------------------------
 
 # Feed points on the M9 straps under each bump pad, as flow/bumps.tcl writes
 # them from the floorplan (make bumps-check compares the two).
-[power]
 sources.VDD = [
     ["M9", 255.660,  10.000], ["M9", 250.660,  10.000], ["M9", 245.660,  10.000], ["M9", 155.660,  10.000],
     ["M9", 150.660,  10.000], ["M9", 145.660,  10.000], ["M9",  55.660,  10.000], ["M9",  50.660,  10.000],

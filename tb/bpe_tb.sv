@@ -2576,6 +2576,14 @@ module bpe_tb;
         end
         OP_MARK: begin
           $display("MARK %0d %0d", argument, cycle);
+          // Marks 1 and 2 bound a case's steady window. The window's ends
+          // are the rising clk edges of the marked cycles, in ns, which the
+          // power analysis takes as its window.
+          if (argument == 1) begin
+            $display("FIGURE window_from_ns %0.3f", real'(edge_ps(cycle)) / 1000.0);
+          end else if (argument == 2) begin
+            $display("FIGURE window_to_ns %0.3f", real'(edge_ps(cycle)) / 1000.0);
+          end
           crc_mark_index = crc_result_edges.size();
         end
         OP_CRC_FIGURE: begin
@@ -2609,6 +2617,12 @@ module bpe_tb;
   // ==========================================================================
   // Main sequence
   // ==========================================================================
+
+  // Time of the rising clk edge that starts cycle n (the first edge comes
+  // after the low half of the period)
+  function automatic longint edge_ps(longint n);
+    return longint'(period_ps - period_ps / 2) + (n - 1) * longint'(period_ps);
+  endfunction
 
   task automatic clock_generator();
     forever begin
