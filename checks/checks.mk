@@ -105,9 +105,10 @@ check-utilization:
 # Workload power and memory enables
 # ----------------------------------------------------------------------------
 
-# The memories' views are the sign-off copies without power groups.
+# The memories' views are the sign-off copies without power groups. The
+# log holds each workload's window, clock gates and enable counts as well.
 check-power: $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) $(MACRO_VIEWS) $(CHECKS_SPEF)
-	$(call run_check,power,for workload in $(CHECKS_WORKLOADS); do \
+	$(call run_check,power,(for workload in $(CHECKS_WORKLOADS); do \
 	    rm -f $(CHECKS_BUILD)/power/$$workload/power.json; \
 	    $(CHECKS_ENV) python3 checks/workload_activity.py --netlist $(CHECKS_NETLIST) --models $(CHECKS_CELL_MODELS) \
 	        --workload $$workload --work $(CHECKS_BUILD)/power/$$workload \
@@ -116,7 +117,7 @@ check-power: $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) $(MACRO_VIEWS) $(CHECKS_SPE
 	        CHECK_ACTIVITY=$(CHECKS_BUILD)/power/$$workload/pins.saif \
 	        CHECK_POWER_JSON=$(CHECKS_BUILD)/power/$$workload/power.json \
 	        $(CHECK_PNR_RUN) checks/power.tcl > $(CHECKS_BUILD)/power/$$workload/power.log 2>&1; \
-	    done; python3 checks/power_report.py --folder $(CHECKS_BUILD)/power)
+	    done; python3 checks/power_report.py --folder $(CHECKS_BUILD)/power --table $(CHECKS_BUILD)/power/table.rst))
 
 # ----------------------------------------------------------------------------
 # IR map

@@ -18,20 +18,25 @@ import sys
 folder = sys.argv[1]
 power = {group: {"internal": 0.0, "switching": 0.0, "leakage": 0.0, "total": 0.0}
          for group in ("Sequential", "Combinational", "Clock", "Macro", "Pad")}
-power["Sequential"]["total"] = 0.02
-power["Total"] = {"internal": 0.0, "switching": 0.0, "leakage": 0.0, "total": 0.02}
+power["Sequential"].update(internal=0.02, total=0.02)
+power["Total"] = {"internal": 0.02, "switching": 0.0, "leakage": 0.0, "total": 0.02}
 enables = {"workload": {"u_t1.g_lane[0].u_ram.u_macro": 900, "u_t2.g_lane[0].u_ram.u_macro": 900,
                         "u_t3.g_lane[0].u_ram.u_macro": 900},
            "crc_only": {"u_t1.g_lane[0].u_ram.u_macro": 900, "u_t2.g_lane[0].u_ram.u_macro": 0,
                         "u_t3.g_lane[0].u_ram.u_macro": 12},
            "idle": {"u_t1.g_lane[0].u_ram.u_macro": 0, "u_t2.g_lane[0].u_ram.u_macro": 5,
                     "u_t3.g_lane[0].u_ram.u_macro": 0}}
+window = {"from_ns": 0.445, "to_ns": 889.445, "from_ps": 445, "to_ps": 889445, "from_cycle": 1,
+          "to_cycle": 1001, "cycles": 1000, "period_ps": 889}
+gates = {"u_t1.u_gate.u_icg": {"flops": 90, "open_cycles": 1000, "closed_cycles": 0}}
 for workload, counts in enables.items():
     os.makedirs(os.path.join(folder, workload))
-    macros = {name: {"master": "fakeram7_256x32", "enabled_cycles": count, "unknown_cycles": 0}
+    macros = {name: {"master": "fakeram7_256x32", "unit": name.split(".")[0], "table": True,
+                     "enabled_cycles": count, "unknown_cycles": 0}
               for name, count in counts.items()}
-    json.dump({"workload": workload, "window_cycles": 1000, "period_ps": 889, "pin_coverage": 1.0,
-               "activity": "", "macros": macros}, open(os.path.join(folder, workload, "activity.json"), "w"))
+    json.dump({"workload": workload, "window": window, "window_cycles": 1000, "period_ps": 889,
+               "pin_coverage": 1.0, "activity": "", "flops": 100, "clock_gates": gates, "macros": macros},
+              open(os.path.join(folder, workload, "activity.json"), "w"))
     json.dump(power, open(os.path.join(folder, workload, "power.json"), "w"))
 PYTHON
 
@@ -44,6 +49,7 @@ grep -q '^RESULT power idle share .*| FAIL$' "$work/run.log"
 grep -q '^RESULT power CRC-only share .*| FAIL$' "$work/run.log"
 grep -q '^RESULT memory enables idle .*| FAIL$' "$work/run.log"
 grep -q '^RESULT memory enables CRC-only .*| FAIL$' "$work/run.log"
+grep -q '^RESULT memory enables full load .*| PASS$' "$work/run.log"
 
 # A missing run fails too.
 rm -r "$work/idle"

@@ -37,6 +37,7 @@ run_test clock_tree_bad "$layout" "$spef" "$work/clock_tree"
 run_test utilization_bad "$placed_layout" "$work/utilization"
 run_test power_bad "$work/power"
 run_test memory_enable_bad "$netlist" "$work/memory_enable"
+run_test power_window_bad "$netlist" "$work/power_window"
 run_test ir_map_bad "$layout" "$work/ir_map"
 
 echo "$passed passed, $failed failed"
