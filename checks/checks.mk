@@ -18,10 +18,10 @@ CHECKS_SYNTH_NETLIST  = $(BUILD)/synth/bpe.v
 CHECKS_CELL_MODELS    = $(CHECKS_BUILD)/models/files.f
 CHECKS_IR_FOLDER     ?= build/signoff/bpe/ir
 
-CHECKS_CLOCK_RUNS     = SS_func FF_func SS_scan_shift FF_scan_shift
+CHECKS_CLOCK_RUNS     = SS_func TT_func FF_func SS_scan_shift TT_scan_shift FF_scan_shift
 CHECKS_WORKLOADS      = workload crc_only idle
 CHECKS_NAMES          = scan_shift xstate_rtl xstate_netlist vt_mix clock_gating \
-                        $(addprefix clock_tree_,$(CHECKS_CLOCK_RUNS)) utilization power ir_map
+                        $(addprefix clock_tree_,$(CHECKS_CLOCK_RUNS)) utilization power ir_map paths
 
 # The mission-mode constraints hold scan_en at 0 unless SCAN_EN_FREE is set.
 CHECKS_ENV            = env -u SCAN_EN_FREE PLATFORM_DIR=$(PLATFORM_DIR) CELL_MODELS=$(CHECKS_CELL_MODELS) \
@@ -53,6 +53,7 @@ $(CHECKS_CELL_MODELS): checks/cell_models.sh $(wildcard tb/models/fakeram*.sv)
 	checks/cell_models.sh $(PLATFORM_DIR)/verilog/stdcell tb/models $(dir $@)
 
 $(CHECKS_BUILD)/final.spef: $(CHECKS_DEF) checks/extract.tcl
+	@mkdir -p $(dir $@)
 	DEF_IN=$< SPEF_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_PNR_RUN) checks/extract.tcl > $@.log 2>&1 \
 	    || (tail -5 $@.log; false)
 
@@ -87,10 +88,12 @@ check-clock_gating:
 check-clocks: $(addprefix check-clock_tree_,$(CHECKS_CLOCK_RUNS))
 
 # One corner and mode a run, named CORNER_MODE
+check_mode = $(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1))
+
 check-clock_tree_%: $(CHECKS_SPEF)
 	$(call run_check,clock_tree_$*,$(CHECKS_ENV) DEF_IN=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF) \
-	    CHECK_CORNER=$(firstword $(subst _, ,$*)) CHECK_MODE=$(patsubst SS_%,%,$(patsubst FF_%,%,$*)) \
-	    CHECK_SDC=constraints/bpe_$(patsubst SS_%,%,$(patsubst FF_%,%,$*)).sdc \
+	    CHECK_CORNER=$(firstword $(subst _, ,$*)) CHECK_MODE=$(call check_mode,$*) \
+	    CHECK_SDC=constraints/bpe_$(call check_mode,$*).sdc \
 	    $(CHECK_PNR_RUN) checks/clock_tree.tcl)
 
 # The floorplan check holds utilization to its planned window. It reads the
@@ -148,3 +151,5 @@ signoff:
 	@status=0; signoff run signoff/bpe.toml || status=$$?; \
 	    $(MAKE) --no-print-directory checks || status=1; \
 	    exit $$status
+
+include checks/paths.mk
