@@ -40,15 +40,19 @@ proc tree_of {clock} {
             set cell [get_cells -of_objects $pin]
             set reference [get_property $cell ref_name]
             set cell_pin [get_property [get_property $pin liberty_port] name]
-            if {[regexp {^(BUF|INV|HB|CKINV)} $reference] || ([string match ICG* $reference] && $cell_pin eq "CLK")} {
-                foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-                    lappend pins $output
-                    lappend queue [get_nets -of_objects $output]
-                }
-            } elseif {[regexp {^(SDF|DFF|fakeram)} $reference]} {
+            if {[regexp {^(SDF|DFF|fakeram)} $reference] || ([string match ICG* $reference] && $cell_pin ne "CLK")} {
                 lappend sinks $pin
-            } else {
-                puts "note: $clock reaches [get_full_name $pin] ($reference)"
+                continue
+            }
+
+            # Buffers, inverters and clock gates pass the clock on. Any other
+            # cell (a mux or a gate) is followed too, and named.
+            if {!([regexp {^(BUF|INV|HB|CKINV)} $reference] || [string match ICG* $reference])} {
+                puts "note: $clock passes through [get_full_name $pin] ($reference)"
+            }
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                lappend pins $output
+                lappend queue [get_nets -of_objects $output]
             }
         }
     }

@@ -32,13 +32,6 @@ foreach library $macro_libs {
 read_def $::env(DEF_IN)
 
 # ----------------------------------------------------------------------------
-# Constraints
-# ----------------------------------------------------------------------------
-
-read_sdc $::env(CHECK_SDC)
-set_propagated_clock [all_clocks]
-
-# ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
@@ -49,3 +42,12 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     source $platform/setRC.tcl
     estimate_parasitics -placement
 }
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Read after the parasitics, so that the port budgets measure the clock
+# arrivals with the routed wires.
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
