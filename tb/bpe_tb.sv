@@ -478,6 +478,17 @@ module bpe_tb;
   int           crc_mark_index;
   longint       output_beats;
 
+  // Host cost of each codeword between marks 3 and 4
+  longint       codeword_from_cycle;
+  longint       codeword_from_writes;
+  longint       codeword_from_reads;
+  longint       codeword_from_polls;
+  longint       status_polls;
+  longint       codeword_writes [$];
+  longint       codeword_reads [$];
+  longint       codeword_polls [$];
+  longint       codeword_cycles [$];
+
   function automatic string beat_text(input logic [144:0] beat);
     return $sformatf("data %h keep %h last %0d", beat[127:0], beat[143:128], beat[144]);
   endfunction
@@ -2433,6 +2444,67 @@ module bpe_tb;
     end
   endtask
 
+  // Every completed host transfer counts, STATUS polls included. The cycles
+  // run from the mark before the first access to the return of the last read.
+  task automatic codeword_mark(input logic [31:0] argument, input int line);
+    if (argument == 3) begin
+      if (codeword_from_cycle >= 0) begin
+        error($sformatf("line %0d: mark 3 while a codeword is open", line));
+      end
+      codeword_from_cycle = cycle;
+      codeword_from_writes = write_done;
+      codeword_from_reads = read_done;
+      codeword_from_polls = status_polls;
+      return;
+    end
+    if (codeword_from_cycle < 0) begin
+      error($sformatf("line %0d: mark 4 without mark 3", line));
+      return;
+    end
+    codeword_writes.push_back(write_done - codeword_from_writes);
+    codeword_reads.push_back(read_done - codeword_from_reads);
+    codeword_polls.push_back(status_polls - codeword_from_polls);
+    codeword_cycles.push_back(cycle - codeword_from_cycle);
+    codeword_from_cycle = -1;
+    $display("NOTE codeword %0d: %0d host writes, %0d host reads (%0d STATUS polls), %0d cycles",
+             codeword_cycles.size(), codeword_writes[$], codeword_reads[$], codeword_polls[$], codeword_cycles[$]);
+  endtask
+
+  // The first codeword also loads the tables and steps. The last stands for
+  // one codeword with the decoder resident.
+  task automatic codeword_figures(input int line);
+    int  count;
+    real writes;
+    real reads;
+    real cycles;
+    if (codeword_from_cycle >= 0) begin
+      error($sformatf("line %0d: the case ends inside a codeword", line));
+    end
+    count = codeword_cycles.size();
+    if (count == 0) begin
+      return;
+    end
+    writes = 0.0;
+    reads = 0.0;
+    cycles = 0.0;
+    for (int index = 0; index < count; index++) begin
+      writes = writes + real'(codeword_writes[index]);
+      reads = reads + real'(codeword_reads[index]);
+      cycles = cycles + real'(codeword_cycles[index]);
+    end
+    $display("FIGURE rs_codeword_cycles %0d", codeword_cycles[$]);
+    $display("FIGURE rs_codeword_host_writes %0d", codeword_writes[$]);
+    $display("FIGURE rs_codeword_host_reads %0d", codeword_reads[$]);
+    $display("FIGURE rs_codeword_status_polls %0d", codeword_polls[$]);
+    $display("FIGURE rs_first_codeword_host_writes %0d", codeword_writes[0]);
+    $display("FIGURE rs_first_codeword_host_reads %0d", codeword_reads[0]);
+    $display("FIGURE rs_first_codeword_cycles %0d", codeword_cycles[0]);
+    $display("FIGURE rs_mean_codeword_host_writes %0.1f", writes / real'(count));
+    $display("FIGURE rs_mean_codeword_host_reads %0.1f", reads / real'(count));
+    $display("FIGURE rs_mean_codeword_cycles %0.1f", cycles / real'(count));
+    $display("FIGURE rs_codewords %0d", count);
+  endtask
+
   task automatic wait_done(input logic [255:0] command, input int line);
     longint      limit;
     longint      start;
@@ -2443,6 +2515,7 @@ module bpe_tb;
     if (command[240]) begin
       forever begin
         read_transfer(STATUS_ADDRESS, 0, transfer);
+        status_polls = status_polls + 1;
         if (transfer.resp != OKAY) begin
           error($sformatf("line %0d: STATUS read answered %0d", line, transfer.resp));
           return;
@@ -2585,6 +2658,9 @@ module bpe_tb;
             $display("FIGURE window_to_ns %0.3f", real'(edge_ps(cycle)) / 1000.0);
           end
           crc_mark_index = crc_result_edges.size();
+          if (argument == 3 || argument == 4) begin
+            codeword_mark(argument, line);
+          end
         end
         OP_CRC_FIGURE: begin
           crc_figure(line);
@@ -2596,6 +2672,7 @@ module bpe_tb;
           // Late or extra beats
           wait_queue(1'b1, 2000, line);
           wait_cycles(64);
+          codeword_figures(line);
           $display("NOTE case %s: %0d commands, %0d beats in, %0d beats out, %0d cycles", path, index, input_beats,
                    output_beats, cycle - start);
           if (input_queue.size() != 0) begin
@@ -2691,6 +2768,8 @@ module bpe_tb;
     split_crc_results = 1'b0;
     crc_mark_index = 0;
     output_beats = 0;
+    codeword_from_cycle = -1;
+    status_polls = 0;
     reads_outstanding = 0;
     writes_outstanding = 0;
     address_beats_taken = 0;

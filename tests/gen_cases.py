@@ -521,11 +521,33 @@ def load_run(case, run, entries):
     case.load_program(pending, entries)
 
 
+# Host write groups of the RS runs, by address
+RS_WRITE_GROUPS = (
+    ("tables", lambda address: address >= isa.TABLE_BASE),
+    ("steps", lambda address: isa.PROGRAM_BASE <= address < isa.PAYLOAD_BASE),
+    ("payload", lambda address: isa.PAYLOAD_BASE <= address < isa.RF_BASE),
+    ("configs", lambda address: isa.config_address(0, 0) <= address < isa.config_address(5, 0)),
+    ("start", lambda address: address in (isa.REG_CTRL, isa.REG_STATUS, isa.REG_START_PC)),
+    ("registers", lambda address: True),
+)
+
+
+def rs_writes(commands):
+    """Host writes among commands, counted by group."""
+    counts = dict.fromkeys([name for name, _ in RS_WRITE_GROUPS], 0)
+    for word in commands:
+        if word >> 248 == OP_WRITE:
+            address = (word >> 224) & 0xFFFF
+            counts[next(name for name, test in RS_WRITE_GROUPS if test(address))] += 1
+    return counts
+
+
 def case_rs(lanes):
     case = Case("rs", lanes, "RS(255,239) decoding in four runs against the algorithm package.")
     decoder = rs_program.Decoder(lanes)
     entries = rs_program.table_entries(lanes)
     rnd = random.Random(40 + lanes)
+    costs = []
     for errors, fixed in RS_WORDS:
         message = bytes(rnd.randrange(256) for _ in range(rs.K))
         received = bytearray(rs.encode(message))
@@ -534,24 +556,50 @@ def case_rs(lanes):
         for position in positions:
             received[position] ^= rnd.randrange(1, 256)
         decoder.load_word(received)
+
+        # Marks 3 and 4 bound the host accesses of one codeword.
+        case.mark(3)
+        rows = []
         for run in decoder.runs:
+            first = len(case.commands)
             load_run(case, run, entries)
             case.start()
-            case.wait_done()
+            cycles = case.wait_done()
+            rows.append((run.name, len(run.steps), cycles, rs_writes(case.commands[first:])))
         corrected, status = rs_program.expected(received)
         words = case.engine.payload[rs_program.CODEWORD:rs_program.CODEWORD + 16]
         check(rs_program.codeword_bytes(words) == corrected, "rs word with %d errors" % errors)
         check(case.engine.payload[rs_program.STATUS] == status, "rs status with %d errors" % errors)
+        first = len(case.commands)
         for w in range(16):
             for part in range(4):
                 case.read(isa.PAYLOAD_BASE + 16 * (rs_program.CODEWORD + w) + 4 * part)
         for part in range(2):
             case.read(isa.PAYLOAD_BASE + 16 * rs_program.STATUS + 4 * part)
+        case.mark(4)
+        costs.append((rows, len(case.commands) - first - 1))
         failed = status & 1
         where = ", ".join(str(p) for p in sorted(positions)) or "none"
         case.note("Errors %d, at %s: %s." % (errors, where, "decoding failed" if failed else
                                              "%d corrected" % (status >> 32)))
     case.note("Status word: bits 31:0 are 1 when decoding failed, bits 63:32 the errors corrected.")
+
+    # Host cost of the first codeword, which also loads the tables and steps, and of the last
+    names = [name for name, _ in RS_WRITE_GROUPS]
+    for title, (rows, reads) in (("first codeword", costs[0]), ("last codeword", costs[-1])):
+        case.note("")
+        case.note("Host writes of the %s by run, with model cycles from START to halt"
+                  " (%d result reads follow):" % (title, reads))
+        case.note("  %-16s %5s %6s %7s" % ("run", "steps", "cycles", "writes")
+                  + "".join(" %9s" % name for name in names))
+        for label, steps, cycles, counts in rows:
+            case.note("  %-16s %5d %6d %7d" % (label, steps, cycles, sum(counts.values()))
+                      + "".join(" %9d" % counts[name] for name in names))
+    case.note("")
+    for run in decoder.runs:
+        used = ", ".join("%s %d" % (isa.LAYER_NAMES[layer], sum(1 for l, _ in run.configs if l == layer))
+                         for layer in sorted({l for l, _ in run.configs}))
+        case.note("%s: %d steps at %d, configurations %s." % (run.name, len(run.steps), run.base, used))
     return case
 
 
