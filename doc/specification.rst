@@ -674,6 +674,57 @@ widest handshake that each reset must clear.
                        that the core may still hold
    ==================  ============================================  ==================
 
+4.5 Transition limits
+---------------------
+
+The constraints limit transitions (10% to 90%) to 55 ps on clock paths and
+220 ps on data paths, at every corner and in both modes. The limits are
+derived at SS from the mission period, the duty-cycle distortion of the tree
+and the spread that the uncertainty allows. The figures below are read from
+the SS tables of BUFx12f_ASAP7_75t_R, the tree's most common buffer, and of
+SDFHx1_ASAP7_75t_R, the most common flip-flop.
+
+The hold uncertainty of 8 ps is the clock spread between a launching and a
+capturing register that the timer does not see. Its part that grows with the
+clock transition ``S`` comes from the error of the extracted load of a leaf
+net, taken as 10%. At a leaf buffer the rise transition grows by 1.25 ps and
+the delay by 0.57 ps for each fF of load, so a 10% load error moves the
+buffer's delay by 0.046 ``S`` and the transition by 0.1 ``S``. The flip-flop's
+clock-to-output time grows by 0.27 ps for each ps of clock transition, which
+adds 0.027 ``S``. Two registers whose errors go opposite ways then differ by
+0.145 ``S``, and 0.145 ``S`` <= 8 ps gives ``S`` <= 55 ps.
+
+The period and the duty cycle bind far less. The flip-flop's minimum pulse
+width at SS equals about ``S`` above 80 ps, and it must fit in half of the
+444 ps half period, which holds up to about 190 ps. At a transition of ``S``
+each buffer stage also delays the rising edge by up to 1.3 + 0.11 (``S`` - 64)
+ps more than the falling one. With the tree's eight stages from the clock pin
+to a register, the high phase shrinks by that much eight times, and the pulse
+width then fits up to about 140 ps.
+
+Data edges have no duty-cycle term. A data transition must fit in a quarter of
+the period (222 ps), so that a register input settles early in the cycle and
+the flip-flop's setup tables, characterized to 320 ps, are used well inside
+their range. The memories' views set 227 ps on their pins for the same reason.
+A 10% load error moves a data stage's delay by 0.046 ``S`` and the next
+stage's by 0.024 ``S`` (0.24 ps for each ps of input transition). This 0.07
+``S`` acts on setup, where the 27 ps uncertainty less the 8 ps that the clock
+spread takes leaves 19 ps, so it binds only above about 270 ps.
+
+.. table:: Transition limits at SS
+
+   ===========  ======================  ===================  ===========  ========
+   Path         Period                  Duty cycle           Spread       Limit
+   ===========  ======================  ===================  ===========  ========
+   Clock        about 190 ps            about 140 ps         55 ps        55 ps
+   Data         222 ps                  none                 about 270 ps 220 ps
+   ===========  ======================  ===================  ===========  ========
+
+The tree is built and repaired to the clock limit at SS, and the project's
+clock check reads the transition at every pin of both trees (buffers, clock
+gates, any other cell in the tree and the register and memory clock pins) at
+SS, TT and FF in both modes.
+
 5. Interfaces and registers
 ===========================
 

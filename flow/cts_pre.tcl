@@ -27,3 +27,12 @@ foreach port [get_ports -filter "direction == output"] {
 # over M2 to M7 (leaves low, trunks on M6 and M7), and their length-weighted
 # resistance of 28 ohm/um is that of M4 and M3 taken together.
 set_wire_rc -clock -layers {M4 M3}
+
+# ----------------------------------------------------------------------------
+# Clock slew aim
+# ----------------------------------------------------------------------------
+
+# Routed tree nets came out up to 2% slower than the placement estimate
+# (run pd14), so the tree is built to 50 ps, 10% inside the constraints'
+# clock-path limit. The post-tree hook reads the constraints again.
+set_max_transition -clock_path 50 [all_clocks]
