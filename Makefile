@@ -233,37 +233,112 @@ HANDOFF_VIEWS    = $(HANDOFF)/bpe.gds $(HANDOFF)/bpe.v $(HANDOFF)/bpe.lef \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bpe_$(corner).lib $(HANDOFF)/bpe_$(corner).spef) \
                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/bpe_$(mode).sdc)
 HANDOFF_RUN      = PLATFORM_DIR=$(PLATFORM_DIR) ODB_IN=$(DB)/final.odb HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/handoff.tcl
+HANDOFF_PYTHON   = $(or $(PYTHON_EXE),python3)
+HANDOFF_LAYERS   = $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+# Runs the command that writes a view, and keeps the command and its log
+# beside the view for the release list
+define handoff_write
+	@mkdir -p $(HANDOFF)/logs
+	@echo '$(2)' > $(HANDOFF)/logs/$(notdir $(1)).cmd
+	$(2) > $(HANDOFF)/logs/$(notdir $(1)).log 2>&1 || (tail -5 $(HANDOFF)/logs/$(notdir $(1)).log; false)
+endef
 
 # The views are written from the saved final layout and run no flow stage.
 # The stages hash the constraints, so a prerequisite on final would rebuild
 # the layout from synthesis after any edit there.
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-arcs handoff-list
 handoff: $(HANDOFF_VIEWS)
+	@$(MAKE) --no-print-directory handoff-check
 
-$(HANDOFF)/bpe.gds: $(DB)/final.gds
-	@mkdir -p $(dir $@)
-	cp $< $@
+$(HANDOFF)/bpe.gds: $(DB)/final.gds flow/handoff_gds.py
+	$(call handoff_write,$@,$(HANDOFF_PYTHON) flow/handoff_gds.py $(HANDOFF_LAYERS) $< $@)
 
 $(HANDOFF)/bpe.v: $(DB)/final.v
-	@mkdir -p $(dir $@)
-	cp $< $@
+	$(call handoff_write,$@,cp $< $@)
 
-$(HANDOFF)/bpe.lef: $(DB)/final.odb flow/handoff.tcl
-	@mkdir -p $(HANDOFF)/logs
-	HANDOFF_VIEW=abstract $(HANDOFF_RUN) > $(HANDOFF)/logs/bpe.lef.log 2>&1 \
-	    || (tail -5 $(HANDOFF)/logs/bpe.lef.log; false)
+# An abstract that fails its check is set aside, so that the next run
+# writes it again.
+$(HANDOFF)/bpe.lef: $(DB)/final.odb $(DB)/final.def flow/handoff.tcl checks/abstract.py
+	$(call handoff_write,$@,HANDOFF_VIEW=abstract $(HANDOFF_RUN))
+	@$(HANDOFF_PYTHON) checks/abstract.py --lef $@ --def $(DB)/final.def > $(HANDOFF)/logs/bpe.lef.check 2>&1; \
+	    status=$$?; grep -h '^RESULT' $(HANDOFF)/logs/bpe.lef.check; \
+	    if [ $$status -ne 0 ]; then head -20 $(HANDOFF)/logs/bpe.lef.check; mv $@ $@.rejected; exit 1; fi
 
 # Each corner has a session of its own, because with several corners loaded
 # every view gets the slow clock-to-output.
 $(HANDOFF)/bpe_%.lib $(HANDOFF)/bpe_%.spef: $(DB)/final.odb flow/handoff.tcl $(CONSTRAINTS)
-	@mkdir -p $(HANDOFF)/logs
-	HANDOFF_VIEW=timing HANDOFF_CORNER=$* $(HANDOFF_RUN) > $(HANDOFF)/logs/bpe_$*.log 2>&1 \
-	    || (tail -5 $(HANDOFF)/logs/bpe_$*.log; false)
+	$(call handoff_write,bpe_$*.lib,HANDOFF_VIEW=timing HANDOFF_CORNER=$* $(HANDOFF_RUN))
+	@cp $(HANDOFF)/logs/bpe_$*.lib.cmd $(HANDOFF)/logs/bpe_$*.spef.cmd
 
 # The constraints as sign-off reads them, at the slow corner
 $(HANDOFF)/bpe_%.sdc: $(HANDOFF)/bpe_SS.spef flow/handoff.tcl $(CONSTRAINTS)
-	HANDOFF_VIEW=constraints HANDOFF_CORNER=SS HANDOFF_MODE=$* $(HANDOFF_RUN) > $(HANDOFF)/logs/bpe_$*.sdc.log 2>&1 \
-	    || (tail -5 $(HANDOFF)/logs/bpe_$*.sdc.log; false)
+	$(call handoff_write,$@,HANDOFF_VIEW=constraints HANDOFF_CORNER=SS HANDOFF_MODE=$* $(HANDOFF_RUN))
+
+# Read-back by the open tools: the abstract against the L, the GDS in the
+# layout viewer, the abstract in the layout reader, and the timing views and
+# constraints in the timer
+HANDOFF_READBACK = $(HANDOFF)/readback
+HANDOFF_TIMER    = sta -exit -no_init -threads $(NUM_CORES)
+HANDOFF_READER   = openroad -exit -no_init -threads $(NUM_CORES)
+READBACK_RUNS    = abstract gds lef $(addprefix timing_,$(HANDOFF_CORNERS)) $(addprefix sdc_,$(HANDOFF_MODES))
+READBACK_ENV     = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF) READBACK_DIR=$(HANDOFF_READBACK)
+
+handoff-check:
+	@mkdir -p $(HANDOFF_READBACK)
+	@status=0; for run in $(READBACK_RUNS); do \
+	    $(MAKE) --no-print-directory readback-$$run || status=1; \
+	done; exit $$status
+
+# Runs one read-back, keeps its log and prints its result lines
+define handoff_read
+	@echo "read-back $(1)"
+	@$(2) > $(HANDOFF_READBACK)/$(1).log 2>&1; status=$$?; \
+	    grep -h '^RESULT' $(HANDOFF_READBACK)/$(1).log || echo "  no result; see $(HANDOFF_READBACK)/$(1).log"; \
+	    exit $$status
+endef
+
+readback-abstract:
+	$(call handoff_read,abstract,$(HANDOFF_PYTHON) checks/abstract.py --lef $(HANDOFF)/bpe.lef --def $(DB)/final.def)
+
+readback-gds:
+	$(call handoff_read,gds,$(HANDOFF_PYTHON) checks/handoff_gds.py --gds $(HANDOFF)/bpe.gds --def $(DB)/final.def \
+	    --layers $(HANDOFF_LAYERS))
+
+readback-lef:
+	$(call handoff_read,lef,$(READBACK_ENV) READBACK_VIEW=abstract READBACK_CORNER=TT \
+	    $(HANDOFF_READER) checks/handoff_views.tcl)
+
+readback-timing_%:
+	$(call handoff_read,timing_$*,$(READBACK_ENV) READBACK_VIEW=timing READBACK_CORNER=$* \
+	    $(HANDOFF_TIMER) checks/handoff_views.tcl)
+
+readback-sdc_%:
+	$(call handoff_read,sdc_$*,$(READBACK_ENV) READBACK_VIEW=constraints READBACK_CORNER=SS READBACK_MODE=$* \
+	    $(HANDOFF_TIMER) checks/handoff_views.tcl)
+
+# Liberty arcs of the ports against flat timing of the routed block, in
+# mission mode at every corner
+handoff-arcs:
+	@mkdir -p $(HANDOFF)/arcs
+	@for corner in $(HANDOFF_CORNERS); do \
+	    echo "flat timing $$corner"; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF) ARCS_CORNER=$$corner $(HANDOFF_TIMER) checks/handoff_arcs.tcl \
+	        > $(HANDOFF)/arcs/flat_$$corner.txt 2>&1 || { tail -5 $(HANDOFF)/arcs/flat_$$corner.txt; exit 1; }; \
+	done
+	$(HANDOFF_PYTHON) checks/handoff_arcs.py --folder $(HANDOFF) --flat $(HANDOFF)/arcs --corners $(HANDOFF_CORNERS) \
+	    > $(HANDOFF)/arcs/table.txt
+	@sed -n '/^corner/,$$p' $(HANDOFF)/arcs/table.txt
+
+# Views with their sizes, checksums and the commands that wrote them
+handoff-list:
+	@printf '%-20s %12s  %-16s  %s\n' view bytes sha256 command
+	@for view in $(notdir $(HANDOFF_VIEWS)); do \
+	    file=$(HANDOFF)/$$view; \
+	    if [ -f $$file ]; then size=$$(stat -c %s $$file); sum=$$(sha256sum $$file | cut -c1-16); \
+	    else size=missing; sum=-; fi; \
+	    printf '%-20s %12s  %-16s  %s\n' $$view $$size $$sum "$$(cat $(HANDOFF)/logs/$$view.cmd 2>/dev/null || echo 'no record')"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Pictures and sign-off

@@ -147,9 +147,11 @@ checks-selftest: $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) $(CHECKS_SPEF)
 	    "$(CHECKS_SPEF)" $(CHECKS_BUILD)/selftest
 
 # SIGNOFF OPEN, with every miss on the pending list, passes like SIGNOFF PASS.
+# The hand-off views are written and read back last.
 signoff:
 	@status=0; signoff run signoff/bpe.toml || status=$$?; \
 	    $(MAKE) --no-print-directory checks || status=1; \
+	    $(MAKE) --no-print-directory handoff || status=1; \
 	    exit $$status
 
 include checks/paths.mk

@@ -10,9 +10,88 @@ set view     $::env(HANDOFF_VIEW)
 # Abstract
 # ----------------------------------------------------------------------------
 
+# The layout tool blocks every occupied layer over the whole bounding box,
+# notch included. Its pins and layer list are kept, and the obstructions are
+# written again over the L with a cut-out at every pin, so that the parent
+# can place and route the neighbouring block in the notch.
 if {$view eq "abstract"} {
     read_db $::env(ODB_IN)
-    write_abstract_lef -bloat_occupied_layers $handoff/bpe.lef
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+
+    set whole $handoff/logs/bpe_whole.lef
+    write_abstract_lef -bloat_occupied_layers $whole
+    set channel [open $whole]
+    set text [read $channel]
+    close $channel
+    set obs_start [string first "\n  OBS\n" $text]
+    set obs_end   [string first "\n  END\nEND bpe" $text]
+    if {$obs_start < 0 || $obs_end < $obs_start} {
+        error "no obstruction section in $whole"
+    }
+    set head [string range $text 0 $obs_start]
+    set tail [string range $text $obs_end+7 end]
+    set layers [lmap {line name} [regexp -all -inline -line {^    LAYER (\S+) ;$} \
+                    [string range $text $obs_start $obs_end]] { set name }]
+
+    proc um {value} {
+        set text [format %.4f [expr {double($value) / $::dbu}]]
+        string trimright [string trimright $text 0] .
+    }
+
+    # L from the die polygon, cut into horizontal slabs
+    set outline [lmap point [[$block getDieAreaPolygon] getPoints] { lmap value $point { expr {$value} } }]
+    set ys [lsort -integer -unique [lmap point $outline { lindex $point 1 }]]
+    set l_set ""
+    foreach y1 [lrange $ys 0 end-1] y2 [lrange $ys 1 end] {
+        set middle [expr {($y1 + $y2) / 2.0}]
+        set crossings {}
+        foreach start $outline end [concat [lrange $outline 1 end] [lrange $outline 0 0]] {
+            lassign $start xa ya
+            lassign $end xb yb
+            if {$xa == $xb && $middle > min($ya, $yb) && $middle < max($ya, $yb)} {
+                lappend crossings $xa
+            }
+        }
+        foreach {x1 x2} [lsort -integer $crossings] {
+            set slab [odb::newSetFromRect $x1 $y1 $x2 $y2]
+            set l_set [expr {$l_set eq "" ? $slab : [odb::orSet $l_set $slab]}]
+        }
+    }
+
+    # Pin shapes by layer, grown by the layer's spacing
+    set cutouts [dict create]
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL"} continue
+                set space [$layer getSpacing]
+                dict lappend cutouts [$layer getName] [odb::newSetFromRect \
+                    [expr {[$box xMin] - $space}] [expr {[$box yMin] - $space}] \
+                    [expr {[$box xMax] + $space}] [expr {[$box yMax] + $space}]]
+            }
+        }
+    }
+
+    set obs "  OBS\n"
+    foreach name $layers {
+        set layer_set $l_set
+        if {[dict exists $cutouts $name]} {
+            set layer_set [odb::subtractSet $layer_set [odb::orSets [dict get $cutouts $name]]]
+        }
+        append obs "    LAYER $name ;\n"
+        foreach rect [odb::getRectangles $layer_set] {
+            append obs "      RECT [um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]] ;\n"
+        }
+    }
+    append obs "    LAYER OVERLAP ;\n"
+    append obs "      POLYGON [join [lmap point $outline { lmap value $point { um $value } }]] ;\n"
+    append obs "  END\n"
+
+    set channel [open $handoff/bpe.lef w]
+    puts -nonewline $channel "$head$obs$tail"
+    close $channel
     exit
 }
 

@@ -39,6 +39,8 @@ run_test power_bad "$work/power"
 run_test memory_enable_bad "$netlist" "$work/memory_enable"
 run_test power_window_bad "$netlist" "$work/power_window"
 run_test ir_map_bad "$layout" "$work/ir_map"
+run_test abstract_bad "$layout" "$work/abstract"
+run_test handoff_views_bad "$layout" "$work/handoff_views"
 run_test paths_bad "$layout" "$spef" "$work/paths"
 
 echo "$passed passed, $failed failed"
