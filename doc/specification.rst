@@ -831,6 +831,13 @@ notch edges included.
    Notch                       x > 129.384 um and y > 81.000 um
    ==========================  ================================
 
+The placed cells may grow from the 48% start up to the placer's target
+density of 60%, beyond which the L could not be placed at that density. The
+floorplan check holds the placed design between 45% and that ceiling. Until
+run pd14 its upper edge was 54%, a guard set without derivation at the first
+placed run. The transition limits of section 4.5 added 317 um2 of repair in
+timing-driven placement, 1.1 points, and took the placed design to 54.7%.
+
 The macros are placed from the data flow as the table below gives. Macros keep
 a 2 um halo, are placed on the manufacturing grid, are never rotated by 90
 degrees and never touch a notch edge.

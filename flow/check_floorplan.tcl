@@ -149,8 +149,12 @@ set margin [um [$core xMin]]
 set l_core [expr {([um [$core xMax]] - $margin) * ([um [$core yMax]] - $margin) - $notch_x * $notch_y}]
 set utilization [expr {100.0 * $cell_area / $l_core}]
 set planned [setting CORE_UTILIZATION_TARGET]
-check "utilization over the L" [expr {$utilization <= $planned + 6.0 && $utilization >= $planned - 3.0}] \
-    [format "%.1f %% of %.0f um2 (planned %s %%)" $utilization $l_core $planned]
+
+# The placed cells may grow from the planned start up to the placer's target
+# density, beyond which the L is too small to place at that density.
+set ceiling [expr {100.0 * [setting PLACE_DENSITY]}]
+check "utilization over the L" [expr {$utilization <= $ceiling && $utilization >= $planned - 3.0}] \
+    [format "%.1f %% of %.0f um2 (planned %s %%, at most %.0f %%)" $utilization $l_core $planned $ceiling]
 
 # ----------------------------------------------------------------------------
 # Pins

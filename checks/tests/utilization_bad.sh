@@ -8,9 +8,9 @@ layout=$1
 work=$2
 mkdir -p "$work"
 
-# Every INVx1 becomes an INVx13, five times wider, which adds about six
+# Every INVx1, INVx2 and INVx3 becomes an INVx13, which adds over ten
 # points of utilization.
-sed -E 's/^(    - \S+ )INVx1_ASAP7_75t_/\1INVx13_ASAP7_75t_/' "$layout" > "$work/bad.def"
+sed -E 's/^(    - \S+ )INVx[123]_ASAP7_75t_/\1INVx13_ASAP7_75t_/' "$layout" > "$work/bad.def"
 
 make --no-print-directory floorplan-check CHECK_DEF="$work/bad.def" NUM_CORES=4 > "$work/floorplan.log" 2>&1 || true
 if checks/utilization.sh "$work/floorplan.log" > "$work/run.log" 2>&1; then
