@@ -43,8 +43,11 @@ set hold_slack  [worst_slack -min]
 # ----------------------------------------------------------------------------
 
 # Cells are sized and buffers added on extracted wires. Only the nets whose
-# pins changed lose their wires, and the router then mends them.
-if {$setup_slack < 0 || $hold_slack < 0} {
+# pins changed lose their wires, and the router then mends them. Routing can
+# take most of the hold margin that the tree's repair left (2.6 ps of 10 at
+# FF in run pd14), so the round also runs below the flow's 10 ps hold margin.
+set hold_margin 10
+if {$setup_slack < 0 || $hold_slack < $hold_margin} {
     global_route -start_incremental
     repair_design_helper
     repair_timing_helper
