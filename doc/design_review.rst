@@ -83,3 +83,76 @@ written and is fixed in the specification.
    S6    medium    Skew between the two clock pins is unchecked     at most 20 ps between the pins, added to the       sign-off ``timing`` hold at FF
                    and can break hold between the domains           uncertainty between the clocks in both modes
    ====  ========  ===============================================  =================================================  ============================================
+
+3. Findings at closure
+======================
+
+The signed-off block of run pd13 was read as a block owner reads a hand-off,
+and its sign-off was run again from a clean checkout. The findings below were
+fixed in runs pw01 to pd15.
+
+.. table:: Findings at closure
+
+   ====  ========  ===============================================  =================================================  ============================================
+   Id    Severity  Failing case                                     Fix                                                Covered by
+   ====  ========  ===============================================  =================================================  ============================================
+   C1    high      Sign-off power and drop averaged the whole       the bench prints the full-load window as FIGURE    sign-off power and ir (run pw01: 42.87 mW,
+                   workload run, programming and table loading      lines, sign-off's [power] window names them, and   drop 1.96%; run pd15), power_window_bad.sh
+                   included: 9.15 mW of cells against 17.6 mW at    the project power check takes the same window and
+                   full load, so the 1.54% drop rested on half the  fails unless it falls on the marks
+                   cell current
+   C2    medium    The frozen outline was held only by the          the locked die_area_um2 goal copied unchanged      sign-off lock and goals (run pd15)
+                   project's own width and height goals             into the sign-off limits
+   C3    medium    No transition limits: the clock tree reached     55 ps on clock paths and 220 ps on data paths      project clock checks (run pd14: 50.8 ps at
+                   85.9 ps at SS and data pins 267 ps, and only     derived in the specification (4.5) and set in the  SS), clock_tree_bad.sh, sign-off electrical
+                   sign-off's 60 ps bar at TT register clock pins   constraints; the tree is built to 50 ps; the
+                   applied                                          clock check reads every tree pin at SS, TT and FF
+                                                                    in both modes
+   C4    low       Sign-off's DRC deck ran on 89 of the die's 442   four more draws of windows on the final layout     sign-off drc with seeds 1 to 4 (run dr01: 217
+                   windows                                                                                             windows together, no non-stock marker)
+   C5    medium    The worst paths of each mode and interface were  checks/paths.tcl reports the five worst setup and  check-paths (run pd15 record), paths_bad.sh
+                   not on record                                    hold paths of each mode and the worst path of
+                                                                    each interface with its dominant stage; make
+                                                                    checks runs it
+   C6    medium    The floorplan check held placed utilization to   three runs looked for the area (ex01 to ex03);     floorplan check in CI and make checks,
+                   54%, an edge set without derivation; the         the upper edge is now the placer's 60% target      utilization_bad.sh
+                   transition limits took the placed design to      density, with the old edge and cause in the
+                   54.7%                                            specification (8)
+   C7    medium    Routing took 7.4 ps of the 10 ps hold margin at  the ECO round on the routed database also runs     sign-off slack (run pd15)
+                   FF, leaving 2.8 ps for the hand-off              when hold slack is below the flow's margin
+   C8    low       The floorplan step repairs setup before any      none; two changes lost 29 to 46 ps of setup (runs  open, listed in the README
+                   step sets the barred cells, and leaves about     ex01 and ex03), and sign-off's routing, DRC and
+                   5,100 barred ``*xp*`` cells                      LVS pass with the cells
+   C9    low       The project checks read the constraints before   constraints read after the parasitics, as          project clock and path checks (run pd15)
+                   the parasitics, so port budgets measured clock   sign-off reads them
+                   arrivals without wires
+   ====  ========  ===============================================  =================================================  ============================================
+
+4. Findings on the hand-off views
+=================================
+
+The hand-off views of run pd13 were built and read. The findings below were
+fixed or stated in run pd15.
+
+.. table:: Findings on the hand-off views
+
+   ====  ========  ===============================================  =================================================  ============================================
+   Id    Severity  Failing case                                     Fix                                                Covered by
+   ====  ========  ===============================================  =================================================  ============================================
+   H1    high      The abstract obstructed the whole 258.768 x 162  obstructions of the L alone with cut-outs at       abstract check (former LEF: 20 shapes in the
+                   um box on every layer, notch included, so the    pins, the outline as an OVERLAP polygon;           notch; new: 0 of 1415), abstract_bad.sh
+                   LDPC decoder could be neither placed nor routed  checks/abstract.py lists every shape outside the
+                   there                                            L and make handoff runs it
+   H2    medium    make signoff left the hand-off views out, and    make signoff ends with make handoff, which writes  hand-off read-back, handoff_views_bad.sh
+                   clean runs never built them                      every view and reads each back with the open       (run rel1)
+                                                                    tools
+   H3    medium    The GDS merge wrote the notch's placement        the hand-off GDS keeps only the platform's layers  hand-off read-back of the GDS (no shape over
+                   blockage onto layer 31/0, which the kit does                                                        the notch)
+                   not have
+   H4    medium    The Liberty clock-to-output arcs leave out the   none in the views; the integration notes ask the   make handoff-arcs (run pd15)
+                   block's 5% cell and net derates and are 11 to    parent to derate the block's arcs by the same 5%
+                   26 ps optimistic against flat timing
+   H5    high      The README gave two cell-power shares, and its   one table of the three workloads from one run,     project power check (run pd15)
+                   full-load figure came from another window than   with the power split, the memory estimate, gated
+                   its cell figures                                 flip-flop shares and enable counts
+   ====  ========  ===============================================  =================================================  ============================================

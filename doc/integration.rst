@@ -36,8 +36,10 @@ assume.
    ========================  ==============================================================
 
 The block balances its two clock trees to within 30 ps of each other. Their
-insertion delay is 308 to 316 ps at SS and 163 to 171 ps at FF (run pd13),
-which the SoC clock tree must allow for at the block's clock pins.
+mean insertion delay is 317 ps (``s_axil_aclk``) and 326 ps (``clk``) at SS
+and 168 and 180 ps at FF (sign-off, run pd15), which the SoC clock tree must
+allow for at the block's clock pins. Transitions inside the block stay within
+55 ps on clock paths and 220 ps on data paths (specification, section 4.5).
 
 3. Ports
 ========
@@ -53,16 +55,100 @@ stream output a ``clk`` flip-flop, through a buffer.
 4. Power
 ========
 
-The bumps of the specification's bump map (section 11) feed the M9 mesh
-directly above them. The full-load power of run pd13 is 34.1 mW at TT,
-of which 24.9 mW is the memories' assumed power, so the figure is an
-estimate. Static drop at full load is 1.54% of the supply with those bumps.
+The bumps below feed the M9 mesh directly above them. Each rail has six
+16 um pads on a 50 um grid. The pads are placed by the floorplan, and
+sign-off feeds each rail at three points on the M9 straps under each pad.
+
+.. table:: Bump map (centres in die coordinates)
+
+   ====  ========  =========  ====  ========  =========
+   Net   x (um)    y (um)     Net   x (um)    y (um)
+   ====  ========  =========  ====  ========  =========
+   VDD    248.768     10.000  VSS    248.768     60.000
+   VSS    198.768     10.000  VDD    198.768     60.000
+   VDD    148.768     10.000  VSS    148.768     60.000
+   VSS     98.768     10.000  VDD     98.768     60.000
+   VDD     48.768     10.000  VSS     48.768     60.000
+   VSS     98.768    110.000  VDD     48.768    110.000
+   ====  ========  =========  ====  ========  =========
+
+The table below gives the static drop over the full-load window of
+``test=workload`` and at 1.25 times that load (sign-off, run pd15). Both
+rest on the memories' assumed power and are estimates. The limit is 2.4% at
+full load.
+
+.. table:: Static drop by rail
+
+   ====  =====================  =====================  ==================
+   Rail  Full load              1.25 times             Worst point (um)
+   ====  =====================  =====================  ==================
+   VDD   10.2 mV (1.45%)        12.7 mV (1.82%)        (108.5, 132.0)
+   VSS   14.6 mV (2.08%)        18.2 mV (2.60%)        (14.6, 142.6)
+   ====  =====================  =====================  ==================
+
+The worst point of each rail lies in the short leg, VSS in its north-west
+corner about 87 um from the nearest VSS pads. ``doc/ir_map.png`` draws both
+rails at 1.25 times full load with the pads and worst points.
+
+.. image:: ir_map.png
+   :width: 480
+
+.. include:: power_table.rst
+
+Sign-off's power over the same full-load window is 43.36 mW: 18.29 mW of
+cells (clock 3.75, sequential 6.19, combinational 8.04, leakage 0.32) and
+25.38 mW of memories. The cells agree with the table's 18.16 mW within 1%.
+The memories differ because sign-off charges every macro its assumed active
+power in every cycle, while the table charges each by its enable count, so
+the table's total of 34.39 mW is the better estimate of the block's own
+consumption and sign-off's is the bound that the grid is checked against.
 
 5. Hand-off views
 =================
 
-``make handoff`` writes the GDS, the netlist, the abstract LEF, Liberty
-views for SS, TT and FF, SPEF for each corner and the SDC of each mode into
-``build/bpe/handoff``. The memories are the kit's fakeram macros, whose
-views are typical only. Timing through them is derated by 10%, and every
-figure that rests on them is an estimate.
+``make handoff`` writes the views below into ``build/bpe/handoff`` from the
+final database and reads each back with the open tools. ``make signoff``
+ends with it.
+
+.. table:: Hand-off views (run pd15)
+
+   ======================  ===========  ========================================================
+   View                    Size         Written by
+   ======================  ===========  ========================================================
+   ``bpe.gds``             135.6 MB     ``flow/handoff_gds.py`` from the flow's GDS, with only
+                                        the platform's layers kept
+   ``bpe.v``               12.8 MB      the flow's final netlist
+   ``bpe.lef``             106 kB       ``flow/handoff.tcl``, abstract
+   ``bpe_SS.lib``,         1.1 to       ``flow/handoff.tcl``, one timing session a corner
+   ``bpe_TT.lib``,         1.2 MB
+   ``bpe_FF.lib``
+   ``bpe_SS.spef`` and     145.4 MB     the same sessions, from the kit's extraction rules
+   the TT and FF views     each
+   ``bpe_func.sdc``,       198 kB       ``flow/handoff.tcl``, the constraints of each mode as
+   ``bpe_scan_shift.sdc``  each         sign-off reads them, with units
+   ======================  ===========  ========================================================
+
+The abstract obstructs the L-shaped outline only, with a cut-out at every
+pin, and gives the outline as an OVERLAP polygon, while SIZE stays the
+258.768 x 162.000 um bounding box. The parent's technology LEF must define
+an overlap layer (``LAYER OVERLAP TYPE OVERLAP``), because the kit's has
+none, and a reader without it drops the polygon with a warning. No shape of
+any view lies in the notch. The supply pins are the M9 straps, which stop
+1 um short of it.
+
+The Liberty views were compared with flat timing of the routed block at the
+same corner in mission mode, on 15 ports of every interface (252 arcs, ``make
+handoff-arcs``). Setup and hold arcs agree within 5.4 ps at SS, 3.5 ps at TT
+and 2.5 ps at FF. The largest gap is the rising setup of ``s_axis_tdata[64]``
+and ``[127]``, where the model is the later. On the views of run pd13 it was
+traced to one AO32x1 cell of the CRC funnel, whose conditional arc the
+model's writer and the timer time differently. Clock-to-output arcs come out 23 to 28 ps early at SS for
+the latest arrival and as much late for the earliest, 12 to 14 ps at FF,
+because the model leaves out the block's 5% cell and net derates. Without
+them they agree within 1 ps. The parent must therefore derate the block's
+arcs by the same 5%. The arcs include the block's clock insertion delay, so
+the parent must time with propagated clocks.
+
+The memories are the kit's fakeram macros, whose views are typical only.
+Timing through them is derated by 10%, and every figure that rests on them
+is an estimate.

@@ -581,6 +581,30 @@ errors in bits 63:32. A word that is not a codeword after correction is
 reported as a failure and written back unchanged. Every word takes the same
 number of cycles whatever its error count.
 
+The four runs cost the host the accesses below for each codeword once the
+tables and steps are resident (``test=rs``, five codewords, ``LANES`` = 3).
+Runs 2 to 4 each begin with the host rewriting the layer configurations that
+the run before used, which is most of their writes. The first codeword also
+loads 1,215 more words of payload, tables and steps.
+
+.. table:: Host cost of one RS(255,239) codeword
+
+   ===  =====  ============  ===============  ========================================
+   Run  Steps  Engine        Host writes      Configurations used
+                cycles
+   ===  =====  ============  ===============  ========================================
+   1    11     259           85               LA 5
+   2    30     267           59               T1 6, LA 8, T2 7, LB 7
+   3    44     1,323         44               T1 6, LA 8, T3 2
+   4    24     126           40               T1 2, LA 3, T2 1, LB 8
+   All  109    1,975         228              
+   ===  =====  ============  ===============  ========================================
+
+A codeword then takes 228 host writes and 269 host reads (66 result reads and
+203 STATUS polls), and 4,970 ``clk`` cycles from its first host access to its
+last result. The bench's host makes one access at a time, ten ``clk`` cycles
+each, so the cycle count is set by the host more than by the engine's 1,975.
+
 3.14 Register file and payload buffer
 -------------------------------------
 
@@ -698,9 +722,9 @@ The period and the duty cycle bind far less. The flip-flop's minimum pulse
 width at SS equals about ``S`` above 80 ps, and it must fit in half of the
 444 ps half period, which holds up to about 190 ps. At a transition of ``S``
 each buffer stage also delays the rising edge by up to 1.3 + 0.11 (``S`` - 64)
-ps more than the falling one. With the tree's eight stages from the clock pin
-to a register, the high phase shrinks by that much eight times, and the pulse
-width then fits up to about 140 ps.
+ps more than the falling one. With the tree's eight or nine stages from the
+clock pin to a register, the high phase shrinks by that much at each stage,
+and the pulse width then fits up to about 140 ps.
 
 Data edges have no duty-cycle term. A data transition must fit in a quarter of
 the period (222 ps), so that a register input settles early in the cycle and
@@ -713,12 +737,12 @@ spread takes leaves 19 ps, so it binds only above about 270 ps.
 
 .. table:: Transition limits at SS
 
-   ===========  ======================  ===================  ===========  ========
-   Path         Period                  Duty cycle           Spread       Limit
-   ===========  ======================  ===================  ===========  ========
-   Clock        about 190 ps            about 140 ps         55 ps        55 ps
-   Data         222 ps                  none                 about 270 ps 220 ps
-   ===========  ======================  ===================  ===========  ========
+   ===========  ======================  ===================  =============  ========
+   Path         Period                  Duty cycle           Spread         Limit
+   ===========  ======================  ===================  =============  ========
+   Clock        about 190 ps            about 140 ps         55 ps          55 ps
+   Data         222 ps                  none                 about 270 ps   220 ps
+   ===========  ======================  ===================  =============  ========
 
 The tree is built and repaired to the clock limit at SS, and the project's
 clock check reads the transition at every pin of both trees (buffers, clock
@@ -756,6 +780,14 @@ The CRC throughput figure is the CRC payload bytes completed between two CRC
 completions divided by ``LANES`` times the cycles between them. Its goal is at
 least 0.99.
 
+The full load's RS share is the syndrome step on LA and the inverse and log
+lookups on T3. It is not the whole decoder, since the Chien search and Forney
+run in programs of their own (section 3.13). Each workload's window runs
+between marks 1 and 2 of its case, whose rising ``clk`` edges the bench prints
+as ``window_from_ns`` and ``window_to_ns``. Sign-off and the project's power
+check both take power over that window: 14,784 cycles at full load, 5,382 on
+CRC-only and 3,000 idle.
+
 6.2 Memory enables
 ------------------
 
@@ -764,6 +796,13 @@ lanes read only in a pass's execute cycle with a non-zero mask, or in CRC mode
 for the lanes that a group uses. The program memory reads only the step that
 will issue next. The payload buffer reads only for READ, OUT_READ and host
 reads. When idle no macro is enabled, and on CRC-only only T1's macros are.
+
+On CRC-only the one-step loop still reads the program memory in every cycle
+(5,382 of 5,382 cycles), although the step does not change. At the assumed
+2.0 mW of an enabled program memory that is 2.0 mW of the CRC-only memory
+estimate of 8.3 mW. Holding the fetched word while the loop repeats one step
+would save it, but needs an RTL change after the freeze, so it is left as it
+is.
 
 6.3 CRC loop timing
 -------------------
@@ -876,7 +915,9 @@ leg holds two rows, 10 um and 60 um above the south edge, and a column lies
 left out, which leaves twelve bumps. The bump map is generated from the
 floorplan database by the flow, and its feed points on M9 are sign-off's power
 sources. Static drop must stay within 2.4% of the supply at full-load power,
-which is 3% at 1.25 times that power.
+which is 3% at 1.25 times that power. Over the full-load window the worst
+drop is 2.08% on VSS, in the north-west corner of the short leg, and 2.60% at
+1.25 times (run pd15, an estimate on the memories' assumed power).
 
 10. Sign-off
 ============
@@ -888,8 +929,12 @@ hierarchical design needs does not apply. The project's own scripts
 (``checks/``) cover what the command does not measure: a scan shift through
 every chain, a four-state reset simulation with the simulator, the SLVT share,
 the share of flip-flops behind clock gates, the clock trees' insertion delay,
-skew and offset, utilization over the L, the three workload power figures
-with each run's own activity, the memory enable counts, and the IR map.
+skew and offset, the transition at every pin of the trees, utilization over
+the L, the three workload power figures with each run's own activity, the
+memory enable counts, the IR map and the worst paths of each mode and
+interface. Sign-off's power and drop and the project's power check are taken
+over the same full-load window (section 6.1), and ``make signoff`` ends with
+the hand-off views and their read-back.
 
 11. RTL freeze
 ==============

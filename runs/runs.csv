@@ -17,3 +17,10 @@ pd11,2026-12-25,uncommitted,final,33.1,0,6.9,236,0,29641,band widened to 22 um e
 pd12,2026-12-25,uncommitted,global-route,-29.7,-2597.1,11.8,535,,29641,second band capped at 45% west of the first: cells pushed above the T2 row and setup fails on u_t1.rf_want to u_la.o_reg; dropped
 pd13,2026-12-25,0873c8d,signoff,33.1,0,6.9,236,0,29641,corner density band adopted; whole sign-off PASS with figures recorded; project checks 13 of 13
 clean02,2026-12-25,fed481a,signoff,33.1,0,6.9,236,0,29641,make signoff from a clean clone: SIGNOFF PASS 29 checks with the recorded figures; project checks 13 of 13; final DEF identical to pd13
+pw01,2026-12-26,6ee3c5c,signoff-power,,,,,,29641,layout of pd13 judged over the full-load window: power 34.07 to 42.87 mW and drop 1.54 to 1.96 % on VSS; within the 2.4 % limit
+pd14,2026-12-26,fd2ec04,signoff,43.8,0,2.8,108,0,29641,transition limits 55 ps clock and 220 ps data; tree built to 50 ps; worst tree slew 85.9 to 50.8 ps at SS; SIGNOFF PASS; placed utilization 54.7 % over the old 54 % edge
+ex01,2026-12-26,uncommitted,final,-6.7,-157.4,8.0,323,,29641,barred cells set before the floorplan repair: utilization 54.9 % and setup lost on u_t1.rf_want to u_la.o_reg; dropped
+ex02,2026-12-26,uncommitted,place,,,,,,29641,area recovery after placement repair took itself back with no area saved; dropped
+ex03,2026-12-26,uncommitted,final,10.5,0,8.4,468,,29641,synthesis buffers removed in place of the floorplan repair: utilization 54.6 % and 29 ps of setup lost; dropped
+pd15,2026-12-26,ae5ac75,signoff,43.8,0,9.3,108,0,29641,ECO restores the hold margin (2.8 to 9.3 ps at FF); SIGNOFF PASS with figures recorded; project checks 21 of 21; hand-off views read back
+dr01,2026-12-26,ae5ac75,drc,,,,,0,29641,sign-off drc on four more draws of windows of the pd15 layout: 217 of 442 windows together; no marker beyond the stock classes

@@ -1,14 +1,27 @@
 name,figure,value
 bpe,bench_crc_bytes_per_lane_cycle,1
-bpe,cell_area_um2,11426.4
+bpe,bench_rs_codeword_cycles,4970
+bpe,bench_rs_codeword_host_reads,269
+bpe,bench_rs_codeword_host_writes,228
+bpe,bench_rs_codeword_status_polls,203
+bpe,bench_rs_codewords,5
+bpe,bench_rs_first_codeword_cycles,17120
+bpe,bench_rs_first_codeword_host_reads,269
+bpe,bench_rs_first_codeword_host_writes,1443
+bpe,bench_rs_mean_codeword_cycles,7400
+bpe,bench_rs_mean_codeword_host_reads,269
+bpe,bench_rs_mean_codeword_host_writes,471
+bpe,bench_window_from_ns,18189.4
+bpe,bench_window_to_ns,31332.4
+bpe,cell_area_um2,11720.5
 bpe,core_area_um2,40121.4
 bpe,die_area_um2,41920.4
 bpe,excepted_endpoints,0
 bpe,exceptions,2
-bpe,hold_slack_ns,0.006911
+bpe,hold_slack_ns,0.009297
 bpe,period_ns,0.8889
-bpe,power_mw,34.0705
-bpe,setup_slack_ns,0.033058
-bpe,synth_cells,67950
+bpe,power_mw,43.3566
+bpe,setup_slack_ns,0.043779
+bpe,synth_cells,68203
 bpe,timed_endpoints,44486
-bpe,wire_length_um,883070
+bpe,wire_length_um,896944
