@@ -9,6 +9,8 @@ Halesia-BPE Integration Notes
 1. Block
 ========
 
+These notes go with release 1.0 of the block.
+
 The block is one flat hard macro, ``bpe``, with an L-shaped outline whose
 bounding box is 258.768 x 162.000 um. The northeast quarter beyond x =
 129.384 um and y = 81.000 um is left free for the LDPC decoder and carries
