@@ -24,3 +24,4 @@ ex02,2026-12-26,uncommitted,place,,,,,,29641,area recovery after placement repai
 ex03,2026-12-26,uncommitted,final,10.5,0,8.4,468,,29641,synthesis buffers removed in place of the floorplan repair: utilization 54.6 % and 29 ps of setup lost; dropped
 pd15,2026-12-26,ae5ac75,signoff,43.8,0,9.3,108,0,29641,ECO restores the hold margin (2.8 to 9.3 ps at FF); SIGNOFF PASS with figures recorded; project checks 21 of 21; hand-off views read back
 dr01,2026-12-26,ae5ac75,drc,,,,,0,29641,sign-off drc on four more draws of windows of the pd15 layout: 217 of 442 windows together; no marker beyond the stock classes
+rel1,2026-12-26,b9dfb2d,signoff,43.8,0,9.3,108,0,29641,Release 1.0 from a clean checkout: make signoff SIGNOFF PASS 29 checks with the recorded figures; checks 21 of 21; hand-off views read back; signoff --release PASS; final DEF identical to pd15
