@@ -26,10 +26,9 @@ foreach vt {R L SL} {
 }
 read_liberty {*}$cell_libs {*}$macro_libs
 
-# DFFHQx4 has no scan twin, and scan cells and clock gates come from the
-# scan and RTL steps alone. The small x1p and xp cells are barred by the
-# platform to ease routing.
-set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+# The flow's barred list, which every later step that sizes or adds cells
+# also sets (Makefile, DONT_USE)
+set_dont_use $::env(SYNTH_DONT_USE)
 
 # ----------------------------------------------------------------------------
 # Design
