@@ -23,8 +23,10 @@ DB             = $(BUILD)/db
 STAMPS         = $(BUILD)/stamps
 STAGE          = flow/stage.sh
 
-# DFFHQx4 has no scan twin. Scan cells and clock gates are placed by the
-# scan step and the RTL alone.
+# The barred list of synthesis and of every layout step that sizes or adds
+# cells. DFFHQx4 has no scan twin. Scan cells and clock gates are placed by
+# the scan step and the RTL alone. The small x1p and xp cells are barred by
+# the platform to ease routing (specification, Floorplan).
 DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -76,7 +78,7 @@ synth:
 	@mkdir -p $(BUILD)/synth
 	@$(STAGE) $(STAMPS)/synth.stamp $(RESULTS)/1_synth.odb \
 	    $(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk \
-	    =SYNTH_EFFORT=$(SYNTH_EFFORT) =LANES=$(LANES) -- \
+	    =SYNTH_EFFORT=$(SYNTH_EFFORT) =LANES=$(LANES) "=DONT_USE=$(DONT_USE)" -- \
 	    $(MAKE) --no-print-directory do-synth
 
 .PHONY: do-synth
@@ -84,7 +86,7 @@ do-synth:
 	DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(BUILD)/synth LIB_DIR=$(PLATFORM_DIR)/lib/NLDM \
 	MACRO_LIBS="$(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)" \
 	RTL_FILES="$(RTL_FILES)" SYNTH_LANES=$(LANES) SYNTH_SDC=constraints/bpe_func.sdc SCAN_EN_FREE=1 \
-	SYNTH_EFFORT=$(SYNTH_EFFORT) NUM_CORES=$(NUM_CORES) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) NUM_CORES=$(NUM_CORES) SYNTH_DONT_USE="$(DONT_USE)" \
 	$(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; false)
 	$(ORFS) do-yosys do-1_synth > $(BUILD)/synth/orfs.log 2>&1 || (tail -30 $(BUILD)/synth/orfs.log; false)
 
@@ -209,7 +211,7 @@ do-eco:
 # merged by the open tools with the platform's layer map.
 final: eco
 	@$(STAGE) $(STAMPS)/final.stamp $(DB)/final.gds \
-	    $(STAMPS)/eco.stamp $(FLOW_SETTINGS) flow/final_pre.tcl flow/final_post.tcl flow/clock_report.tcl -- \
+	    $(STAMPS)/eco.stamp $(FLOW_SETTINGS) flow/final_post.tcl flow/clock_report.tcl -- \
 	    $(MAKE) --no-print-directory do-final
 
 .PHONY: do-final
@@ -250,6 +252,7 @@ endef
 .PHONY: handoff handoff-check handoff-arcs handoff-list
 handoff: $(HANDOFF_VIEWS)
 	@$(MAKE) --no-print-directory handoff-check
+	@$(MAKE) --no-print-directory handoff-arcs
 
 $(HANDOFF)/bpe.gds: $(DB)/final.gds flow/handoff_gds.py
 	$(call handoff_write,$@,$(HANDOFF_PYTHON) flow/handoff_gds.py $(HANDOFF_LAYERS) $< $@)
@@ -267,9 +270,10 @@ $(HANDOFF)/bpe.lef: $(DB)/final.odb $(DB)/final.def flow/handoff.tcl checks/abst
 
 # Each corner has a session of its own, because with several corners loaded
 # every view gets the slow clock-to-output.
-$(HANDOFF)/bpe_%.lib $(HANDOFF)/bpe_%.spef: $(DB)/final.odb flow/handoff.tcl $(CONSTRAINTS)
-	$(call handoff_write,bpe_$*.lib,HANDOFF_VIEW=timing HANDOFF_CORNER=$* $(HANDOFF_RUN))
-	@cp $(HANDOFF)/logs/bpe_$*.lib.cmd $(HANDOFF)/logs/bpe_$*.spef.cmd
+$(HANDOFF)/bpe_%.lib $(HANDOFF)/bpe_%.spef: $(DB)/final.odb flow/handoff.tcl flow/handoff_derate.py $(CONSTRAINTS)
+	$(call handoff_write,bpe_$*.spef,HANDOFF_VIEW=timing HANDOFF_CORNER=$* $(HANDOFF_RUN))
+	$(call handoff_write,bpe_$*.lib,python3 flow/handoff_derate.py --sdc constraints/clocks.sdc \
+	    --input $(HANDOFF)/logs/bpe_$*.model.lib --output $(HANDOFF)/bpe_$*.lib)
 
 # The constraints as sign-off reads them, at the slow corner
 $(HANDOFF)/bpe_%.sdc: $(HANDOFF)/bpe_SS.spef flow/handoff.tcl $(CONSTRAINTS)
@@ -318,7 +322,8 @@ readback-sdc_%:
 	    $(HANDOFF_TIMER) checks/handoff_views.tcl)
 
 # Liberty arcs of the ports against flat timing of the routed block, in
-# mission mode at every corner
+# mission mode at every corner. An arc more than 1 ps better than flat
+# timing fails.
 handoff-arcs:
 	@mkdir -p $(HANDOFF)/arcs
 	@for corner in $(HANDOFF_CORNERS); do \
@@ -326,9 +331,8 @@ handoff-arcs:
 	    PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF) ARCS_CORNER=$$corner $(HANDOFF_TIMER) checks/handoff_arcs.tcl \
 	        > $(HANDOFF)/arcs/flat_$$corner.txt 2>&1 || { tail -5 $(HANDOFF)/arcs/flat_$$corner.txt; exit 1; }; \
 	done
-	$(HANDOFF_PYTHON) checks/handoff_arcs.py --folder $(HANDOFF) --flat $(HANDOFF)/arcs --corners $(HANDOFF_CORNERS) \
-	    > $(HANDOFF)/arcs/table.txt
-	@sed -n '/^corner/,$$p' $(HANDOFF)/arcs/table.txt
+	@$(HANDOFF_PYTHON) checks/handoff_arcs.py --folder $(HANDOFF) --flat $(HANDOFF)/arcs --corners $(HANDOFF_CORNERS) \
+	    > $(HANDOFF)/arcs/table.txt; status=$$?; sed -n '/^corner/,$$p' $(HANDOFF)/arcs/table.txt; exit $$status
 
 # Views with their sizes, checksums and the commands that wrote them
 handoff-list:
@@ -351,6 +355,17 @@ $(DB)/%.png: $(DB)/%.def flow/picture.tcl
 
 .PHONY: pictures
 pictures: $(DB)/place.png $(DB)/final.png
+
+# Cells coloured by unit and their count table, from the final layout. The
+# run named in the title is given on the command line (UNITS_RUN=pd16).
+PICTURE_PYTHON = $(or $(PYTHON_EXE),python3)
+
+$(DB)/units.png: $(DB)/final.def flow/unit_picture.py
+	$(PICTURE_PYTHON) flow/unit_picture.py $< --platform $(PLATFORM_DIR) --run "$(UNITS_RUN)" \
+	    --table --output $@ > $(DB)/units.txt
+
+.PHONY: unit-picture
+unit-picture: $(DB)/units.png
 
 # Sign-off reads the memories' timing views without their power groups, so
 # that the assumed macro power of the specification is counted once.
@@ -427,3 +442,6 @@ clean:
 
 # Project checks beyond the sign-off command
 -include checks/checks.mk
+
+# Patched RTL, synthesis and bench of the ECO
+-include eco/eco.mk

@@ -15,13 +15,17 @@ CHECKS_PLACED_DEF    ?= $(DB)/place.def
 CHECKS_SPEF          ?= $(if $(filter final,$(CHECKS_STAGE)),$(CHECKS_BUILD)/final.spef)
 CHECKS_NETLIST        = $(CHECKS_BUILD)/netlist/bpe.v
 CHECKS_SYNTH_NETLIST  = $(BUILD)/synth/bpe.v
+CHECKS_FINAL_NETLIST ?= $(DB)/final.v
 CHECKS_CELL_MODELS    = $(CHECKS_BUILD)/models/files.f
 CHECKS_IR_FOLDER     ?= build/signoff/bpe/ir
 
 CHECKS_CLOCK_RUNS     = SS_func TT_func FF_func SS_scan_shift TT_scan_shift FF_scan_shift
 CHECKS_WORKLOADS      = workload crc_only idle
-CHECKS_NAMES          = scan_shift xstate_rtl xstate_netlist vt_mix clock_gating \
+CHECKS_NAMES          = scan_shift xstate_rtl xstate_netlist barred_cells vt_mix clock_gating \
                         $(addprefix clock_tree_,$(CHECKS_CLOCK_RUNS)) utilization power ir_map paths
+
+# Rules of the power check beyond the release's (--program-held for the ECO)
+CHECKS_POWER_RULES   ?=
 
 # The mission-mode constraints hold scan_en at 0 unless SCAN_EN_FREE is set.
 CHECKS_ENV            = env -u SCAN_EN_FREE PLATFORM_DIR=$(PLATFORM_DIR) CELL_MODELS=$(CHECKS_CELL_MODELS) \
@@ -37,7 +41,7 @@ define run_check
 	    exit $$status
 endef
 
-.PHONY: checks checks-selftest check-scan_shift check-xstate check-xstate_rtl check-xstate_netlist \
+.PHONY: checks checks-selftest check-scan_shift check-xstate check-xstate_rtl check-xstate_netlist check-barred_cells \
         check-vt_mix check-clock_gating check-clocks check-utilization check-power check-ir_map
 
 # ----------------------------------------------------------------------------
@@ -78,6 +82,10 @@ check-xstate_netlist: $(CHECKS_CELL_MODELS)
 # ----------------------------------------------------------------------------
 # Layout figures
 # ----------------------------------------------------------------------------
+
+# The flow's barred list, against the netlist that the final stage writes
+check-barred_cells:
+	$(call run_check,barred_cells,python3 checks/barred_cells.py --netlist $(CHECKS_FINAL_NETLIST) --barred "$(DONT_USE)")
 
 check-vt_mix:
 	$(call run_check,vt_mix,$(CHECKS_ENV) DEF_IN=$(CHECKS_DEF) $(CHECK_PNR_RUN) checks/vt_mix.tcl)
@@ -120,7 +128,8 @@ check-power: $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) $(MACRO_VIEWS) $(CHECKS_SPE
 	        CHECK_ACTIVITY=$(CHECKS_BUILD)/power/$$workload/pins.saif \
 	        CHECK_POWER_JSON=$(CHECKS_BUILD)/power/$$workload/power.json \
 	        $(CHECK_PNR_RUN) checks/power.tcl > $(CHECKS_BUILD)/power/$$workload/power.log 2>&1; \
-	    done; python3 checks/power_report.py --folder $(CHECKS_BUILD)/power --table $(CHECKS_BUILD)/power/table.rst))
+	    done; python3 checks/power_report.py --folder $(CHECKS_BUILD)/power --table $(CHECKS_BUILD)/power/table.rst \
+	    $(CHECKS_POWER_RULES)))
 
 # ----------------------------------------------------------------------------
 # IR map
@@ -144,7 +153,7 @@ checks:
 # Each check must fail once on a bad input made from the current views.
 checks-selftest: $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) $(CHECKS_SPEF)
 	$(CHECKS_ENV) checks/tests/run.sh $(CHECKS_DEF) $(CHECKS_PLACED_DEF) $(CHECKS_NETLIST) $(CHECKS_SYNTH_NETLIST) \
-	    "$(CHECKS_SPEF)" $(CHECKS_BUILD)/selftest
+	    "$(CHECKS_SPEF)" $(CHECKS_BUILD)/selftest $(HANDOFF) $(CHECKS_FINAL_NETLIST) "$(DONT_USE)"
 
 # SIGNOFF OPEN, with every miss on the pending list, passes like SIGNOFF PASS.
 # The hand-off views are written and read back last.

@@ -152,7 +152,7 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--flat", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--near", type=float, default=3.0, help="agreement in ps")
+    parser.add_argument("--limit", type=float, default=1.0, help="largest optimism in ps")
     args = parser.parse_args()
 
     rows = []
@@ -196,11 +196,21 @@ def main():
                 print(f"{corner:<6} {arc:<20} {len(chosen):>5} {low:>7.2f} to {high:>5.2f}  "
                       f"{plain_low:>13.2f} to {plain_high:>5.2f}")
 
-    beyond = [row for row in rows if abs(row[4] - row[5]) > args.near]
-    largest = max((abs(row[4] - row[5]) for row in rows), default=0.0)
-    print(f"RESULT hand-off arcs | {len(rows)} arcs, largest difference {largest:.2f} ps, {len(beyond)} beyond "
-          f"{args.near:g} ps | Liberty view against flat timing | INFO")
-    return 1 if missing or not rows else 0
+    # An arc is optimistic where the parent would see less than flat timing
+    # of the block: a smaller setup or hold time, an earlier late output or
+    # a later early one.
+    def optimism(row):
+        return row[4] - row[5] if row[1] == "clock_to_output_min" else row[5] - row[4]
+
+    worst = max(rows, key=optimism, default=None)
+    largest_optimism = optimism(worst) if worst else 0.0
+    largest_pessimism = max((-optimism(row) for row in rows), default=0.0)
+    failed = missing or not rows or largest_optimism > args.limit
+    where = f" ({worst[0]} {worst[1]} {worst[2]} {worst[3]})" if worst and largest_optimism > 0 else ""
+    print(f"RESULT hand-off arcs | {len(rows)} arcs, largest optimism {max(largest_optimism, 0.0):.2f} ps{where}, "
+          f"largest pessimism {largest_pessimism:.2f} ps | at most {args.limit:g} ps optimistic | "
+          f"{'FAIL' if failed else 'PASS'}")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -43,9 +43,9 @@ foreach {launch capture} {clk s_axil_aclk s_axil_aclk clk} {
 # Transition limits
 # ----------------------------------------------------------------------------
 
-# Derived in the specification (Clocks, transition limits) from the mission
-# period, the tree's duty-cycle distortion and the spread that the hold
-# uncertainty allows. The same physical limits hold in scan shift.
+# Derived in the specification (Clocks, transition limits) from the clk
+# period of 888.9 ps, the tree's duty-cycle distortion and the spread that
+# the hold uncertainty allows. The same physical limits hold in scan shift.
 set_max_transition -clock_path 55  [all_clocks]
 set_max_transition -data_path  220 [all_clocks]
 set_max_transition             220 [current_design]

@@ -115,5 +115,10 @@ export HOLD_SLACK_MARGIN         = 10
 # Final
 # ----------------------------------------------------------------------------
 
-export PRE_FINAL_REPORT_TCL      = $(FLOW_DIR)/final_pre.tcl
+# The final report's own drop analysis would take the timer's default
+# activity and no bump feed points. Static drop is measured by sign-off, over
+# the full-load window and from the bumps (specification, Power grid), so the
+# analysis is turned off here.
+export PWR_NETS_VOLTAGES         =
+export GND_NETS_VOLTAGES         =
 export POST_FINAL_REPORT_TCL     = $(FLOW_DIR)/final_post.tcl

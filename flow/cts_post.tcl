@@ -16,6 +16,53 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Early clocks for late launches
+# ----------------------------------------------------------------------------
+
+# The request registers of the layers (rf_want, rf_address) select the
+# register file's 128-bit read data for the next layer, through the
+# arbitration and a long wire, and launch about 57 ps after the registers
+# that capture the data. Those paths missed by up to 31 ps at SS, while the
+# registers' own inputs kept about 95 ps (run x1). A register that starts a
+# path with less than the launch margin below and whose data input keeps
+# more than the input margin is therefore clocked from the net above its
+# leaf buffer, one buffer stage (about 50 ps at SS) ahead of the rest of its
+# branch. Routing took up to 15 ps from such paths after this step (run x6),
+# which the launch margin covers. Hold repair below mends the inputs.
+set launch_margin 25
+set input_margin  70
+set block [ord::get_db_block]
+set launches [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                      -slack_max $launch_margin] {
+    set start [get_property $path_end startpoint]
+    if {[catch {get_cells -of_objects $start} register] || $register eq ""} continue
+    dict set launches [get_full_name $register] 1
+}
+foreach name [dict keys $launches] {
+    set data_pin [get_pins -quiet -of_objects [get_cells $name] -filter "name == D"]
+    if {$data_pin eq ""} continue
+    set data_paths [find_timing_paths -to $data_pin -path_delay max]
+    if {$data_paths eq "" || [get_property $data_paths slack] < $input_margin} continue
+    set instance [$block findInst $name]
+    set clock_pin [$instance findITerm CLK]
+    set leaf_net [$clock_pin getNet]
+    set leaf_buffer ""
+    foreach pin [$leaf_net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set leaf_buffer [$pin getInst]
+        }
+    }
+    if {$leaf_buffer eq "" || ![string match clkbuf_* [$leaf_buffer getName]]} continue
+    set parent_net [[$leaf_buffer findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $parent_net
+    puts [format "Early clock: %s from %s to %s (input slack %.1f ps)" $name [$leaf_net getName] \
+        [$parent_net getName] [get_property $data_paths slack]]
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Host tree delay
 # ----------------------------------------------------------------------------
 

@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 
 source $::env(FLOW_DIR)/clock_report.tcl
 

@@ -164,4 +164,6 @@ set_propagated_clock [all_clocks]
 # Timing model
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name bpe_$corner -cell_name bpe $handoff/bpe_$corner.lib
+# The model leaves the derates out of its clock-to-output arcs, and
+# flow/handoff_derate.py puts them in to give bpe_CORNER.lib.
+write_timing_model -library_name bpe_$corner -cell_name bpe $handoff/logs/bpe_$corner.model.lib

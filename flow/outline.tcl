@@ -2,6 +2,14 @@
 # outline.tcl   L-shaped die and core from the synthesized area
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Barred cells
+# ----------------------------------------------------------------------------
+
+# The floorplan step sizes cells before any later step sets the barred list,
+# so the list is set here as well.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block        [ord::get_db_block]
 set dbu          [$block getDbUnitsPerMicron]
 set site_width   0.054

@@ -22,6 +22,8 @@ for view in abstract timing; do
   HANDOFF_VIEW=$view HANDOFF_CORNER=TT ODB_IN="${layout%.def}.odb" HANDOFF_DIR="$work/good" \
     $CHECK_PNR_RUN flow/handoff.tcl > "$work/good/logs/$view.log" 2>&1 || fail "the $view views were not written"
 done
+python3 flow/handoff_derate.py --sdc constraints/clocks.sdc --input "$work/good/logs/bpe_TT.model.lib" \
+  --output "$work/good/bpe_TT.lib" || fail "the derates were not put into the TT view"
 cp "${layout%.def}.v" "$work/good/bpe.v" || fail "no netlist beside $layout"
 
 read_views() {

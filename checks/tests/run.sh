@@ -5,7 +5,7 @@
 
 set -uo pipefail
 
-# Arguments: LAYOUT PLACED_LAYOUT NETLIST SYNTH_NETLIST SPEF WORK
+# Arguments: LAYOUT PLACED_LAYOUT NETLIST SYNTH_NETLIST SPEF WORK HANDOFF FINAL_NETLIST BARRED
 
 layout=$1
 placed_layout=$2
@@ -13,6 +13,9 @@ netlist=$3
 synth_netlist=$4
 spef=$5
 work=$6
+handoff=$7
+final_netlist=$8
+barred=$9
 
 run_test() {
   local name=$1
@@ -31,6 +34,7 @@ passed=0
 failed=0
 run_test scan_shift_bad "$netlist" "$work/scan_shift"
 run_test xstate_bad "$synth_netlist" "$work/xstate"
+run_test barred_cells_bad "$final_netlist" "$barred" "$work/barred_cells"
 run_test vt_mix_bad "$layout" "$work/vt_mix"
 run_test clock_gating_bad "$layout" "$work/clock_gating"
 run_test clock_tree_bad "$layout" "$spef" "$work/clock_tree"
@@ -42,6 +46,7 @@ run_test ir_map_bad "$layout" "$work/ir_map"
 run_test abstract_bad "$layout" "$work/abstract"
 run_test handoff_views_bad "$layout" "$work/handoff_views"
 run_test paths_bad "$layout" "$spef" "$work/paths"
+run_test handoff_arcs_bad "$handoff" "$work/handoff_arcs"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

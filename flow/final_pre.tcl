@@ -1,8 +1,0 @@
-# ============================================================================
-# final_pre.tcl   Supply layer resistance for the drop analysis
-# ============================================================================
-
-# The platform gives M8 and M9 no resistance, which stops the flow's drop
-# analysis on the mesh. These are the values of the extraction rules.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
