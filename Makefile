@@ -124,7 +124,7 @@ do-scan-swap:
 
 global-place: scan-swap
 	@$(STAGE) $(STAMPS)/global_place.stamp $(DB)/global_place.odb \
-	    $(STAMPS)/scan_swap.stamp $(FLOW_SETTINGS) flow/pins.tcl -- \
+	    $(STAMPS)/scan_swap.stamp $(FLOW_SETTINGS) flow/pins.tcl flow/place_pre.tcl -- \
 	    $(MAKE) --no-print-directory do-global-place
 
 .PHONY: do-global-place
@@ -173,7 +173,7 @@ do-cts:
 
 global-route: cts
 	@$(STAGE) $(STAMPS)/global_route.stamp $(DB)/global_route.odb \
-	    $(STAMPS)/cts.stamp $(FLOW_SETTINGS) -- \
+	    $(STAMPS)/cts.stamp $(FLOW_SETTINGS) flow/grt_pre.tcl -- \
 	    $(MAKE) --no-print-directory do-global-route
 
 .PHONY: do-global-route
@@ -198,7 +198,7 @@ do-route:
 
 eco: route
 	@$(STAGE) $(STAMPS)/eco.stamp $(DB)/eco.odb \
-	    $(STAMPS)/route.stamp $(FLOW_SETTINGS) flow/eco.tcl -- \
+	    $(STAMPS)/route.stamp $(FLOW_SETTINGS) flow/eco.tcl flow/grt_pre.tcl -- \
 	    $(MAKE) --no-print-directory do-eco
 
 .PHONY: do-eco

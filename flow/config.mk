@@ -95,6 +95,9 @@ export GPL_ROUTABILITY_DRIVEN    = 1
 export TNS_END_PERCENT           = 100
 export POST_RESIZE_TCL           = $(FLOW_DIR)/place_repair.tcl
 
+# Global placement caps the cells west of the notch corner (run grt01).
+export PRE_GLOBAL_PLACE_TCL      = $(FLOW_DIR)/place_pre.tcl
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -110,6 +113,12 @@ export BPE_SDC                   = $(SDC_FILE)
 # 8 ps of hold at FF.
 export SETUP_SLACK_MARGIN        = 10
 export HOLD_SLACK_MARGIN         = 10
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL      = $(FLOW_DIR)/grt_pre.tcl
 
 # ----------------------------------------------------------------------------
 # Final

@@ -49,6 +49,7 @@ set hold_slack  [worst_slack -min]
 # FF in run pd14), so the round also runs below the flow's 10 ps hold margin.
 set hold_margin 10
 if {$setup_slack < 0 || $hold_slack < $hold_margin} {
+    source $::env(FLOW_DIR)/grt_pre.tcl
     global_route -start_incremental
     repair_design_helper
     repair_timing_helper
