@@ -156,3 +156,37 @@ fixed or stated in run pd15.
                    full-load figure came from another window than   with the power split, the memory estimate, gated
                    its cell figures                                 flip-flop shares and enable counts
    ====  ========  ===============================================  =================================================  ============================================
+
+5. Findings on release 1.0
+==========================
+
+Release 1.0 (run pd15) was rebuilt from a clean checkout and read as a chip
+team reads a block that it is asked to integrate. The findings below were
+fixed or stated in release 1.1 (runs ex04 to ex09, rc01, grt01 and pd16).
+
+.. table:: Findings on release 1.0
+
+   ====  ========  ===============================================  =================================================  ============================================
+   Id    Severity  Failing case                                     Fix                                                Covered by
+   ====  ========  ===============================================  =================================================  ============================================
+   R1    high      The final netlist held 5,722 cells that the      the barred list is set in the floorplan step and   barred cell check (0 cells, run pd16),
+                   flow bars, because the floorplan step sized      the ECO round, and synthesis takes it from the     barred_cells_bad.sh; the check fails on the
+                   cells before the list was set and the ECO        Makefile; the 31 ps of setup that this cost on     netlist of run pd15 (5,722 cells)
+                   round never set it                               the register file's read is won back by clocking
+                                                                    late launching registers one stage early
+   R2    high      The Liberty clock-to-output arcs were 11 to 28   the clock-to-output tables carry the block's       make handoff-arcs in make signoff (largest
+                   ps optimistic at SS, because the timing model    derates, and the arc check fails on an arc more    optimism 0.11 ps, run pd16);
+                   leaves out the 5% derates, so a parent could     than 1 ps better than flat timing                  handoff_arcs_bad.sh (28.2 ps on the release
+                   close paths that the block does not have                                                            1.0 views)
+   R3    medium    Global routing left 108 tracks of overflow, and  a density cap of 52% west of the notch corner in   global route of run pd16 (78 tracks, open)
+                   323 once the barred cells were held out, on the  global placement, and two M6 tracks a gcell held
+                   horizontal layers around the inner corner        back instead of three
+   R4    low       The project's extraction read setup 17 ps worse  the kit's via resistances are set on the cut       project path check (run rc01: 26.6 to 39.4
+                   than sign-off's parasitics                       layers before extraction, and 3.9 ps of            ps, sign-off 43.3 ps)
+                                                                    extractor difference remain
+   R5    low       The flow's final report ran a drop analysis of   the analysis is turned off, and the                flow settings; specification (9)
+                   its own with default activity and no bumps,      specification names sign-off's analysis from the
+                   printing 8.37% on VSS                            bumps as the figure of record
+   R6    low       No picture showed where each unit's cells sit    a placement picture coloured by unit, and the      doc/units.png (run pd16)
+                   once unit regions were dropped                   specification's floorplan section describes it
+   ====  ========  ===============================================  =================================================  ============================================

@@ -38,8 +38,8 @@ assume.
    ========================  ==============================================================
 
 The block balances its two clock trees to within 30 ps of each other. Their
-mean insertion delay is 317 ps (``s_axil_aclk``) and 326 ps (``clk``) at SS
-and 168 and 180 ps at FF (sign-off, run pd15), which the SoC clock tree must
+mean insertion delay is 380 ps (``s_axil_aclk``) and 371 ps (``clk``) at SS
+and 198 and 202 ps at FF (sign-off, run pd16), which the SoC clock tree must
 allow for at the block's clock pins. Transitions inside the block stay within
 55 ps on clock paths and 220 ps on data paths (specification, section 4.5).
 
@@ -75,7 +75,7 @@ sign-off feeds each rail at three points on the M9 straps under each pad.
    ====  ========  =========  ====  ========  =========
 
 The table below gives the static drop over the full-load window of
-``test=workload`` and at 1.25 times that load (sign-off, run pd15). Both
+``test=workload`` and at 1.25 times that load (sign-off, run pd16). Both
 rest on the memories' assumed power and are estimates. The limit is 2.4% at
 full load.
 
@@ -84,12 +84,14 @@ full load.
    ====  =====================  =====================  ==================
    Rail  Full load              1.25 times             Worst point (um)
    ====  =====================  =====================  ==================
-   VDD   10.2 mV (1.45%)        12.7 mV (1.82%)        (108.5, 132.0)
-   VSS   14.6 mV (2.08%)        18.2 mV (2.60%)        (14.6, 142.6)
+   VDD   10.6 mV (1.51%)        13.2 mV (1.88%)        (114.2, 133.7)
+   VSS   14.5 mV (2.07%)        18.1 mV (2.59%)        (13.2, 146.3)
    ====  =====================  =====================  ==================
 
 The worst point of each rail lies in the short leg, VSS in its north-west
-corner about 87 um from the nearest VSS pads. ``doc/ir_map.png`` draws both
+corner about 90 um from the nearest VSS pads. The figures are sign-off's
+analysis from the bump feed points. The flow's own drop analysis, which
+knows no bumps, is turned off. ``doc/ir_map.png`` draws both
 rails at 1.25 times full load with the pads and worst points.
 
 .. image:: ir_map.png
@@ -97,12 +99,12 @@ rails at 1.25 times full load with the pads and worst points.
 
 .. include:: power_table.rst
 
-Sign-off's power over the same full-load window is 43.36 mW: 18.29 mW of
-cells (clock 3.75, sequential 6.19, combinational 8.04, leakage 0.32) and
-25.38 mW of memories. The cells agree with the table's 18.16 mW within 1%.
+Sign-off's power over the same full-load window is 43.30 mW: 17.66 mW of
+cells (clock 3.73, sequential 6.20, combinational 7.73, leakage 0.30) and
+25.64 mW of memories (run pd16). The cells agree with the table's within 1%.
 The memories differ because sign-off charges every macro its assumed active
 power in every cycle, while the table charges each by its enable count, so
-the table's total of 34.39 mW is the better estimate of the block's own
+the table's total is the better estimate of the block's own
 consumption and sign-off's is the bound that the grid is checked against.
 
 5. Hand-off views
@@ -112,19 +114,19 @@ consumption and sign-off's is the bound that the grid is checked against.
 final database and reads each back with the open tools. ``make signoff``
 ends with it.
 
-.. table:: Hand-off views (run pd15)
+.. table:: Hand-off views (run pd16)
 
    ======================  ===========  ========================================================
    View                    Size         Written by
    ======================  ===========  ========================================================
-   ``bpe.gds``             135.6 MB     ``flow/handoff_gds.py`` from the flow's GDS, with only
+   ``bpe.gds``             134.7 MB     ``flow/handoff_gds.py`` from the flow's GDS, with only
                                         the platform's layers kept
    ``bpe.v``               12.8 MB      the flow's final netlist
    ``bpe.lef``             106 kB       ``flow/handoff.tcl``, abstract
    ``bpe_SS.lib``,         1.1 to       ``flow/handoff.tcl``, one timing session a corner
    ``bpe_TT.lib``,         1.2 MB
    ``bpe_FF.lib``
-   ``bpe_SS.spef`` and     145.4 MB     the same sessions, from the kit's extraction rules
+   ``bpe_SS.spef`` and     149.5 MB     the same sessions, from the kit's extraction rules
    the TT and FF views     each
    ``bpe_func.sdc``,       198 kB       ``flow/handoff.tcl``, the constraints of each mode as
    ``bpe_scan_shift.sdc``  each         sign-off reads them, with units
@@ -138,18 +140,17 @@ none, and a reader without it drops the polygon with a warning. No shape of
 any view lies in the notch. The supply pins are the M9 straps, which stop
 1 um short of it.
 
-The Liberty views were compared with flat timing of the routed block at the
-same corner in mission mode, on 15 ports of every interface (252 arcs, ``make
-handoff-arcs``). Setup and hold arcs agree within 5.4 ps at SS, 3.5 ps at TT
-and 2.5 ps at FF. The largest gap is the rising setup of ``s_axis_tdata[64]``
-and ``[127]``, where the model is the later. On the views of run pd13 it was
-traced to one AO32x1 cell of the CRC funnel, whose conditional arc the
-model's writer and the timer time differently. Clock-to-output arcs come out 23 to 28 ps early at SS for
-the latest arrival and as much late for the earliest, 12 to 14 ps at FF,
-because the model leaves out the block's 5% cell and net derates. Without
-them they agree within 1 ps. The parent must therefore derate the block's
-arcs by the same 5%. The arcs include the block's clock insertion delay, so
-the parent must time with propagated clocks.
+The timing model leaves the block's 5% cell and net derates out of its
+clock-to-output arcs, so ``flow/handoff_derate.py`` scales those delay
+tables by the late and early derates of the constraints. Setup and hold arcs
+already carry them. ``make handoff`` then compares the Liberty views with
+flat timing of the routed block at the same corner in mission mode, on 15
+ports of every interface (252 arcs, ``make handoff-arcs``), and fails on an
+arc that is more than 1 ps better than flat timing. In run pd16 no arc was
+more than 0.11 ps better, and the largest pessimism was 7.25 ps, on a setup
+arc at SS. The arcs include the block's clock insertion delay, so the parent
+must time with propagated clocks, and it must not derate the block's arcs
+again.
 
 The memories are the kit's fakeram macros, whose views are typical only.
 Timing through them is derated by 10%, and every figure that rests on them

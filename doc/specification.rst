@@ -703,9 +703,10 @@ widest handshake that each reset must clear.
 
 The constraints limit transitions (10% to 90%) to 55 ps on clock paths and
 220 ps on data paths, at every corner and in both modes. The limits are
-derived at SS from the mission period, the duty-cycle distortion of the tree
-and the spread that the uncertainty allows. The figures below are read from
-the SS tables of BUFx12f_ASAP7_75t_R, the tree's most common buffer, and of
+derived at SS from the period of the core clock ``clk`` (888.9 ps), the
+duty-cycle distortion of the tree and the spread that the uncertainty
+allows. The figures below are read from the SS tables of
+BUFx12f_ASAP7_75t_R, the tree's most common buffer, and of
 SDFHx1_ASAP7_75t_R, the most common flip-flop.
 
 The hold uncertainty of 8 ps is the clock spread between a launching and a
@@ -877,6 +878,14 @@ run pd14 its upper edge was 54%, a guard set without derivation at the first
 placed run. The transition limits of section 4.5 added 317 um2 of repair in
 timing-driven placement, 1.1 points, and took the placed design to 54.7%.
 
+Synthesis and every layout step that sizes or adds cells use one barred
+list, kept in the Makefile. It holds the platform's small x1p and xp cells,
+which the platform bars to ease routing, DFFHQx4, which has no scan twin,
+and the scan flip-flops and clock gates, which only the scan step and the
+RTL's wrappers place. The project's checks fail on any other barred cell in
+the final netlist. Release 1.0 held 5,722 of them, because the floorplan
+step sized cells before the list was set (run ex04).
+
 The macros are placed from the data flow as the table below gives. Macros keep
 a 2 um halo, are placed on the manufacturing grid, are never rotated by 90
 degrees and never touch a notch edge.
@@ -894,6 +903,48 @@ degrees and never touch a notch edge.
    Southeast quarter  T2 and T3 macros in a row on the south core edge as mirrored
                       pairs, pins up; LB between them
    =================  ==================================================================
+
+The macros are placed in these regions. The standard cells are not held to
+them, because the placer closes a unit region to every cell outside it, the
+clock tree and repair buffers included, and could not place the block with
+regions (run pd08). The timing-driven placer arranges the logic by its
+connections to the macros, the pins and the other units, and global
+placement caps the density at 52% west of the notch corner (x 60 to 100 um,
+y 30 to 105 um), where every wire between the two legs passes (run grt01).
+``doc/units.png`` draws the placed cells coloured by unit, and the table
+below gives where each unit's cells lie in run pd16. Its counts leave out
+the buffers that the flow added and the 4,181 cells that synthesis leaves at
+the top level without a unit prefix.
+
+.. table:: Placed cells by unit (run pd16)
+
+   =========================  ======  ========  =============  ================  ===========
+   Unit                       Cells   Area      Centre (um)    Most cells in     Plan region
+   =========================  ======  ========  =============  ================  ===========
+   T1 (``u_t1``)              6,108   931 um2   (72.7, 105.7)  northwest, 91%    northwest
+   LA (``u_la``)              11,395  1,528     (99.7, 123.3)  northwest, 96%    southwest
+   T2 (``u_t2``)              5,976   892       (81.0, 53.3)   southwest, 89%    southeast
+   LB (``u_lb``)              7,511   1,121     (42.9, 21.5)   southwest, 99%    southeast
+   T3 (``u_t3``)              5,901   875       (82.5, 27.1)   southwest, 90%    southeast
+   ``u_seq``                  747     112       (169.5, 57.9)  southeast, 95%    southwest
+   ``u_agu``                  484     86        (191.4, 70.7)  southeast, 100%   none
+   ``u_pbuf``                 4,571   781       (32.8, 97.5)   northwest, 64%    west edge
+   ``u_rf``                   4,214   820       (103.9, 60.8)  southeast, 44%    southwest
+   ``u_funnel``               1,246   210       (13.9, 146.7)  northwest, 100%   none
+   ``u_axil``, ``u_regs``     12,621  2,103     (206.1, 51.0)  southeast, 89%    southwest
+   =========================  ======  ========  =============  ================  ===========
+
+The five layers fill the short leg and the west half of the long leg. T1's
+logic lies below its macro row and LA east of it, both in the northwest
+quarter. LB is placed in the southwest corner below the payload buffer, T2
+in the middle of the southwest quarter and T3 along its south edge, so the
+logic of T2 and T3 sits 60 to 125 um west of its own macros. Each of these
+layers has 2,000 to 2,300 nets to other units against 161 to its memories,
+which is why the placer keeps it beside LB and the register file. The host
+port and registers fill the east of the long leg, and the sequencer and
+address generators lie near its north edge. In run pd16, 1,886 signal nets
+join cells on both sides of x = 129.4 um, most of them driven by the host
+registers, the register file and LA.
 
 Stream ports are on M6 along the west edge, because the payload buffer blocks
 M1 to M4 there and M5 and M7 are vertical. The host port, clocks, resets,
@@ -915,9 +966,12 @@ leg holds two rows, 10 um and 60 um above the south edge, and a column lies
 left out, which leaves twelve bumps. The bump map is generated from the
 floorplan database by the flow, and its feed points on M9 are sign-off's power
 sources. Static drop must stay within 2.4% of the supply at full-load power,
-which is 3% at 1.25 times that power. Over the full-load window the worst
-drop is 2.08% on VSS, in the north-west corner of the short leg, and 2.60% at
-1.25 times (run pd15, an estimate on the memories' assumed power).
+which is 3% at 1.25 times that power. It is measured by sign-off's analysis
+of the routed grid, fed at the bumps' points on M9 and loaded with the power
+of the full-load window. The flow's own analysis, which has no bumps and
+takes default activity, is turned off. The worst drop is 2.07% on VSS, in
+the north-west corner of the short leg, and 2.59% at 1.25 times (run pd16,
+an estimate on the memories' assumed power).
 
 10. Sign-off
 ============

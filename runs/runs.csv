@@ -25,3 +25,12 @@ ex03,2026-12-26,uncommitted,final,10.5,0,8.4,468,,29641,synthesis buffers remove
 pd15,2026-12-26,ae5ac75,signoff,43.8,0,9.3,108,0,29641,ECO restores the hold margin (2.8 to 9.3 ps at FF); SIGNOFF PASS with figures recorded; project checks 21 of 21; hand-off views read back
 dr01,2026-12-26,ae5ac75,drc,,,,,0,29641,sign-off drc on four more draws of windows of the pd15 layout: 217 of 442 windows together; no marker beyond the stock classes
 rel1,2026-12-26,b9dfb2d,signoff,43.8,0,9.3,108,0,29641,Release 1.0 from a clean checkout: make signoff SIGNOFF PASS 29 checks with the recorded figures; checks 21 of 21; hand-off views read back; signoff --release PASS; final DEF identical to pd15
+ex04,2026-12-26,13177f6,final,-30.9,-3902.3,8.0,323,0,29641,barred list set in the floorplan step and the ECO round: 0 barred cells (5722 in pd15); setup lost on u_t1.rf_want to u_la.o_reg with 57 ps adverse skew
+ex05,2026-12-26,uncommitted,cts,-35.1,,10.0,,,29641,skew on purpose asked of the tree builder (60 ps useful skew; -50 ps pin latency built as skew): tree unchanged; dropped
+ex06,2026-12-26,uncommitted,cts,-37.3,,10.1,,,29641,register copies allowed in placement repair: none made on the request registers; dropped
+ex07,2026-12-26,uncommitted,final,0.4,0,10.2,360,0,29641,u_t*.rf_want clocked one buffer stage early: setup -30.9 to +0.4 ps (flow); next worst u_t1.rf_address
+ex08,2026-12-26,uncommitted,final,0.9,0,9.5,413,0,29641,early clocks chosen by slack (start of a failing path; input slack at least 60 ps): 11 registers moved
+ex09,2026-12-26,13177f6,final,7.4,0,10.1,451,0,29641,early clocks with a 25 ps launch margin and 70 ps input margin: 14 moved; sign-off +14.1 ps setup and +10.0 ps hold
+rc01,2026-12-26,uncommitted,extraction,39.4,0,8.9,,,29641,kit via resistances in the project's extraction: setup 26.6 to 39.4 ps against sign-off's 43.3 on the pd15 layout; 3.9 ps remain from the extractor's 9% more capacitance
+grt01,2026-12-26,uncommitted,global_route,-15,,10.1,76,,29641,overflow on the horizontal layers around the inner corner; density cap of 52% west of the notch corner and M6 reserve of two tracks: 323 to 76 tracks; three placements tried
+pd16,2026-12-26,0db4fe3,signoff,13.0,0,8.5,78,0,29641,release 1.1 layout: SIGNOFF PASS with figures recorded; 0 barred cells; checks 22 of 22; views derated and arcs within 0.11 ps; overflow 78 (91 after repair)

@@ -13,15 +13,15 @@ bpe,bench_rs_mean_codeword_host_reads,269
 bpe,bench_rs_mean_codeword_host_writes,471
 bpe,bench_window_from_ns,18189.4
 bpe,bench_window_to_ns,31332.4
-bpe,cell_area_um2,11720.5
+bpe,cell_area_um2,11767.9
 bpe,core_area_um2,40121.4
 bpe,die_area_um2,41920.4
 bpe,excepted_endpoints,0
 bpe,exceptions,2
-bpe,hold_slack_ns,0.009297
+bpe,hold_slack_ns,0.008475
 bpe,period_ns,0.8889
-bpe,power_mw,43.3566
-bpe,setup_slack_ns,0.043779
+bpe,power_mw,43.3044
+bpe,setup_slack_ns,0.012972
 bpe,synth_cells,68203
 bpe,timed_endpoints,44486
-bpe,wire_length_um,896944
+bpe,wire_length_um,925974
