@@ -72,7 +72,7 @@ check-scan_shift: $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS)
 check-xstate: check-xstate_rtl check-xstate_netlist
 
 check-xstate_rtl: $(CHECKS_CELL_MODELS)
-	$(call run_check,xstate_rtl,$(CHECKS_ENV) python3 checks/xstate.py --view rtl \
+	$(call run_check,xstate_rtl,$(CHECKS_ENV) python3 checks/xstate.py --view rtl --design $(DESIGN_JSON) \
 	    --models $(CHECKS_CELL_MODELS) --work $(CHECKS_BUILD)/xstate_rtl)
 
 check-xstate_netlist: $(CHECKS_CELL_MODELS)
@@ -156,11 +156,14 @@ checks-selftest: $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) $(CHECKS_SPEF)
 	    "$(CHECKS_SPEF)" $(CHECKS_BUILD)/selftest $(HANDOFF) $(CHECKS_FINAL_NETLIST) "$(DONT_USE)"
 
 # SIGNOFF OPEN, with every miss on the pending list, passes like SIGNOFF PASS.
-# The hand-off views are written and read back last.
+# The hand-off views are written and read back after the checks. The ECO is
+# then applied to the release layout and signed off in its own
+# configuration (eco/eco.mk).
 signoff:
 	@status=0; signoff run signoff/bpe.toml || status=$$?; \
 	    $(MAKE) --no-print-directory checks || status=1; \
 	    $(MAKE) --no-print-directory handoff || status=1; \
+	    $(MAKE) --no-print-directory eco-signoff || status=1; \
 	    exit $$status
 
 include checks/paths.mk

@@ -19,6 +19,8 @@ ACTIVE_MW = {"fakeram7_256x32": 2.0, "fakeram7_128x64": 2.0, "fakeram_256x128": 
 DESELECTED_MW = 0.05
 MINIMUM_COVERAGE = 0.95
 
+PROGRAM_MEMORY = "u_seq.u_prog."
+
 CELL_GROUPS = ("Clock", "Sequential", "Combinational")
 COLUMNS = ("clock", "sequential", "combinational", "leakage")
 
@@ -180,6 +182,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
     parser.add_argument("--table", help="reStructuredText table to write (default FOLDER/table.rst)")
+    parser.add_argument("--program-held", action="store_true",
+                        help="the sequencer holds the step of a one-step loop, so the program memory "
+                             "must not be enabled on CRC-only")
     arguments = parser.parse_args()
     table_path = arguments.table or os.path.join(arguments.folder, "table.rst")
 
@@ -289,6 +294,26 @@ def main():
         ok = ok and passed
         row(name, f"{figure} (of {activity['window_cycles']} cycles)"
             + (f"; unknown on {len(unknown)}" if unknown else ""), limit, "PASS" if passed else "FAIL")
+
+    # A one-step loop that issues from the hold register reads the program
+    # memory once, before the window opens.
+    if arguments.program_held:
+        name = "memory enables CRC-only program"
+        limit = "program memory not enabled"
+        activity = results["crc_only"]["activity"]
+        program = {instance: entry for instance, entry in activity["macros"].items()
+                   if instance.startswith(PROGRAM_MEMORY)} if activity else {}
+        if not program:
+            row(name, "not measured", limit, "FAIL")
+            ok = False
+        else:
+            unknown = [instance for instance, entry in program.items()
+                       if entry["enabled_cycles"] is None or entry["unknown_cycles"]]
+            figure = ", ".join(f"{instance} {entry['enabled_cycles']}" for instance, entry in sorted(program.items()))
+            passed = not unknown and all(entry["enabled_cycles"] == 0 for entry in program.values())
+            ok = ok and passed
+            row(name, f"{figure} (of {activity['window_cycles']} cycles)"
+                + (f"; unknown on {len(unknown)}" if unknown else ""), limit, "PASS" if passed else "FAIL")
 
     # ------------------------------------------------------------------------
     # Table

@@ -20,6 +20,7 @@ def main():
     parser.add_argument("--view", required=True, help="rtl or a netlist path")
     parser.add_argument("--models", required=True, help="file list of cell and macro models")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--design", default="design.json", help="design description of the RTL view")
     arguments = parser.parse_args()
 
     label = "RTL" if arguments.view == "rtl" else "netlist"
@@ -30,7 +31,7 @@ def main():
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     if arguments.view == "rtl":
-        design = json.load(open(os.path.join(root, "design.json")))
+        design = json.load(open(os.path.join(root, arguments.design)))
         sources = [os.path.join(root, path) for path in design["files"]]
     else:
         sources = [os.path.abspath(arguments.view)]
