@@ -34,3 +34,4 @@ ex09,2026-12-26,13177f6,final,7.4,0,10.1,451,0,29641,early clocks with a 25 ps l
 rc01,2026-12-26,uncommitted,extraction,39.4,0,8.9,,,29641,kit via resistances in the project's extraction: setup 26.6 to 39.4 ps against sign-off's 43.3 on the pd15 layout; 3.9 ps remain from the extractor's 9% more capacitance
 grt01,2026-12-26,uncommitted,global_route,-15,,10.1,76,,29641,overflow on the horizontal layers around the inner corner; density cap of 52% west of the notch corner and M6 reserve of two tracks: 323 to 76 tracks; three placements tried
 pd16,2026-12-26,0db4fe3,signoff,13.0,0,8.5,78,0,29641,release 1.1 layout: SIGNOFF PASS with figures recorded; 0 barred cells; checks 22 of 22; views derated and arcs within 0.11 ps; overflow 78 (91 after repair)
+rel11,2026-12-26,76501dd,signoff,13.0,0,8.5,78,0,29641,Release 1.1 from a clean checkout: make signoff SIGNOFF PASS 29 checks with the recorded figures; checks 22 of 22; views read back and arcs within 0.11 ps; signoff --release PASS; final DEF identical to pd16
