@@ -190,3 +190,33 @@ fixed or stated in release 1.1 (runs ex04 to ex09, rc01, grt01 and pd16).
    R6    low       No picture showed where each unit's cells sit    a placement picture coloured by unit, and the      doc/units.png (run pd16)
                    once unit regions were dropped                   specification's floorplan section describes it
    ====  ========  ===============================================  =================================================  ============================================
+
+6. Review of the held program word (release 1.2)
+================================================
+
+The RTL change of release 1.2, which holds the program word while a
+one-step loop repeats, was reviewed before its ECO was written, and again
+on its first layout (run eco1). The findings below were fixed or stated in
+run eco1.
+
+.. table:: Findings on the held program word
+
+   ====  ========  ===============================================  =================================================  ============================================
+   Id    Severity  Failing case                                     Fix                                                Covered by
+   ====  ========  ===============================================  =================================================  ============================================
+   E1    medium    The layout has no spare cells, so the change     the ECO keeps every start cell in place and the    sign-off frozen check (0 cells moved or
+                   cannot be made in metal alone                    clock tree's cells, puts the new cells into free   removed, run eco1)
+                                                                    sites beside the sequencer and removes fill there
+                                                                    alone; no spare cells are added for it
+   E2    medium    The change needs about 55 cells, not the 15 to   the ECO's budget is 80 cells (specification, 11),  sign-off goals cells_added and cells_moved,
+                   25 first estimated: four 7-bit compares, the     and the record lists the slack of every endpoint   make eco-endpoints (run eco1)
+                   select, the gating and the REPEAT reload         that the edit reaches
+   E3    medium    ``hold_word[59:54]`` had no register in release  six scan flip-flops are added on the clock net of   sign-off frozen check (clock tree: the six
+                   1.1, because nothing read it, but the REPEAT     ``hold_word``, stitched into its scan chain, and   sinks listed), scan shift check (10,732
+                   reload of a held step needs it                   listed as the frozen tree's only change            cells), sign-off equiv (run eco1)
+   E4    high      With the plan's load conditions the loop flag,   every fresh word is loaded into ``hold_word``      sign-off slack (run eco1), make
+                   which follows the memory's read data, reached    and REPEAT is reloaded at every advance, which     eco-endpoints; the released testbench gives
+                   the load enables of ``hold_word`` and            gives the same ports and host registers, and the   the same output as release 1.1 in every run,
+                   ``repeat_left``, and the first ECO missed setup  flag then reaches only the memory enable and       and the sequencer bench passes
+                   by 165.7 ps at SS on 66 of them                  ``decode_fresh``
+   ====  ========  ===============================================  =================================================  ============================================

@@ -75,7 +75,8 @@ sign-off feeds each rail at three points on the M9 straps under each pad.
    ====  ========  =========  ====  ========  =========
 
 The table below gives the static drop over the full-load window of
-``test=workload`` and at 1.25 times that load (sign-off, run pd16). Both
+``test=workload`` and at 1.25 times that load (sign-off, runs pd16 and
+eco1, which read the same). Both
 rest on the memories' assumed power and are estimates. The limit is 2.4% at
 full load.
 
@@ -99,9 +100,9 @@ rails at 1.25 times full load with the pads and worst points.
 
 .. include:: power_table.rst
 
-Sign-off's power over the same full-load window is 43.30 mW: 17.66 mW of
-cells (clock 3.73, sequential 6.20, combinational 7.73, leakage 0.30) and
-25.64 mW of memories (run pd16). The cells agree with the table's within 1%.
+Sign-off's power over the same full-load window is 43.36 mW: 18.02 mW of
+cells (clock 3.73, sequential 6.23, combinational 7.76, leakage 0.30) and
+25.64 mW of memories (run eco1). The cells agree with the table's within 1%.
 The memories differ because sign-off charges every macro its assumed active
 power in every cycle, while the table charges each by its enable count, so
 the table's total is the better estimate of the block's own
@@ -110,9 +111,12 @@ consumption and sign-off's is the bound that the grid is checked against.
 5. Hand-off views
 =================
 
-``make handoff`` writes the views below into ``build/bpe/handoff`` from the
-final database and reads each back with the open tools. ``make signoff``
-ends with it.
+``make handoff`` writes the views below from a final database and reads
+each back with the open tools. The views of release 1.2 are those of the
+ECO layout, which ``make signoff`` writes into ``build/bpe_eco1/handoff``
+after those of the release 1.1 layout in ``build/bpe/handoff``. The ECO
+adds 71 cells inside the sequencer and changes no port, pin or outline, so
+both sets have the same abstract and port timing within the figures below.
 
 .. table:: Hand-off views (run pd16)
 

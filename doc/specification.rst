@@ -282,6 +282,23 @@ that are not bubbles. After its last issue the next step is chosen as follows.
 A step issues in the cycle after the one in which it is read, so a taken loop
 costs no cycle.
 
+A one-step loop is a step with LOOP = 4+L whose own address is
+``LOOP_START[L]``. In release 1.1 every taken loop reads the step at
+``LOOP_START[L]`` from the program memory, a one-step loop included. In the
+ECO configuration (release 1.2) a taken one-step loop issues its step again
+from the sequencer's hold register, and the program memory is not read. The
+hold register takes every fresh word, and the REPEAT count is reloaded from
+the word in decode at every advance, so each held iteration still issues
+REPEAT+1 times. The program counter, the loop counters, the issue cycles and
+every issued step are those of release 1.1 for every program. The held step
+stays valid because the program memory and ``LOOP_START`` are written only
+while the engine is halted.
+
+A one-step loop with REPEAT ``r`` and a loop count ``n`` below 0xFFFF
+therefore reads the program memory once for its ``(n+1)(r+1)`` issues, and
+with a count of 0xFFFF once until the host halts it. The step after the loop
+is read once as usual. Cycles in which a step repeats or waits read nothing.
+
 ``CTRL.HALT`` written while running lets the step in decode issue once more,
 unless it is waiting, in which case it is dropped. Fetching then stops.
 
@@ -795,15 +812,18 @@ CRC-only and 3,000 idle.
 A macro is enabled only in a cycle whose read is used or that writes it. Table
 lanes read only in a pass's execute cycle with a non-zero mask, or in CRC mode
 for the lanes that a group uses. The program memory reads only the step that
-will issue next. The payload buffer reads only for READ, OUT_READ and host
-reads. When idle no macro is enabled, and on CRC-only only T1's macros are.
+will issue next, and in the ECO configuration only a step that is not held
+(section 3.7). The payload buffer reads only for READ, OUT_READ and host
+reads. When idle no macro is enabled, and on CRC-only the only table macros
+enabled are T1's.
 
-On CRC-only the one-step loop still reads the program memory in every cycle
-(5,382 of 5,382 cycles), although the step does not change. At the assumed
-2.0 mW of an enabled program memory that is 2.0 mW of the CRC-only memory
-estimate of 8.3 mW. Holding the fetched word while the loop repeats one step
-would save it, but needs an RTL change after the freeze, so it is left as it
-is.
+In release 1.1 the one-step loop of CRC-only reads the program memory in
+every cycle of the window (5,382 of 5,382 cycles in run pd16), although the
+step does not change. At the assumed 2.0 mW of an enabled program memory
+that is 2.0 mW of the CRC-only memory estimate of 8.34 mW. In the ECO
+configuration (release 1.2) the loop issues from the hold register, and the
+program memory must be enabled in none of the CRC-only window's cycles. The
+project's power check applies that rule to the ECO configuration alone.
 
 6.3 CRC loop timing
 -------------------
@@ -1030,3 +1050,64 @@ The bumps are placed as the table below gives (centres in die coordinates,
    VDD     48.768     10.000  VSS     48.768     60.000
    VSS     98.768    110.000  VDD     48.768    110.000
    ====  ========  =========  ====  ========  =========
+
+One RTL change has been made after the freeze, the held step of a one-step
+loop in release 1.2 (section 3.7). Its reason is the project's power check
+of run pd15. The one-step loop of the CRC-only workload read the program
+memory in 5,382 of the window's 5,382 cycles, which at the assumed macro
+power is 2.0 mW of the 8.34 mW memory estimate and 14% of the CRC-only
+total of 14.38 mW. Every port output and every register that the host can
+read stays as in release 1.1 for every program. Only the program memory's
+enable changes.
+
+The frozen RTL and its scripts are kept as they are, so that the release 1.1
+database is still rebuilt from them, and the change is applied as an ECO.
+The patch ``eco/bpe_seq_self_loop.patch`` changes ``rtl/bpe_seq.sv`` alone,
+and ``make eco-rtl`` applies it to a copy of the RTL in
+``build/bpe_eco1/rtl``. The ECO's design description ``eco/design.json``
+names that copy, so the testbench, coverage and mutants all read the
+patched RTL, and its sign-off configuration ``signoff/bpe_eco1.toml`` keeps
+the locked limits. The layout is the routed release 1.1 database with the
+sequencer's netlist edited by an ECO script.
+
+The patch compares each loop's ``LOOP_START`` with the program counter, both
+registers. The macro's read data then only selects one of the four results
+on its way to the macro's enable, as it already selects the loop's start
+address on its way to the macro's address. The hold register takes every
+fresh word, and ``repeat_left`` takes the REPEAT field at every advance,
+rather than only when the loop holds the step. With the narrower load
+conditions of the first plan, the loop flag reached the load enables of
+both through the read data, and the first ECO layout missed setup there by
+165.7 ps at SS (run eco1). A load that the next step does not use is never
+read, so the ports and the host's registers are the same. Release 1.1's
+netlist has no register for ``hold_word[59:54]``, because nothing read it,
+so the ECO adds six scan flip-flops on the clock net of ``hold_word`` and
+stitches them into its scan chain.
+
+The ECO's cell budget is 80: 36 cells for the four 7-bit compares (seven
+XNOR2, one AND4 and one AND3 each), 3 for the select by the loop index, 3
+for the flag and the gating of the macro enable and ``decode_fresh``, 1
+driver of the ``hold_word`` load, 3 for the load, keep and reload terms, 24
+for the six new registers with their inverters and next values and the six
+``repeat_left`` inputs, and up to 6 inverters for signals that the netlist
+carries in one polarity only, with 4 to spare.
+
+The table below gives the CRC-only figures of both releases over the
+window's 5,382 cycles, from the project's power check on the routed layouts
+of runs pd16 and eco1 at TT. The memory figures rest on the assumed macro
+power and are estimates.
+
+.. table:: CRC-only figures before and after the ECO
+
+   ===========================================  ==================  ==============
+   Figure                                       Release 1.1         Release 1.2
+   ===========================================  ==================  ==============
+   Program memory enabled                       5,382 cycles        0 cycles
+   Memory estimate                              8.34 mW             6.39 mW
+   Standard cells                               5.64 mW             5.65 mW
+   Total estimate                               14.38 mW            12.44 mW
+   ===========================================  ==================  ==============
+
+At full load the program memory is enabled in 14,769 of 14,784 cycles in
+both releases, and the standard cells take 17.92 mW against 17.86 mW, the
+hold register now taking every fresh word.

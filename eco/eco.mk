@@ -97,6 +97,7 @@ do-eco-layout:
 	cp $(ECO_RESULTS)/6_final.def $(ECO_DB)/final.def
 	cp $(ECO_RESULTS)/6_final.v $(ECO_DB)/final.v
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_DB)/final.gds
+	cp $(DB)/bumps.toml $(ECO_DB)/bumps.toml
 
 # ----------------------------------------------------------------------------
 # Netlist edit

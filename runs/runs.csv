@@ -35,3 +35,6 @@ rc01,2026-12-26,uncommitted,extraction,39.4,0,8.9,,,29641,kit via resistances in
 grt01,2026-12-26,uncommitted,global_route,-15,,10.1,76,,29641,overflow on the horizontal layers around the inner corner; density cap of 52% west of the notch corner and M6 reserve of two tracks: 323 to 76 tracks; three placements tried
 pd16,2026-12-26,0db4fe3,signoff,13.0,0,8.5,78,0,29641,release 1.1 layout: SIGNOFF PASS with figures recorded; 0 barred cells; checks 22 of 22; views derated and arcs within 0.11 ps; overflow 78 (91 after repair)
 rel11,2026-12-26,76501dd,signoff,13.0,0,8.5,78,0,29641,Release 1.1 from a clean checkout: make signoff SIGNOFF PASS 29 checks with the recorded figures; checks 22 of 22; views read back and arcs within 0.11 ps; signoff --release PASS; final DEF identical to pd16
+eco1a,2026-12-26,uncommitted,eco,-165.7,,8.9,,0,29641,ECO on the pd15 database with the first plan's load conditions: 71 cells; 66 hold_word and repeat_left endpoints miss through the loop flag
+eco1b,2026-12-26,uncommitted,eco,-20.1,-20.1,8.4,,0,29641,ECO on pd16 with hold_word loaded on every fresh word and REPEAT reloaded at every advance: 72 cells; repeat_left[5] misses through an AO332x1
+eco1,2026-12-26,ed9145a,signoff,13.0,0,8.5,,0,29641,release 1.2 ECO on pd16: 71 cells added; 0 moved; 251 nets rerouted; SIGNOFF PASS bpe_eco1 with figures recorded; CRC-only program memory enables 5382 to 0; memory estimate 8.34 to 6.39 mW

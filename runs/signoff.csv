@@ -25,3 +25,29 @@ bpe,setup_slack_ns,0.012972
 bpe,synth_cells,68203
 bpe,timed_endpoints,44486
 bpe,wire_length_um,925974
+bpe_eco1,bench_crc_bytes_per_lane_cycle,1
+bpe_eco1,bench_rs_codeword_cycles,4970
+bpe_eco1,bench_rs_codeword_host_reads,269
+bpe_eco1,bench_rs_codeword_host_writes,228
+bpe_eco1,bench_rs_codeword_status_polls,203
+bpe_eco1,bench_rs_codewords,5
+bpe_eco1,bench_rs_first_codeword_cycles,17120
+bpe_eco1,bench_rs_first_codeword_host_reads,269
+bpe_eco1,bench_rs_first_codeword_host_writes,1443
+bpe_eco1,bench_rs_mean_codeword_cycles,7400
+bpe_eco1,bench_rs_mean_codeword_host_reads,269
+bpe_eco1,bench_rs_mean_codeword_host_writes,471
+bpe_eco1,bench_window_from_ns,18189.4
+bpe_eco1,bench_window_to_ns,31332.4
+bpe_eco1,cell_area_um2,11778.8
+bpe_eco1,core_area_um2,40121.4
+bpe_eco1,die_area_um2,41920.4
+bpe_eco1,excepted_endpoints,0
+bpe_eco1,exceptions,2
+bpe_eco1,hold_slack_ns,0.008475
+bpe_eco1,period_ns,0.8889
+bpe_eco1,power_mw,43.3558
+bpe_eco1,setup_slack_ns,0.012971
+bpe_eco1,synth_cells,67910
+bpe_eco1,timed_endpoints,44510
+bpe_eco1,wire_length_um,927179
