@@ -66,6 +66,12 @@ The overflow left by global routing is one track on each of 78 gcell edges
 where the host port's nets and T3's nets cross over the memory on M6 alone.
 Detailed routing cleared it with no violation.
 
+In run pd15, 334 of the 5,722 barred cells lay within 5 um of the 99
+gcells that the final global route reported over capacity, an area of 9.9%
+of the core, so the barred cells were no denser there than elsewhere and did
+not cause that overflow. Holding them out raised the overflow (run ex04),
+which the density cap and the M6 reserve then brought down (run grt01).
+
 3. Worst paths
 ==============
 
