@@ -91,6 +91,19 @@ Program memory ``ce_in``        1       +123.3 ps   +153.5 ps   +320.6 ps   +58.
 ``repeat_left``                 6       +17.7 ps    +128.0 ps   +294.4 ps   +75.1 ps
 ==============================  ======  ==========  ==========  ==========  ==========
 
+The released testbench ran unchanged on the patched RTL, and its output
+equals that of release 1.1 line for line in all ten runs, figures and
+cycle counts included. Sign-off ran it on the resynthesized netlist and on
+the ECO's final netlist as well (gatesim, 20 of 20), with coverage of 100%
+of lines and 99.8% of branches and every drawn mutant caught (two were set
+aside by sign-off's own rule and drawn again). The directed bench
+``tests/eco/seq_loop_tb.sv`` covers one-step loops with REPEAT 0 and 3,
+loop counts 0, 1 and 0xFFFF, a host halt and a waiting step while the word
+is held, START of another program after a halt and a one-step inner loop
+inside an outer loop. It passes on the patched RTL, and on the RTL of
+release 1.1 it ends BENCH FAIL with 13 errors, every one a program memory
+read count, while its issue counts and port outputs match.
+
 4. Not checked
 ==============
 
