@@ -11,7 +11,7 @@ rel12: Release 1.2 built from a clean checkout
 
 The clean checkout of run rel11, whose empty build folder ``make signoff``
 had filled from the commit "Release 1.1", was brought to the commit
-"Release 1.2" (fe60d64). Its release 1.1 stages found their inputs
+"Release 1.2" (04140df). Its release 1.1 stages found their inputs
 unchanged, so the release 1.1 layout, sign-off, checks and views of run
 rel11 stand for that part, and ``signoff run signoff/bpe.toml --release``
 of run rel11 ran on the same inputs. The ECO part of ``make signoff`` then
@@ -67,4 +67,4 @@ View                    Bytes         Written by
 1.2. Its release 1.1 part has the same inputs as run rel11, which did, and
 the ECO part ran as listed above. The whole sign-off of
 ``signoff/bpe.toml`` was not repeated. ``.ci/run`` passed in a fresh clone
-of a8abd48 with no ``HOME`` in 6.7 minutes.
+of 74fa917 with no ``HOME`` in 6.7 minutes.

@@ -37,5 +37,5 @@ pd16,2026-12-26,0db4fe3,signoff,13.0,0,8.5,78,0,29641,release 1.1 layout: SIGNOF
 rel11,2026-12-26,76501dd,signoff,13.0,0,8.5,78,0,29641,Release 1.1 from a clean checkout: make signoff SIGNOFF PASS 29 checks with the recorded figures; checks 22 of 22; views read back and arcs within 0.11 ps; signoff --release PASS; final DEF identical to pd16
 eco1a,2026-12-26,uncommitted,eco,-165.7,,8.9,,0,29641,ECO on the pd15 database with the first plan's load conditions: 71 cells; 66 hold_word and repeat_left endpoints miss through the loop flag
 eco1b,2026-12-26,uncommitted,eco,-20.1,-20.1,8.4,,0,29641,ECO on pd16 with hold_word loaded on every fresh word and REPEAT reloaded at every advance: 72 cells; repeat_left[5] misses through an AO332x1
-eco1,2026-12-26,ed9145a,signoff,13.0,0,8.5,,0,29641,release 1.2 ECO on pd16: 71 cells added; 0 moved; 251 nets rerouted; SIGNOFF PASS bpe_eco1 with figures recorded; CRC-only program memory enables 5382 to 0; memory estimate 8.34 to 6.39 mW
-rel12,2026-12-26,fe60d64,signoff,13.0,0,8.5,,0,29641,Release 1.2 from the clean checkout of rel11: ECO DEF identical to eco1; signoff bpe_eco1 --release PASS 30 checks with the recorded figures; checks 23 of 23; ECO views read back and arcs within 0.11 ps; eqcheck exit 0
+eco1,2026-12-26,76aceed,signoff,13.0,0,8.5,,0,29641,release 1.2 ECO on pd16: 71 cells added; 0 moved; 251 nets rerouted; SIGNOFF PASS bpe_eco1 with figures recorded; CRC-only program memory enables 5382 to 0; memory estimate 8.34 to 6.39 mW
+rel12,2026-12-26,04140df,signoff,13.0,0,8.5,,0,29641,Release 1.2 from the clean checkout of rel11: ECO DEF identical to eco1; signoff bpe_eco1 --release PASS 30 checks with the recorded figures; checks 23 of 23; ECO views read back and arcs within 0.11 ps; equivalence proof exit 0
