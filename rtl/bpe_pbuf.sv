@@ -61,8 +61,20 @@ module bpe_pbuf (
     localparam logic [2:0] PBOP_OUT_DIRECT = 3'd5;
     localparam logic [2:0] PBOP_IN_REG     = 3'd6;
 
-    logic         gclk;
     logic [2:0]   issue_pbop;
+
+    // Unit clock gates: one for each 32-bit slice of a register group, so
+    // that each gate drives few flip-flops and stands beside them
+    localparam int SLICES = 4;
+
+    logic         skid_enable;
+    logic         program_enable;
+    logic         out_enable;
+    logic [SLICES-1:0] skid_gclk;
+    logic [SLICES-1:0] pbr_gclk;
+    logic [SLICES-1:0] sir_gclk;
+    logic [SLICES-1:0] direct_gclk;
+    logic [SLICES-1:0] out_gclk [4];
 
     // Execute cycle
     logic         execute_read;
@@ -228,37 +240,62 @@ module bpe_pbuf (
         end
     end
 
-    always_ff @(posedge gclk) begin
-        if (skid_pop) begin
-            skid_data[0] <= skid_valid[1] ? skid_data[1] : s_axis_tdata;
-        end else if (skid_push && !skid_valid[0]) begin
-            skid_data[0] <= s_axis_tdata;
+    // Each slice's registers are held in its own block, on its own gate.
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_skid
+        logic [31:0] entry0;
+        logic [31:0] entry1;
+
+        always_ff @(posedge skid_gclk[slice]) begin
+            if (skid_pop) begin
+                entry0 <= skid_valid[1] ? entry1 : s_axis_tdata[32*slice +: 32];
+            end else if (skid_push && !skid_valid[0]) begin
+                entry0 <= s_axis_tdata[32*slice +: 32];
+            end
+            if (skid_push && (skid_pop ? skid_valid[1] : skid_valid[0])) begin
+                entry1 <= s_axis_tdata[32*slice +: 32];
+            end
         end
-        if (skid_push && (skid_pop ? skid_valid[1] : skid_valid[0])) begin
-            skid_data[1] <= s_axis_tdata;
-        end
+
+        assign skid_data[0][32*slice +: 32] = entry0;
+        assign skid_data[1][32*slice +: 32] = entry1;
     end
 
     // ------------------------------------------------------------------------
     // Program registers
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge gclk) begin
-        if (rst) begin
-            pbr         <= '0;
-            sir         <= '0;
-            direct_data <= '0;
-        end else begin
-            if (push_read) begin
-                pbr <= host_read_data;
-            end
-            if (execute_in_reg) begin
-                sir <= skid_data[0];
-            end
-            if (execute_out_direct) begin
-                direct_data <= source_data;
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_program
+        logic [31:0] pbr_q;
+        logic [31:0] sir_q;
+        logic [31:0] direct_q;
+
+        always_ff @(posedge pbr_gclk[slice]) begin
+            if (rst) begin
+                pbr_q <= '0;
+            end else if (push_read) begin
+                pbr_q <= host_read_data[32*slice +: 32];
             end
         end
+
+        always_ff @(posedge sir_gclk[slice]) begin
+            if (rst) begin
+                sir_q <= '0;
+            end else if (execute_in_reg) begin
+                sir_q <= skid_data[0][32*slice +: 32];
+            end
+        end
+
+        always_ff @(posedge direct_gclk[slice]) begin
+            if (rst) begin
+                direct_q <= '0;
+            end else if (execute_out_direct) begin
+                direct_q <= source_data[32*slice +: 32];
+            end
+        end
+
+        assign pbr[32*slice +: 32]         = pbr_q;
+        assign sir[32*slice +: 32]         = sir_q;
+        assign direct_data[32*slice +: 32] = direct_q;
     end
 
     // ------------------------------------------------------------------------
@@ -313,28 +350,51 @@ module bpe_pbuf (
         end
     end
 
-    always_ff @(posedge gclk) begin
-        for (int slot = 0; slot < 4; slot++) begin
+    // The entry's last and keep flags share the gate of its lowest slice.
+    for (genvar slot = 0; slot < 4; slot++) begin : g_out
+        for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+            logic [31:0] data_q;
+
+            always_ff @(posedge out_gclk[slot][slice]) begin
+                if (rst) begin
+                    data_q <= '0;
+                end else if (3'(slot) < out_kept) begin
+                    if (out_pop) begin
+                        data_q <= behind_data[slot][32*slice +: 32];
+                    end
+                end else if (crc_push && 3'(slot) == out_kept) begin
+                    data_q <= slice == 0 ? crc_result : 32'd0;
+                end else if (beat_push && 3'(slot) == beat_slot) begin
+                    data_q <= beat_data[32*slice +: 32];
+                end
+            end
+
+            assign out_data[slot][32*slice +: 32] = data_q;
+        end
+
+        logic last_q;
+        logic full_keep_q;
+
+        always_ff @(posedge out_gclk[slot][0]) begin
             if (rst) begin
-                out_data[slot]      <= '0;
-                out_last[slot]      <= 1'b0;
-                out_full_keep[slot] <= 1'b0;
+                last_q      <= 1'b0;
+                full_keep_q <= 1'b0;
             end else if (3'(slot) < out_kept) begin
                 if (out_pop) begin
-                    out_data[slot]      <= behind_data[slot];
-                    out_last[slot]      <= behind_last[slot];
-                    out_full_keep[slot] <= behind_full_keep[slot];
+                    last_q      <= behind_last[slot];
+                    full_keep_q <= behind_full_keep[slot];
                 end
             end else if (crc_push && 3'(slot) == out_kept) begin
-                out_data[slot]      <= {96'd0, crc_result};
-                out_last[slot]      <= 1'b1;
-                out_full_keep[slot] <= 1'b0;
+                last_q      <= 1'b1;
+                full_keep_q <= 1'b0;
             end else if (beat_push && 3'(slot) == beat_slot) begin
-                out_data[slot]      <= beat_data;
-                out_last[slot]      <= push_last;
-                out_full_keep[slot] <= 1'b1;
+                last_q      <= push_last;
+                full_keep_q <= 1'b1;
             end
         end
+
+        assign out_last[slot]      = last_q;
+        assign out_full_keep[slot] = full_keep_q;
     end
 
     assign m_axis_tvalid = out_valid[0];
@@ -343,15 +403,56 @@ module bpe_pbuf (
     assign m_axis_tkeep  = {{12{out_full_keep[0]}}, 4'hF};
 
     // ------------------------------------------------------------------------
-    // Unit clock gate
+    // Unit clock gates
     // ------------------------------------------------------------------------
 
-    bpe_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (skid_push || skid_pop || push_read || execute_in_reg || execute_out_direct
-                      || crc_push || beat_push || out_pop || rst),
-        .test_enable (scan_en),
-        .gated_clk   (gclk)
-    );
+    // Three enables, one for each register group, each ORed with the reset.
+    // The port handshake terms stay in them: s_axis_tvalid through skid_push
+    // and m_axis_tready through out_pop. Each enable drives one gate for each
+    // 32-bit slice of its group's registers, so a gate's clock pin sits at
+    // the leaves of the tree rather than above a deep subtree (specification
+    // section 6.2).
+    assign skid_enable    = skid_push || skid_pop || rst;
+    assign program_enable = push_read || execute_in_reg || execute_out_direct || rst;
+    assign out_enable     = crc_push || beat_push || out_pop || rst;
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_gate
+        bpe_clock_gate u_skid_gate (
+            .clk         (clk),
+            .enable      (skid_enable),
+            .test_enable (scan_en),
+            .gated_clk   (skid_gclk[slice])
+        );
+
+        bpe_clock_gate u_pbr_gate (
+            .clk         (clk),
+            .enable      (program_enable),
+            .test_enable (scan_en),
+            .gated_clk   (pbr_gclk[slice])
+        );
+
+        bpe_clock_gate u_sir_gate (
+            .clk         (clk),
+            .enable      (program_enable),
+            .test_enable (scan_en),
+            .gated_clk   (sir_gclk[slice])
+        );
+
+        bpe_clock_gate u_direct_gate (
+            .clk         (clk),
+            .enable      (program_enable),
+            .test_enable (scan_en),
+            .gated_clk   (direct_gclk[slice])
+        );
+
+        for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+            bpe_clock_gate u_out_gate (
+                .clk         (clk),
+                .enable      (out_enable),
+                .test_enable (scan_en),
+                .gated_clk   (out_gclk[slot][slice])
+            );
+        end
+    end
 
 endmodule
