@@ -9,7 +9,12 @@ NUM_CORES     ?= 8
 SYNTH_EFFORT  ?= medium
 LANES         ?= 3
 
+# The constraints take the speed grade from the core clock's period in ps.
+# The layout is built at the faster grade and signed off at both.
+export CLK_PERIOD_PS ?= 833.3
+
 include tools/tools.mk
+include tools/layout.mk
 
 RTL_FILES      = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 CONSTRAINTS    = $(wildcard constraints/*.sdc)
@@ -34,7 +39,7 @@ ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  BPE_BUILD=$(BUILD_PATH) NUM_CORES=$(NUM_CORES) TABLE_LANES=$(LANES) \
                  DONT_USE_CELLS="$(DONT_USE)" $(FLOW_TOOL_VARS)
 
-FLOW_SETTINGS  = flow/config.mk =NUM_CORES=$(NUM_CORES) =LANES=$(LANES) \
+FLOW_SETTINGS  = flow/config.mk tools/tools.mk tools/layout.mk tools/layout_hook.tcl =NUM_CORES=$(NUM_CORES) =LANES=$(LANES) =CLK_PERIOD_PS=$(CLK_PERIOD_PS) \
                  =DIE_WIDTH_UM=$(DIE_WIDTH_UM) =DIE_HEIGHT_UM=$(DIE_HEIGHT_UM)
 
 .PHONY: all rtl-check synth floorplan scan-swap global-place scan-stitch place \
@@ -78,7 +83,7 @@ synth:
 	@mkdir -p $(BUILD)/synth
 	@$(STAGE) $(STAMPS)/synth.stamp $(RESULTS)/1_synth.odb \
 	    $(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk \
-	    =SYNTH_EFFORT=$(SYNTH_EFFORT) =LANES=$(LANES) "=DONT_USE=$(DONT_USE)" -- \
+	    =SYNTH_EFFORT=$(SYNTH_EFFORT) =LANES=$(LANES) =CLK_PERIOD_PS=$(CLK_PERIOD_PS) "=DONT_USE=$(DONT_USE)" -- \
 	    $(MAKE) --no-print-directory do-synth
 
 .PHONY: do-synth
@@ -225,15 +230,39 @@ do-final:
 	cp $(RESULTS)/6_final.gds $(DB)/final.gds
 
 # ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+
+# The one layout is signed off at two grades, each with its clk period in
+# ps, sign-off configuration and folder, and design description. The data
+# transition limit is derived in constraints/clocks.sdc and repeated here
+# for the read-back of the constraints views.
+GRADES                 = base g12
+GRADE_PERIOD_base      = 888.9
+GRADE_PERIOD_g12       = 833.3
+GRADE_TRANSITION_base  = 220
+GRADE_TRANSITION_g12   = 208
+GRADE_CONFIG_base      = signoff/bpe.toml
+GRADE_CONFIG_g12       = signoff/bpe_g12.toml
+GRADE_SIGNOFF_base     = build/signoff/bpe
+GRADE_SIGNOFF_g12      = build/signoff/bpe_g12
+GRADE_DESIGN_base      = design.json
+GRADE_DESIGN_g12       = design_g12.json
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
+# One layout gives one GDS, netlist, abstract and set of timing views. The
+# constraints are written for each grade in both modes.
 HANDOFF          = $(BUILD)/handoff
 HANDOFF_CORNERS  = SS TT FF
 HANDOFF_MODES    = func scan_shift
+HANDOFF_SDC_base = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/bpe_$(mode).sdc)
+HANDOFF_SDC_g12  = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/bpe_g12_$(mode).sdc)
 HANDOFF_VIEWS    = $(HANDOFF)/bpe.gds $(HANDOFF)/bpe.v $(HANDOFF)/bpe.lef \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bpe_$(corner).lib $(HANDOFF)/bpe_$(corner).spef) \
-                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/bpe_$(mode).sdc)
+                   $(HANDOFF_SDC_base) $(HANDOFF_SDC_g12)
 HANDOFF_RUN      = PLATFORM_DIR=$(PLATFORM_DIR) ODB_IN=$(DB)/final.odb HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/handoff.tcl
 HANDOFF_PYTHON   = $(or $(PYTHON_EXE),python3)
 HANDOFF_LAYERS   = $(PLATFORM_DIR)/KLayout/asap7.lyp
@@ -269,15 +298,23 @@ $(HANDOFF)/bpe.lef: $(DB)/final.odb $(DB)/final.def flow/handoff.tcl checks/abst
 	    if [ $$status -ne 0 ]; then head -20 $(HANDOFF)/logs/bpe.lef.check; mv $@ $@.rejected; exit 1; fi
 
 # Each corner has a session of its own, because with several corners loaded
-# every view gets the slow clock-to-output.
+# every view gets the slow clock-to-output. The timing views serve both
+# grades, so they take the transition limits of the faster one.
 $(HANDOFF)/bpe_%.lib $(HANDOFF)/bpe_%.spef: $(DB)/final.odb flow/handoff.tcl flow/handoff_derate.py $(CONSTRAINTS)
-	$(call handoff_write,bpe_$*.spef,HANDOFF_VIEW=timing HANDOFF_CORNER=$* $(HANDOFF_RUN))
+	$(call handoff_write,bpe_$*.spef,CLK_PERIOD_PS=$(GRADE_PERIOD_g12) HANDOFF_VIEW=timing HANDOFF_CORNER=$* \
+	    $(HANDOFF_RUN))
 	$(call handoff_write,bpe_$*.lib,python3 flow/handoff_derate.py --sdc constraints/clocks.sdc \
 	    --input $(HANDOFF)/logs/bpe_$*.model.lib --output $(HANDOFF)/bpe_$*.lib)
 
-# The constraints as sign-off reads them, at the slow corner
-$(HANDOFF)/bpe_%.sdc: $(HANDOFF)/bpe_SS.spef flow/handoff.tcl $(CONSTRAINTS)
-	$(call handoff_write,$@,HANDOFF_VIEW=constraints HANDOFF_CORNER=SS HANDOFF_MODE=$* $(HANDOFF_RUN))
+# The constraints as sign-off reads them, at the slow corner, with the
+# grade's period
+$(HANDOFF_SDC_base): $(HANDOFF)/bpe_%.sdc: $(HANDOFF)/bpe_SS.spef flow/handoff.tcl $(CONSTRAINTS)
+	$(call handoff_write,$@,CLK_PERIOD_PS=$(GRADE_PERIOD_base) HANDOFF_VIEW=constraints HANDOFF_CORNER=SS \
+	    HANDOFF_MODE=$* HANDOFF_SDC=$@ $(HANDOFF_RUN))
+
+$(HANDOFF_SDC_g12): $(HANDOFF)/bpe_g12_%.sdc: $(HANDOFF)/bpe_SS.spef flow/handoff.tcl $(CONSTRAINTS)
+	$(call handoff_write,$@,CLK_PERIOD_PS=$(GRADE_PERIOD_g12) HANDOFF_VIEW=constraints HANDOFF_CORNER=SS \
+	    HANDOFF_MODE=$* HANDOFF_SDC=$@ $(HANDOFF_RUN))
 
 # Read-back by the open tools: the abstract against the L, the GDS in the
 # layout viewer, the abstract in the layout reader, and the timing views and
@@ -285,7 +322,8 @@ $(HANDOFF)/bpe_%.sdc: $(HANDOFF)/bpe_SS.spef flow/handoff.tcl $(CONSTRAINTS)
 HANDOFF_READBACK = $(HANDOFF)/readback
 HANDOFF_TIMER    = sta -exit -no_init -threads $(NUM_CORES)
 HANDOFF_READER   = openroad -exit -no_init -threads $(NUM_CORES)
-READBACK_RUNS    = abstract gds lef $(addprefix timing_,$(HANDOFF_CORNERS)) $(addprefix sdc_,$(HANDOFF_MODES))
+READBACK_RUNS    = abstract gds lef $(addprefix timing_,$(HANDOFF_CORNERS)) \
+                   $(patsubst bpe_%.sdc,sdc_%,$(notdir $(HANDOFF_SDC_base) $(HANDOFF_SDC_g12)))
 READBACK_ENV     = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF) READBACK_DIR=$(HANDOFF_READBACK)
 
 handoff-check:
@@ -317,9 +355,17 @@ readback-timing_%:
 	$(call handoff_read,timing_$*,$(READBACK_ENV) READBACK_VIEW=timing READBACK_CORNER=$* \
 	    $(HANDOFF_TIMER) checks/handoff_views.tcl)
 
+# Each constraints view against its grade. Make takes the rule of the
+# shorter stem, so sdc_g12_func goes to the second.
 readback-sdc_%:
 	$(call handoff_read,sdc_$*,$(READBACK_ENV) READBACK_VIEW=constraints READBACK_CORNER=SS READBACK_MODE=$* \
-	    $(HANDOFF_TIMER) checks/handoff_views.tcl)
+	    READBACK_SDC=bpe_$*.sdc READBACK_PERIOD_PS=$(GRADE_PERIOD_base) \
+	    READBACK_TRANSITION_PS=$(GRADE_TRANSITION_base) $(HANDOFF_TIMER) checks/handoff_views.tcl)
+
+readback-sdc_g12_%:
+	$(call handoff_read,sdc_g12_$*,$(READBACK_ENV) READBACK_VIEW=constraints READBACK_CORNER=SS READBACK_MODE=$* \
+	    READBACK_SDC=bpe_g12_$*.sdc READBACK_PERIOD_PS=$(GRADE_PERIOD_g12) \
+	    READBACK_TRANSITION_PS=$(GRADE_TRANSITION_g12) $(HANDOFF_TIMER) checks/handoff_views.tcl)
 
 # Liberty arcs of the ports against flat timing of the routed block, in
 # mission mode at every corner. An arc more than 1 ps better than flat
@@ -378,15 +424,17 @@ $(BUILD)/views/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/macro_views.tcl
 .PHONY: macro-views
 macro-views: $(MACRO_VIEWS)
 
-# The bump feed points in signoff/bpe.toml are a copy of those that the
-# floorplan gives, and must follow it.
+# The bump feed points in each sign-off configuration are a copy of those
+# that the floorplan gives, and must follow it.
 .PHONY: bumps-check
 bumps-check:
-	python3 -c 'import sys, tomllib; a, b = (tomllib.load(open(f, "rb"))["power"]["sources"] for f in sys.argv[1:]); \
-	    sys.exit(0 if a == b else "bump feed points in " + sys.argv[2] + " differ from " + sys.argv[1])' \
-	    $(DB)/bumps.toml signoff/bpe.toml
+	python3 -c 'import sys, tomllib; a, *others = (tomllib.load(open(f, "rb"))["power"]["sources"] for f in sys.argv[1:]); \
+	    bad = [f for f, b in zip(sys.argv[2:], others) if b != a]; \
+	    sys.exit("bump feed points in " + " and ".join(bad) + " differ from " + sys.argv[1] if bad else 0)' \
+	    $(DB)/bumps.toml $(foreach grade,$(GRADES),$(GRADE_CONFIG_$(grade)))
 
-# The run itself and the project's own checks are in checks/checks.mk.
+# The runs of both grades and the project's own checks are in
+# checks/checks.mk. SIGNOFF_FLAGS go to every run (--record, for example).
 signoff: final macro-views bumps-check
 
 # A DEF beside a saved database, for the open tools and the checks
@@ -423,14 +471,23 @@ early: place macro-views
 # Landing checks
 # ----------------------------------------------------------------------------
 
-# The checks of every landing: the model, the RTL, sign-off's function group,
-# the flow through global placement and scan stitching with its design and
+# The grade's design description equals the base one but for the two
+# clock periods, which the bench takes as its period.
+.PHONY: design-grade-check
+design-grade-check:
+	python3 checks/design_grade.py --base $(GRADE_DESIGN_base) --grade $(GRADE_DESIGN_g12) --period-ps $(GRADE_PERIOD_g12)
+
+# The checks of every landing: the model, the RTL, the grade's design
+# description, sign-off's function group with the bench at both grades, the
+# flow through global placement and scan stitching with its design and
 # floorplan checks, the equivalence proofs and sign-off's early check.
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory model
 	$(MAKE) --no-print-directory rtl-check
+	$(MAKE) --no-print-directory design-grade-check
 	signoff run signoff/bpe.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	signoff run signoff/bpe_g12.toml --only bench --out $(BUILD)/signoff_ci_g12
 	$(MAKE) --no-print-directory ci-flow
 	tests/floorplan_check_bad.sh
 	$(MAKE) --no-print-directory equiv
@@ -442,6 +499,3 @@ clean:
 
 # Project checks beyond the sign-off command
 -include checks/checks.mk
-
-# Patched RTL, synthesis and bench of the ECO
--include eco/eco.mk

@@ -5,8 +5,23 @@
 include tools/checks_tools.mk
 
 CHECK_THREADS        ?= 4
-CHECKS_BUILD         ?= build/checks
+
+# The grade (GRADES in the Makefile) sets the clk period of the constraints
+# and the benches, the build folder and the sign-off run whose drop files
+# the IR map reads. A check run must name it, because the period that the
+# Makefile exports is the layout's.
+GRADE                ?=
+CHECKS_PERIOD_PS      = $(GRADE_PERIOD_$(GRADE))
+CHECKS_BUILD_base     = build/checks
+CHECKS_BUILD_g12      = build/checks_g12
+CHECKS_BUILD         ?= $(CHECKS_BUILD_$(GRADE))
 CHECKS_LOGS           = $(CHECKS_BUILD)/logs
+
+ifneq ($(filter checks checks-selftest check-%,$(MAKECMDGOALS)),)
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of $(GRADES) for the checks, not '$(GRADE)')
+endif
+endif
 
 # The routed layout once it exists, else the placed one
 CHECKS_STAGE         ?= $(if $(wildcard $(DB)/final.def),final,place)
@@ -17,18 +32,20 @@ CHECKS_NETLIST        = $(CHECKS_BUILD)/netlist/bpe.v
 CHECKS_SYNTH_NETLIST  = $(BUILD)/synth/bpe.v
 CHECKS_FINAL_NETLIST ?= $(DB)/final.v
 CHECKS_CELL_MODELS    = $(CHECKS_BUILD)/models/files.f
-CHECKS_IR_FOLDER     ?= build/signoff/bpe/ir
+CHECKS_IR_FOLDER     ?= $(GRADE_SIGNOFF_$(GRADE))/ir
 
 CHECKS_CLOCK_RUNS     = SS_func TT_func FF_func SS_scan_shift TT_scan_shift FF_scan_shift
 CHECKS_WORKLOADS      = workload crc_only idle
-CHECKS_NAMES          = scan_shift xstate_rtl xstate_netlist barred_cells vt_mix clock_gating \
+CHECKS_NAMES          = scan_shift xstate_rtl xstate_netlist seq_loop barred_cells vt_mix clock_gating \
                         $(addprefix clock_tree_,$(CHECKS_CLOCK_RUNS)) utilization power ir_map paths
 
-# Rules of the power check beyond the release's (--program-held for the ECO)
-CHECKS_POWER_RULES   ?=
+# The sequencer holds the word of a one-step loop, so the program memory
+# must stay disabled on CRC-only.
+CHECKS_POWER_RULES   ?= --program-held
 
 # The mission-mode constraints hold scan_en at 0 unless SCAN_EN_FREE is set.
 CHECKS_ENV            = env -u SCAN_EN_FREE PLATFORM_DIR=$(PLATFORM_DIR) CELL_MODELS=$(CHECKS_CELL_MODELS) \
+                        CLK_PERIOD_PS=$(CHECKS_PERIOD_PS) \
                         CHECK_SIM_RUN='$(CHECK_SIM_RUN)' CHECK_SIM_WINDOW='$(CHECK_SIM_WINDOW)' \
                         CHECK_PNR_RUN='$(CHECK_PNR_RUN)'
 
@@ -41,8 +58,8 @@ define run_check
 	    exit $$status
 endef
 
-.PHONY: checks checks-selftest check-scan_shift check-xstate check-xstate_rtl check-xstate_netlist check-barred_cells \
-        check-vt_mix check-clock_gating check-clocks check-utilization check-power check-ir_map
+.PHONY: checks checks-selftest check-scan_shift check-xstate check-xstate_rtl check-xstate_netlist check-seq_loop \
+        check-barred_cells check-vt_mix check-clock_gating check-clocks check-utilization check-power check-ir_map
 
 # ----------------------------------------------------------------------------
 # Views for the checks
@@ -80,6 +97,22 @@ check-xstate_netlist: $(CHECKS_CELL_MODELS)
 	    --models $(CHECKS_CELL_MODELS) --work $(CHECKS_BUILD)/xstate_netlist)
 
 # ----------------------------------------------------------------------------
+# Bench of one-step loops
+# ----------------------------------------------------------------------------
+
+# An extra bench of both sign-off configurations, which sign-off runs under
+# coverage and mutants only and not at a release. Here it runs on the RTL
+# at the grade's period, which it takes as +period_ns.
+SEQ_LOOP_BENCH        = tests/eco/seq_loop_tb.sv
+SEQ_LOOP_TOP          = bpe_seq_loop_tb
+SEQ_LOOP_PLUSARGS     = +test=seq_loops
+
+check-seq_loop: $(CHECKS_CELL_MODELS)
+	$(call run_check,seq_loop,$(CHECKS_ENV) python3 checks/seq_loop.py --design $(GRADE_DESIGN_$(GRADE)) \
+	    --models $(CHECKS_CELL_MODELS) --bench $(SEQ_LOOP_BENCH) --top $(SEQ_LOOP_TOP) --plusargs "$(SEQ_LOOP_PLUSARGS)" \
+	    --period-ps $(CHECKS_PERIOD_PS) --work $(CHECKS_BUILD)/seq_loop)
+
+# ----------------------------------------------------------------------------
 # Layout figures
 # ----------------------------------------------------------------------------
 
@@ -106,9 +139,12 @@ check-clock_tree_%: $(CHECKS_SPEF)
 
 # The floorplan check holds utilization to its planned window. It reads the
 # placed layout, because fill and decap cells of the routed one count as
-# cell area there.
+# cell area there. The make command is named through a variable, so that
+# make -n prints this line rather than running it and writing the log.
+CHECKS_FLOORPLAN      = $(MAKE) --no-print-directory floorplan-check
+
 check-utilization:
-	$(call run_check,utilization,$(MAKE) --no-print-directory floorplan-check CHECK_DEF=$(CHECKS_PLACED_DEF) \
+	$(call run_check,utilization,$(CHECKS_FLOORPLAN) CHECK_DEF=$(CHECKS_PLACED_DEF) \
 	    NUM_CORES=$(CHECK_THREADS) > $(CHECKS_LOGS)/floorplan_check.log 2>&1; \
 	    checks/utilization.sh $(CHECKS_LOGS)/floorplan_check.log)
 
@@ -117,25 +153,27 @@ check-utilization:
 # ----------------------------------------------------------------------------
 
 # The memories' views are the sign-off copies without power groups. The
-# log holds each workload's window, clock gates and enable counts as well.
+# bench runs at the grade's period, and the report rejects activity of
+# another. The log holds each workload's window, clock gates and enable
+# counts as well.
 check-power: $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) $(MACRO_VIEWS) $(CHECKS_SPEF)
 	$(call run_check,power,(for workload in $(CHECKS_WORKLOADS); do \
 	    rm -f $(CHECKS_BUILD)/power/$$workload/power.json; \
 	    $(CHECKS_ENV) python3 checks/workload_activity.py --netlist $(CHECKS_NETLIST) --models $(CHECKS_CELL_MODELS) \
-	        --workload $$workload --work $(CHECKS_BUILD)/power/$$workload \
+	        --workload $$workload --period-ps $(CHECKS_PERIOD_PS) --work $(CHECKS_BUILD)/power/$$workload \
 	    && $(CHECKS_ENV) DEF_IN=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF) CHECK_CORNER=TT \
 	        CHECK_SDC=constraints/bpe_func.sdc CHECK_MACRO_LIBS="$(MACRO_VIEWS)" \
 	        CHECK_ACTIVITY=$(CHECKS_BUILD)/power/$$workload/pins.saif \
 	        CHECK_POWER_JSON=$(CHECKS_BUILD)/power/$$workload/power.json \
 	        $(CHECK_PNR_RUN) checks/power.tcl > $(CHECKS_BUILD)/power/$$workload/power.log 2>&1; \
 	    done; python3 checks/power_report.py --folder $(CHECKS_BUILD)/power --table $(CHECKS_BUILD)/power/table.rst \
-	    $(CHECKS_POWER_RULES)))
+	    --period-ps $(CHECKS_PERIOD_PS) $(CHECKS_POWER_RULES)))
 
 # ----------------------------------------------------------------------------
 # IR map
 # ----------------------------------------------------------------------------
 
-# Drawn from the drop files of the last whole sign-off run
+# Drawn from the drop files of the grade's last whole sign-off run
 check-ir_map:
 	$(call run_check,ir_map,python3 checks/ir_map.py --folder $(CHECKS_IR_FOLDER) --def $(CHECKS_DEF) \
 	    --output $(CHECKS_BUILD)/ir/ir_map.png)
@@ -146,24 +184,36 @@ check-ir_map:
 
 checks:
 	@rm -rf $(CHECKS_LOGS)
-	@echo "checks on $(CHECKS_DEF)"
+	@echo "checks on $(CHECKS_DEF) at the $(GRADE) grade, clk $(CHECKS_PERIOD_PS) ps"
 	@for name in $(CHECKS_NAMES); do $(MAKE) --no-print-directory check-$$name || true; done
 	@python3 checks/summary.py $(CHECKS_LOGS) $(CHECKS_NAMES)
 
 # Each check must fail once on a bad input made from the current views.
 checks-selftest: $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) $(CHECKS_SPEF)
 	$(CHECKS_ENV) checks/tests/run.sh $(CHECKS_DEF) $(CHECKS_PLACED_DEF) $(CHECKS_NETLIST) $(CHECKS_SYNTH_NETLIST) \
-	    "$(CHECKS_SPEF)" $(CHECKS_BUILD)/selftest $(HANDOFF) $(CHECKS_FINAL_NETLIST) "$(DONT_USE)"
+	    "$(CHECKS_SPEF)" $(CHECKS_BUILD)/selftest $(HANDOFF) $(CHECKS_FINAL_NETLIST) "$(DONT_USE)" \
+	    $(GRADE_DESIGN_$(GRADE)) $(GRADE_DESIGN_base) $(GRADE_DESIGN_g12) $(GRADE_PERIOD_g12)
 
-# SIGNOFF OPEN, with every miss on the pending list, passes like SIGNOFF PASS.
-# The hand-off views are written and read back after the checks. The ECO is
-# then applied to the release layout and signed off in its own
-# configuration (eco/eco.mk).
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both grades are signed off, each in its own folder, then checked, and the
+# hand-off views are written and read back. SIGNOFF OPEN, with every miss on
+# the pending list, passes like SIGNOFF PASS. Every step runs after a failed
+# one. Each is a make of its own, so that make -n runs none of them.
+SIGNOFF_FLAGS        ?=
+
+.PHONY: $(addprefix signoff-,$(GRADES))
 signoff:
-	@status=0; signoff run signoff/bpe.toml || status=$$?; \
-	    $(MAKE) --no-print-directory checks || status=1; \
+	@status=0; \
+	    for grade in $(GRADES); do $(MAKE) --no-print-directory signoff-$$grade || status=1; done; \
+	    for grade in $(GRADES); do $(MAKE) --no-print-directory checks GRADE=$$grade || status=1; done; \
 	    $(MAKE) --no-print-directory handoff || status=1; \
-	    $(MAKE) --no-print-directory eco-signoff || status=1; \
 	    exit $$status
 
+$(addprefix signoff-,$(GRADES)): signoff-%:
+	signoff run $(GRADE_CONFIG_$*) --out $(GRADE_SIGNOFF_$*) $(SIGNOFF_FLAGS)
+
 include checks/paths.mk
+-include checks/ir_estimate.mk

@@ -210,12 +210,40 @@ if {$view eq "timing"} {
 # Constraints of one mode
 # ----------------------------------------------------------------------------
 
+# A view belongs to the grade whose data transition limit it holds, and in
+# mission mode whose clk period.
 if {$view eq "constraints"} {
-    set mode $::env(READBACK_MODE)
-    set sdc_faults [read_view bpe_$mode.sdc { read_sdc $handoff/bpe_$mode.sdc }]
+    set mode       $::env(READBACK_MODE)
+    set name       $::env(READBACK_SDC)
+    set period     $::env(READBACK_PERIOD_PS)
+    set transition $::env(READBACK_TRANSITION_PS)
+
+    set sdc_faults [read_view $name { read_sdc $handoff/$name }]
     set clocks [lmap clock [all_clocks] { format "%s %g" [get_name $clock] [get_property $clock period] }]
-    result "view bpe_$mode.sdc" "clocks [join $clocks {, }], $sdc_faults messages" "read with bpe.v without warning" \
-        [expr {$sdc_faults == 0 && $netlist_faults == 0 && [llength $clocks] > 0}]
+
+    set channel [open $handoff/$name]
+    set text [read $channel]
+    close $channel
+    set limits [lmap {line path value} [regexp -all -inline -line {^set_max_transition (-data_path )?([0-9.]+) } $text] {
+        set value
+    }]
+    set grade_ok [expr {[llength $limits] > 0}]
+    foreach value $limits {
+        if {$value != $transition} {
+            puts "fault: $name: data transition limit $value, not the grade's $transition"
+            set grade_ok 0
+        }
+    }
+    set clk [get_clocks -quiet clk]
+    if {$mode eq "func" && ($clk eq "" || abs([get_property $clk period] - $period) > 0.01)} {
+        puts "fault: $name: clk period is not the grade's $period ps"
+        set grade_ok 0
+    }
+
+    set shown [lsort -unique [lmap value $limits { format %g $value }]]
+    result "view $name" "clocks [join $clocks {, }], data transition $shown, $sdc_faults messages" \
+        "read with bpe.v without warning, limits of the $period ps grade" \
+        [expr {$sdc_faults == 0 && $netlist_faults == 0 && [llength $clocks] > 0 && $grade_ok}]
     exit [expr {$faults ? 1 : 0}]
 }
 

@@ -101,10 +101,14 @@ def power_figures(folder, workload):
     return {"columns": columns, "cells_mw": cells, "macro_nets_mw": milliwatts["Macro"]["total"]}
 
 
-def load(folder, workload):
+def load(folder, workload, period_ps):
     result = {"activity": None, "error": None}
     try:
-        result["activity"] = read_json(os.path.join(folder, workload, "activity.json"))
+        activity = read_json(os.path.join(folder, workload, "activity.json"))
+        if period_ps is not None and activity.get("period_ps") != round(period_ps):
+            raise NotMeasured(f"activity of {workload} has a clk period of {activity.get('period_ps')} ps, "
+                              f"not the grade's {round(period_ps)} ps")
+        result["activity"] = activity
         result.update(activity_figures(folder, workload))
         result.update(power_figures(folder, workload))
         result["total_mw"] = result["cells_mw"] + result["macro_nets_mw"] + result["macro_mw"]
@@ -132,6 +136,7 @@ def simple_table(header, lines):
 def write_table(path, results):
     active = ", ".join(f"{milliwatts:.1f} mW for {master}" for master, milliwatts in ACTIVE_MW.items())
     rows = [
+        ("Clock period", "ps", lambda r: str(r["activity"]["period_ps"])),
         ("Window", "cycles", lambda r: str(r["activity"]["window_cycles"])),
         ("Window start", "ns", lambda r: f"{r['activity']['window']['from_ns']:.3f}"),
         ("Window end", "ns", lambda r: f"{r['activity']['window']['to_ns']:.3f}"),
@@ -185,10 +190,12 @@ def main():
     parser.add_argument("--program-held", action="store_true",
                         help="the sequencer holds the step of a one-step loop, so the program memory "
                              "must not be enabled on CRC-only")
+    parser.add_argument("--period-ps", type=float,
+                        help="the grade's clk period, which every workload's activity must have been run at")
     arguments = parser.parse_args()
     table_path = arguments.table or os.path.join(arguments.folder, "table.rst")
 
-    results = {workload: load(arguments.folder, workload) for workload in WORKLOADS}
+    results = {workload: load(arguments.folder, workload, arguments.period_ps) for workload in WORKLOADS}
     ok = True
 
     print(f"{'workload':10s} {'cycles':>7s} {'pins':>6s} {'clock':>7s} {'seq':>7s} {'comb':>7s} {'leak':>7s} "

@@ -140,6 +140,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--models", required=True)
     parser.add_argument("--workload", required=True, help="the bench's test name")
+    parser.add_argument("--period-ps", required=True, type=float, help="the grade's clk period (CLK_PERIOD_PS)")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
 
@@ -159,12 +160,16 @@ def main():
         stream.write(os.path.join(root, "tb", "bpe_tb.sv") + "\n")
     template = os.environ["CHECK_SIM_RUN"].format(files=files, top="bpe_tb")
 
+    # The bench runs at the grade's period and keeps whole picoseconds.
+    bench_arguments = [f"+test={arguments.workload}", f"+period_ns={arguments.period_ps / 1000:g}"]
+    grade_ps = round(arguments.period_ps)
+
     # ------------------------------------------------------------------------
     # Bench verdict and window
     # ------------------------------------------------------------------------
 
     plain_log = os.path.join(arguments.work, "bench.log")
-    status = run(shlex.split(template) + [f"+test={arguments.workload}"], plain_log, root)
+    status = run(shlex.split(template) + bench_arguments, plain_log, root)
     output = open(plain_log).read()
     passed = status == 0 and re.search(r"^BENCH PASS$", output, re.M) and not re.search(r"BENCH FAIL", output)
     if not passed:
@@ -176,6 +181,10 @@ def main():
         print(f"the {arguments.workload} run gave no usable window: {error}; see {plain_log}")
         return 1
     period_ps = window["period_ps"]
+    if period_ps != grade_ps:
+        print(f"the {arguments.workload} run took a clk period of {period_ps} ps, not the grade's {grade_ps} ps; "
+              f"see {plain_log}")
+        return 1
     start = window["from_ps"]
     end = window["to_ps"]
     cycles = window["cycles"]
@@ -192,7 +201,7 @@ def main():
         os.remove(saif)
     activity_log = os.path.join(arguments.work, "activity.log")
     span = os.environ["CHECK_SIM_WINDOW"].format(activity=saif, scope="bpe_tb.dut", start=start, end=end)
-    run(shlex.split(template) + shlex.split(span) + [f"+test={arguments.workload}"], activity_log, root)
+    run(shlex.split(template) + shlex.split(span) + bench_arguments, activity_log, root)
     duration = re.search(r"^\(DURATION (\d+)\)", open(saif).read(4096), re.M) if os.path.exists(saif) else None
     if not duration or int(duration.group(1)) != end - start:
         print(f"the activity run did not cover the window; see {activity_log}")

@@ -141,7 +141,7 @@ if {$view eq "constraints"} {
     set mode $::env(HANDOFF_MODE)
     read_sdc constraints/bpe_$mode.sdc
     set_propagated_clock [all_clocks]
-    set sdc_out $handoff/bpe_$mode.sdc
+    set sdc_out $::env(HANDOFF_SDC)
     write_sdc -digits 6 $sdc_out
 
     # The written file gives no units, and its times are the libraries' ps.

@@ -18,6 +18,30 @@ while [ "$1" != "--" ]; do
 done
 shift
 
+name=$(basename "$stamp" .stamp)
+
+# Under make -n this line still runs, because it holds the make command.
+# The stage is then only reported, and neither run nor stamped.
+make_flags=${MAKEFLAGS:-}
+make_flags=${make_flags%% *}
+dry_run=0
+case "${make_flags#-}" in
+    -*)  ;;
+    *n*) dry_run=1 ;;
+esac
+
+if [ $dry_run -eq 1 ]; then
+    for input in "${inputs[@]}"; do
+        case "$input" in
+            =*) ;;
+            *)  if [ ! -e "$input" ]; then
+                    echo "$name: would run, $input is missing: $*"
+                    exit 0
+                fi ;;
+        esac
+    done
+fi
+
 # An input is a file, or a setting written as =NAME=VALUE.
 hash=$(
     for input in "${inputs[@]}"; do
@@ -29,9 +53,13 @@ hash=$(
     done | sha256sum | cut -d' ' -f1
 )
 
-name=$(basename "$stamp" .stamp)
 if [ -f "$stamp" ] && [ -e "$output" ] && [ "$(cat "$stamp")" = "$hash" ]; then
     echo "$name: inputs unchanged"
+    exit 0
+fi
+
+if [ $dry_run -eq 1 ]; then
+    echo "$name: would run: $*"
     exit 0
 fi
 

@@ -39,3 +39,4 @@ eco1a,2026-12-26,uncommitted,eco,-165.7,,8.9,,0,29641,ECO on the pd15 database w
 eco1b,2026-12-26,uncommitted,eco,-20.1,-20.1,8.4,,0,29641,ECO on pd16 with hold_word loaded on every fresh word and REPEAT reloaded at every advance: 72 cells; repeat_left[5] misses through an AO332x1
 eco1,2026-12-26,76aceed,signoff,13.0,0,8.5,,0,29641,release 1.2 ECO on pd16: 71 cells added; 0 moved; 251 nets rerouted; SIGNOFF PASS bpe_eco1 with figures recorded; CRC-only program memory enables 5382 to 0; memory estimate 8.34 to 6.39 mW
 rel12,2026-12-26,04140df,signoff,13.0,0,8.5,,0,29641,Release 1.2 from the clean checkout of rel11: ECO DEF identical to eco1; signoff bpe_eco1 --release PASS 30 checks with the recorded figures; checks 23 of 23; ECO views read back and arcs within 0.11 ps; equivalence proof exit 0
+gr00,2026-12-26,fea9cba,signoff-timing,-42.6,-7161,8.5,,,29641,release 1.2 layout (eco1) timed at 833.3 ps: 440 endpoints miss at SS; T1 rf_address to LA o_reg -42.6; LB arithmetic -36.9; m_axis_tready to payload gate -26.3

@@ -9,27 +9,33 @@ design  = "design.json"
 # s_axil_aclk edge, so paths between them are timed as synchronous.
 related_clocks = [["clk", "s_axil_aclk"]]
 
-# The build folder can be given on the command line (-D build=...).
+# The build folder can be given on the command line (-D build=...), and so
+# can an earlier stage's layout for the drop estimate before routing
+# (-D layout=global_route, with --only ir).
 [vars]
-build = "build/bpe"
+build  = "build/bpe"
+layout = "final"
 
 # Layouts reach sign-off as DEF, written by the final stage of the flow.
 [files]
 synth = "$build/synth/bpe.v"
-def   = "$build/db/final.def"
+def   = "$build/db/$layout.def"
 gds   = "$build/db/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
+# The constraints take the grade from the core clock's period in ps.
 [[mode]]
 name = "func"
 sdc  = ["constraints/bpe_func.sdc"]
+vars = { CLK_PERIOD_PS = "888.9" }
 
 [[mode]]
 name = "scan_shift"
 sdc  = ["constraints/bpe_scan_shift.sdc"]
+vars = { CLK_PERIOD_PS = "888.9" }
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -132,3 +138,15 @@ max    = 258.768
 [[goal]]
 figure = "die_height_um"
 max    = 162.0
+
+# ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# Program memory reads of one-step loops, counted by a counter bound into
+# the macro. Sign-off runs it under coverage and mutants only, so the
+# project's checks run it as well (check-seq_loop).
+[[extra_bench]]
+top      = "bpe_seq_loop_tb"
+files    = ["tests/eco/seq_loop_tb.sv"]
+plusargs = ["+test=seq_loops"]

@@ -47,6 +47,28 @@ grep '^RESULT' "$work/bad_timing.log"
 grep -q '^RESULT view bpe_TT.spef .*| FAIL$' "$work/bad_timing.log" || fail "the cut SPEF was not found"
 grep -q '^fault: bpe_TT.lib: pin irq ' "$work/bad_timing.log" || fail "the renamed pin was not found"
 
+# Mission-mode constraints of the 888.9 ps grade, read back as those of the
+# 833.3 ps grade
+CLK_PERIOD_PS=888.9 HANDOFF_VIEW=constraints HANDOFF_CORNER=TT HANDOFF_MODE=func HANDOFF_SDC="$work/good/bpe_func.sdc" \
+  ODB_IN="${layout%.def}.odb" HANDOFF_DIR="$work/good" $CHECK_PNR_RUN flow/handoff.tcl > "$work/good/logs/constraints.log" 2>&1 \
+  || fail "the constraints view was not written"
+cp "$work/good/bpe_func.sdc" "$work/bad/bpe_g12_func.sdc"
+read_sdc_view() {
+  local folder=$1 name=$2 period=$3 transition=$4
+  HANDOFF_DIR="$folder" READBACK_DIR="$folder/readback" READBACK_VIEW=constraints READBACK_CORNER=TT READBACK_MODE=func \
+    READBACK_SDC=$name READBACK_PERIOD_PS=$period READBACK_TRANSITION_PS=$transition \
+    $timer checks/handoff_views.tcl > "$work/sdc_$name.log" 2>&1
+}
+read_sdc_view "$work/good" bpe_func.sdc 888.9 220 || fail "the read-back rejects good constraints"
+if read_sdc_view "$work/bad" bpe_g12_func.sdc 833.3 208; then
+  fail "the read-back passed constraints of the other grade"
+fi
+grep '^RESULT' "$work/sdc_bpe_g12_func.sdc.log"
+grep -q '^fault: bpe_g12_func.sdc: clk period is not the grade.s 833.3 ps' "$work/sdc_bpe_g12_func.sdc.log" \
+  || fail "the period of the other grade was not found"
+grep -q '^fault: bpe_g12_func.sdc: data transition limit 220.* not the grade.s 208' "$work/sdc_bpe_g12_func.sdc.log" \
+  || fail "the transition limit of the other grade was not found"
+
 # The layout tool's whole-layer abstract, which has no overlap polygon
 cp "$work/good/logs/bpe_whole.lef" "$work/bad/bpe.lef"
 if read_views "$work/bad" bad_lef abstract "$reader"; then
@@ -82,4 +104,4 @@ grep -q '| PASS$' "$work/good_gds.log" || fail "the read-back rejects a GDS with
 grep -q '^fault: 40/0 in bpe' "$work/bad_gds.log" || fail "the read-back passed a box in the notch"
 grep '^RESULT' "$work/bad_gds.log"
 
-echo "PASS: the read-back rejects a cut SPEF, a renamed pin, an abstract without overlap and a GDS shape in the notch"
+echo "PASS: the read-back rejects a cut SPEF, a renamed pin, other-grade constraints, an abstract without overlap and a GDS shape in the notch"

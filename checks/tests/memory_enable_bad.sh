@@ -21,7 +21,7 @@ open(sys.argv[2], "w").write(text[:pin.start(1)] + "1'b1" + text[pin.end(1):])
 PYTHON
 
 python3 checks/workload_activity.py --netlist "$work/bad.v" --models "$CELL_MODELS" --workload crc_only \
-    --work "$work/power/crc_only" > "$work/activity.log" 2>&1
+    --period-ps "$CLK_PERIOD_PS" --work "$work/power/crc_only" > "$work/activity.log" 2>&1
 
 # The other runs copy the measured CRC-only one, with every macro enabled at
 # full load and none when idle, and every power figure passes, so that only

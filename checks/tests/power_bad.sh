@@ -51,10 +51,18 @@ grep -q '^RESULT memory enables idle .*| FAIL$' "$work/run.log"
 grep -q '^RESULT memory enables CRC-only .*| FAIL$' "$work/run.log"
 grep -q '^RESULT memory enables full load .*| PASS$' "$work/run.log"
 
+# Runs at the 888.9 ps grade are not measured at the 833.3 ps one.
+if python3 checks/power_report.py --folder "$work" --period-ps 833.3 > "$work/grade.log" 2>&1; then
+  echo "FAIL: the power check took runs of another grade"
+  exit 1
+fi
+grep -q '^RESULT power full load | not measured |' "$work/grade.log"
+grep -q 'clk period of 889 ps, not the grade.s 833 ps' "$work/grade.log"
+
 # A missing run fails too.
 rm -r "$work/idle"
 if python3 checks/power_report.py --folder "$work" > "$work/missing.log" 2>&1; then
   echo "FAIL: the power check passed without an idle run"
   exit 1
 fi
-echo "PASS: the power check rejects a busy idle run and a missing one"
+echo "PASS: the power check rejects a busy idle run, runs of another grade and a missing run"

@@ -1,36 +1,45 @@
 # ============================================================================
-# bpe_eco1.toml   Sign-off configuration of the bpe ECO
+# bpe_g12.toml   Sign-off configuration of the bpe block at the 1.2 GHz grade
 # ============================================================================
 
-include = "signoff/bpe.limits.toml"
-design  = "eco/design.json"
+# The same layout as signoff/bpe.toml, judged against the grade's limits.
+# The grade's design description differs from design.json only in the clock
+# periods, which the bench takes as its period_ns (make design-grade-check
+# compares the two).
+include = "signoff/bpe_g12.limits.toml"
+design  = "design_g12.json"
 
 # Both clocks come from one source and every second clk edge meets an
 # s_axil_aclk edge, so paths between them are timed as synchronous.
 related_clocks = [["clk", "s_axil_aclk"]]
 
-# The release build whose layout the ECO starts from can be given on the
-# command line (-D release=...).
+# The build folder can be given on the command line (-D build=...), and so
+# can an earlier stage's layout for the drop estimate before routing
+# (-D layout=global_route, with --only ir).
 [vars]
-build   = "build/bpe_eco1"
-release = "build/bpe"
+build  = "build/bpe"
+layout = "final"
 
+# Layouts reach sign-off as DEF, written by the final stage of the flow.
 [files]
 synth = "$build/synth/bpe.v"
-def   = "$build/db/final.def"
+def   = "$build/db/$layout.def"
 gds   = "$build/db/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
+# The constraints take the grade from the core clock's period in ps.
 [[mode]]
 name = "func"
 sdc  = ["constraints/bpe_func.sdc"]
+vars = { CLK_PERIOD_PS = "833.3" }
 
 [[mode]]
 name = "scan_shift"
 sdc  = ["constraints/bpe_scan_shift.sdc"]
+vars = { CLK_PERIOD_PS = "833.3" }
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -46,8 +55,9 @@ input_ns = [0.0, 0.355]
 # Memories
 # ----------------------------------------------------------------------------
 
-# Copies of the kit's views without power groups (make macro-views
-# BUILD=build/bpe_eco1), as in the release configuration
+# The kit's views charge every clock edge and full leakage to each memory.
+# Copies without power groups (make macro-views) leave the power of the
+# memories to power.macro_mw alone.
 [[macro]]
 name  = "fakeram7_256x32"
 lib   = "$build/views/fakeram7_256x32.lib"
@@ -66,7 +76,10 @@ model = ["tb/models/fakeram7_128x64.sv"]
 # Power window
 # ----------------------------------------------------------------------------
 
-# The full-load window of the workload run, as in the release configuration
+# Power and static drop are taken over the full-load window of the workload
+# run, between its marks 1 and 2, whose rising clk edges the bench prints in
+# ns. Host programming and table loading before it are left out. The
+# project's power check uses the same window.
 [power]
 workload = "test=workload"
 from_ns  = "window_from_ns"
@@ -76,7 +89,8 @@ to_ns    = "window_to_ns"
 # Supply
 # ----------------------------------------------------------------------------
 
-# Feed points on the M9 straps under each bump pad, from the release floorplan
+# Feed points on the M9 straps under each bump pad, as flow/bumps.tcl writes
+# them from the floorplan (make bumps-check compares the two).
 sources.VDD = [
     ["M9", 255.660,  10.000], ["M9", 250.660,  10.000], ["M9", 245.660,  10.000], ["M9", 155.660,  10.000],
     ["M9", 150.660,  10.000], ["M9", 145.660,  10.000], ["M9",  55.660,  10.000], ["M9",  50.660,  10.000],
@@ -117,42 +131,10 @@ stage  = "layout"
 reason = "scan flip-flops are swapped after the floorplan and the chains stitched after global placement"
 
 # ----------------------------------------------------------------------------
-# Frozen layout
-# ----------------------------------------------------------------------------
-
-# The ECO keeps every cell of the release in place, with its ports, outline
-# and clock tree, to which only the registers listed below are added. Fill
-# and decap are not frozen cells, and an entry of except that matches no
-# change fails, so the fill that the new cells replace beside the sequencer
-# is not listed (make eco-layout writes its names).
-[frozen]
-start  = "$release/db/final.def"
-keep   = ["placement", "pins", "outline", "clock_tree"]
-except = [
-    "u_seq.hold_word[54]*", "u_seq.hold_word[55]*", "u_seq.hold_word[56]*",
-    "u_seq.hold_word[57]*", "u_seq.hold_word[58]*", "u_seq.hold_word[59]*",
-]
-reason = "the held word's REPEAT field (hold_word[59:54]) had no register, since the release never read it, so the ECO adds six flip-flops on the hold_word clock net"
-
-# The budget of the specification, section 11
-[[goal]]
-figure = "cells_added"
-max    = 80
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-# The router moves some neighbouring wires aside as well, so the rerouted
-# nets are recorded without a bound.
-[[goal]]
-figure = "nets_rerouted"
-
-# ----------------------------------------------------------------------------
 # Frozen outline
 # ----------------------------------------------------------------------------
 
-# The die's bounding box of the RTL freeze may not grow.
+# The outline of the RTL freeze: the die's bounding box may not grow.
 [[goal]]
 figure = "die_width_um"
 max    = 258.768
@@ -166,7 +148,8 @@ max    = 162.0
 # ----------------------------------------------------------------------------
 
 # Program memory reads of one-step loops, counted by a counter bound into
-# the macro
+# the macro. Sign-off runs it under coverage and mutants only, so the
+# project's checks run it as well (check-seq_loop).
 [[extra_bench]]
 top      = "bpe_seq_loop_tb"
 files    = ["tests/eco/seq_loop_tb.sv"]
