@@ -1060,37 +1060,24 @@ total of 14.38 mW. Every port output and every register that the host can
 read stays as in release 1.1 for every program. Only the program memory's
 enable changes.
 
-The frozen RTL and its scripts are kept as they are, so that the release 1.1
-database is still rebuilt from them, and the change is applied as an ECO.
-The patch ``eco/bpe_seq_self_loop.patch`` changes ``rtl/bpe_seq.sv`` alone,
-and ``make eco-rtl`` applies it to a copy of the RTL in
-``build/bpe_eco1/rtl``. The ECO's design description ``eco/design.json``
-names that copy, so the testbench, coverage and mutants all read the
-patched RTL, and its sign-off configuration ``signoff/bpe_eco1.toml`` keeps
-the locked limits. The layout is the routed release 1.1 database with the
-sequencer's netlist edited by an ECO script.
+In release 1.2 the frozen RTL and its scripts were kept as they were, so
+that the release 1.1 database could still be rebuilt from them, and the
+change was applied as a placement-preserving ECO on the routed release 1.1
+database. Release 1.2 is rebuilt from its own commit ("Release 1.2"), which
+holds that ECO's patch, scripts and configuration. From release 2.0 the
+change is part of ``rtl/bpe_seq.sv`` and is synthesized and placed with the
+rest of the block.
 
-The patch compares each loop's ``LOOP_START`` with the program counter, both
-registers. The macro's read data then only selects one of the four results
-on its way to the macro's enable, as it already selects the loop's start
-address on its way to the macro's address. The hold register takes every
-fresh word, and ``repeat_left`` takes the REPEAT field at every advance,
-rather than only when the loop holds the step. With the narrower load
-conditions of the first plan, the loop flag reached the load enables of
+The sequencer compares each loop's ``LOOP_START`` with the program counter,
+both registers. The macro's read data then only selects one of the four
+results on its way to the macro's enable, as it already selects the loop's
+start address on its way to the macro's address. The hold register takes
+every fresh word, and ``repeat_left`` takes the REPEAT field at every
+advance, rather than only when the loop holds the step. With the narrower
+load conditions of the first plan, the loop flag reached the load enables of
 both through the read data, and the first ECO layout missed setup there by
 165.7 ps at SS (run eco1). A load that the next step does not use is never
-read, so the ports and the host's registers are the same. Release 1.1's
-netlist has no register for ``hold_word[59:54]``, because nothing read it,
-so the ECO adds six scan flip-flops on the clock net of ``hold_word`` and
-stitches them into its scan chain.
-
-The ECO's cell budget is 80: 36 cells for the four 7-bit compares (seven
-XNOR2, one AND4 and one AND3 each), 3 for the select by the loop index, 3
-for the flag and the gating of the macro enable and ``decode_fresh``, 1
-driver of the ``hold_word`` load, 3 for the load, keep and reload terms, 24
-for the six new registers with their inverters and next values and the six
-``repeat_left`` inputs, and up to 6 inverters for signals that the netlist
-carries in one polarity only, with 4 to spare.
+read, so the ports and the host's registers are the same.
 
 The table below gives the CRC-only figures of both releases over the
 window's 5,382 cycles, from the project's power check on the routed layouts
@@ -1111,3 +1098,31 @@ power and are estimates.
 At full load the program memory is enabled in 14,769 of 14,784 cycles in
 both releases, and the standard cells take 17.92 mW against 17.86 mW, the
 hold register now taking every fresh word.
+
+11.1 Release 2.0
+----------------
+
+The RTL of release 2.0 is frozen at the commit that adds this section, ahead
+of the closure runs of the 1.2 GHz grade. It differs from the release 1.1
+freeze in two changes, each with its reason:
+
+.. table:: RTL changes of release 2.0
+
+   ==========================  ===============================================  ==========================
+   File                        Change                                           Reason
+   ==========================  ===============================================  ==========================
+   ``rtl/bpe_seq.sv``          the held program word of release 1.2             specification 3.7, run
+                                                                                pd15's power check
+   ``rtl/bpe_pbuf.sv``         the payload buffer's clock gate split into one   path report of the grade
+                               gate for each 32-bit slice of the skid, program  on release 1.2 (run
+                               and output registers (32 gates), with the port   gr00): ``m_axis_tready``
+                               terms kept in the enables                        to the gate, -26.3 ps
+   ==========================  ===============================================  ==========================
+
+Every port and every register that the host can read is cycle-exact with
+release 1.2, and the locked testbench passes unchanged. At this commit the
+first synthesis gave 66,905 cells with 10,732 registers, and sign-off's
+function groups on ``signoff/bpe_g12.toml`` (bench at 833.3 ps) gave 100.0%
+of lines and 99.8% of branches. The benches caught 30 of 30 mutants over all
+modules, after sign-off set two aside by its rule and drew them again, and 20
+of 20 in control logic.
