@@ -21,6 +21,47 @@ interp alias {} ::set_max_transition {} ::sta::set_max_transition
 
 source [file dirname [info script]]/load_design.tcl
 
+# ----------------------------------------------------------------------------
+# Skew on setup paths
+# ----------------------------------------------------------------------------
+
+# Launch less capture clock arrival at the registers of a path, late and
+# early with the derates, before the common-path credit. A positive skew is
+# adverse. The class from T1's request registers to LA is held to 10 ps
+# (specification, section 6.3).
+proc path_skew {path_end} {
+    set start [get_property $path_end startpoint]
+    set end   [get_property $path_end endpoint]
+    if {[$start is_top_level_port] || [$end is_top_level_port]} { return "" }
+    set launch  [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "name == CLK"]
+    set capture [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "name == CLK"]
+    if {$launch eq "" || $capture eq ""} { return "" }
+    expr {[get_property $launch arrival_max_rise] - [get_property $capture arrival_min_rise]}
+}
+
+proc register_cells {pattern} {
+    lmap cell [all_registers -cells] { if {![string match $pattern [get_full_name $cell]]} continue; set cell }
+}
+
+set path_skews {}
+set class_skews {}
+set class_limit 10.0
+if {$mode eq "func"} {
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+        set skew [path_skew $path_end]
+        if {$skew ne ""} { lappend path_skews $skew }
+    }
+    foreach path_end [find_timing_paths -from [register_cells u_t1.*] -to [register_cells u_la.*] \
+                          -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+        set skew [path_skew $path_end]
+        if {$skew ne ""} { lappend class_skews [list $skew [get_property $path_end slack]] }
+    }
+    if {![llength $path_skews] || ![llength $class_skews]} {
+        puts "fault: no register-to-register setup path to measure skew on"
+        exit 1
+    }
+}
+
 # Insertion delays are compared without on-chip variation.
 unset_timing_derate
 
@@ -117,6 +158,35 @@ if {$mode eq "func"} {
     puts [format "RESULT clock offset %s | %.1f ps (clk %.1f skew %.1f, s_axil_aclk %.1f skew %.1f) | at most %.0f ps | %s" \
         $corner $offset [dict get $insertion clk] [dict get $skew clk] \
         [dict get $insertion s_axil_aclk] [dict get $skew s_axil_aclk] $offset_limit [expr {$ok ? "PASS" : "FAIL"}]]
+    # T1's memories against its gated registers, the skew of the CRC loop
+    # budget (specification, section 6.3)
+    set macro_arrivals    [lmap cell [get_cells -quiet u_t1.*] {
+        if {![get_property $cell is_memory]} continue
+        get_property [get_pins -of_objects $cell -filter "name == clk"] arrival_max_rise
+    }]
+    set register_arrivals [lmap cell [register_cells u_t1.*] {
+        get_property [get_pins -of_objects $cell -filter "name == CLK"] arrival_max_rise
+    }]
+    if {![llength $macro_arrivals] || ![llength $register_arrivals]} {
+        puts "fault: no T1 memory or register clock pin found"
+        exit 1
+    }
+    set macro_mean    [expr {[tcl::mathop::+ {*}$macro_arrivals] / [llength $macro_arrivals]}]
+    set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+    puts [format "RESULT clock t1_macro_skew %s | T1 memories %.1f ps (%.1f to %.1f), T1 registers %.1f ps mean, memories later by %.1f ps | reported | INFO" \
+        $corner $macro_mean [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] \
+        $register_mean [expr {$macro_mean - $register_mean}]]
+
+    set mean_skew  [expr {[tcl::mathop::+ {*}$path_skews] / [llength $path_skews]}]
+    set adverse    [llength [lmap skew $path_skews { if {$skew <= 0} continue; set skew }]]
+    puts [format "RESULT clock path_skew %s | worst 100 setup paths: mean %.1f ps, largest %.1f ps, %d of %d adverse | reported | INFO" \
+        $corner $mean_skew [tcl::mathfunc::max {*}$path_skews] $adverse [llength $path_skews]]
+    set class_worst [tcl::mathfunc::max {*}[lmap entry $class_skews { lindex $entry 0 }]]
+    set class_slack [tcl::mathfunc::min {*}[lmap entry $class_skews { lindex $entry 1 }]]
+    set class_ok    [expr {$class_worst <= $class_limit}]
+    set ok [expr {$ok && $class_ok}]
+    puts [format "RESULT clock t1_to_la_skew %s | %.1f ps adverse at most on %d paths, worst slack %.1f ps | at most %.0f ps | %s" \
+        $corner $class_worst [llength $class_skews] $class_slack $class_limit [expr {$class_ok ? "PASS" : "FAIL"}]]
 } else {
     set ok 1
 }

@@ -174,7 +174,7 @@ foreach port [$block getBTerms] {
             if {$stream} {
                 set ok [expr {$x1 < 0.001 && $layer eq "M6"}]
             } else {
-                set ok [expr {$y1 < 0.001 && $x2 <= $notch_x && $layer eq "M5"}]
+                set ok [expr {$y1 < 0.001 && $layer eq "M5"}]
             }
             if {!$ok} { lappend pin_faults "$name ($layer at [format %.2f,%.2f $x1 $y1])" }
         }
@@ -236,7 +236,9 @@ foreach inst $macros {
             }
         }
         program {
-            if {$x2 > $notch_x || $y2 > $notch_y} { lappend macro_faults "$name outside the southwest quarter" }
+            if {$x2 > $notch_x || $y2 > $notch_y || abs($y1 - $core_y1) > 0.05} {
+                lappend macro_faults "$name not on the south edge of the southwest quarter"
+            }
         }
         table1 {
             if {abs($y2 - $core_y2) > 0.05 || $x2 > $notch_x || $y1 < $notch_y} {
@@ -244,8 +246,8 @@ foreach inst $macros {
             }
         }
         table23 {
-            if {abs($y1 - $core_y1) > 0.05 || $x1 < $notch_x || $y2 > $notch_y} {
-                lappend macro_faults "$name not on the south edge of the long leg"
+            if {abs($y1 - $core_y1) > 0.05 || $x2 > $notch_x || $y2 > $notch_y} {
+                lappend macro_faults "$name not on the south edge of the southwest quarter"
             }
         }
         default { lappend macro_faults "$name of no known unit" }

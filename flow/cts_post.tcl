@@ -28,7 +28,9 @@ estimate_parasitics -placement
 # more than the input margin is therefore clocked from the net above its
 # leaf buffer, one buffer stage (about 50 ps at SS) ahead of the rest of its
 # branch. Routing took up to 15 ps from such paths after this step (run x6),
-# which the launch margin covers. Hold repair below mends the inputs.
+# which the launch margin covers. Hold repair below mends the inputs. T1's
+# registers are never advanced, since T1's gated branch already leads its
+# memories in the CRC loop.
 set launch_margin 25
 set input_margin  70
 set block [ord::get_db_block]
@@ -37,6 +39,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endp
                       -slack_max $launch_margin] {
     set start [get_property $path_end startpoint]
     if {[catch {get_cells -of_objects $start} register] || $register eq ""} continue
+    if {[string match u_t1.* [get_full_name $register]]} continue
     dict set launches [get_full_name $register] 1
 }
 foreach name [dict keys $launches] {
@@ -123,6 +126,54 @@ puts [format "Host tree delay: %d x %s, step %s ps, offset before %s ps, expecte
 # ----------------------------------------------------------------------------
 
 repair_timing_helper
+
+# ----------------------------------------------------------------------------
+# Late clocks for early captures
+# ----------------------------------------------------------------------------
+
+# LA's o_reg captures the register file read that T1's request registers
+# start, and its leaf clocks came about 60 ps ahead of T1's gated branch
+# (runs pd16, g12b). T1's branch cannot be advanced, because its crc_state
+# and carry close the CRC loop against T1's memories, so the capturing
+# registers are clocked later instead. A register that still misses setup is
+# moved behind one or more delay buffers on its own leaf net, only as far as
+# every path that it launches keeps the setup margin after the delay. T1's
+# registers are left as they are. Repair then runs again, for hold too.
+set delay_step    25
+set late_groups   [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                      -slack_max $::env(SETUP_SLACK_MARGIN)] {
+    set end_pin [get_property $path_end endpoint]
+    if {[catch {get_cells -of_objects $end_pin} register] || $register eq ""} continue
+    set name [get_full_name $register]
+    if {[string match u_t1.* $name] || [get_property $register is_memory]
+        || [string match ICG* [get_property $register ref_name]]} continue
+    set clock_pin [get_pins -quiet -of_objects $register -filter "name == CLK"]
+    if {$clock_pin eq ""} continue
+    set launched [find_timing_paths -from $register -path_delay max]
+    if {$launched eq ""} continue
+    set needed  [expr {$::env(SETUP_SLACK_MARGIN) - [get_property $path_end slack]}]
+    set allowed [expr {[get_property $launched slack] - $::env(SETUP_SLACK_MARGIN)}]
+    set count   [expr {min(int(ceil($needed / $delay_step)), int(floor($allowed / $delay_step)), 3)}]
+    if {$count < 1} continue
+    set leaf_net [get_full_name [get_nets -of_objects $clock_pin]]
+    dict lappend late_groups [list $leaf_net $count] [get_full_name $clock_pin]
+    puts [format "Late clock: %s by %d (setup slack %.1f ps, launched slack %.1f ps)" $name $count \
+        [get_property $path_end slack] [get_property $launched slack]]
+}
+dict for {group pins} $late_groups {
+    lassign $group leaf_net count
+    for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx4_ASAP7_75t_R \
+            -buffer_name late_clock -net_name late_clock
+    }
+}
+if {[dict size $late_groups] > 0} {
+    set_dont_touch [get_cells late_clock*]
+    estimate_parasitics -placement
+    repair_timing_helper
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

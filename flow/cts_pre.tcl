@@ -2,6 +2,11 @@
 # cts_pre.tcl   Output port buffers and clock wire estimate
 # ============================================================================
 
+# Layout tool settings
+if {[info exists ::env(LAYOUT_HOOK)]} {
+    source $::env(LAYOUT_HOOK)
+}
+
 # ----------------------------------------------------------------------------
 # Output port buffers
 # ----------------------------------------------------------------------------

@@ -8,6 +8,11 @@ load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Layout tool settings
+if {[info exists ::env(LAYOUT_HOOK)]} {
+    source $::env(LAYOUT_HOOK)
+}
+
 source $::env(FLOW_DIR)/clock_report.tcl
 
 proc read_routed_parasitics {name} {

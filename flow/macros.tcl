@@ -125,17 +125,21 @@ set t1_x [expr {max(($core_x1 + $notch_x - $margin) / 2.0 - $t1_width / 2.0, $co
 set t1_y [expr {$core_y2 - $table_height}]
 place_row $table1 $t1_x $t1_y R180 MX -1
 
-# T2 and T3 share one row along the south edge of the long leg, T2 nearer the
-# corner, with their pins at the top, towards their logic.
+# ----------------------------------------------------------------------------
+# Lower row and program memory
+# ----------------------------------------------------------------------------
+
+# T2 and T3 share one row along the south edge of the short leg, under their
+# crossbars and reductions, T2 to the west, with their pins at the top
+# towards that logic. The row is centred on the logic's placement and kept
+# clear of the payload buffer. The program memory stands one halo east of
+# the row, beside the sequencer, and the host pins take the south edge east
+# of it (pins.tcl).
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set lower_row [concat $table2 $table3]
 set lower_width [row_width $lower_row]
-set lower_x [expr {($notch_x + $core_x2) / 2.0 - $lower_width / 2.0}]
-place_row $lower_row $lower_x $core_y1 MY R0 1
-
-# ----------------------------------------------------------------------------
-# Program memory: south edge of the corner quarter, next to the sequencer
-# ----------------------------------------------------------------------------
+set lower_x [expr {max(76.0 - $lower_width / 2.0, $core_x1 + $payload_width + $halo)}]
+set lower_end [place_row $lower_row $lower_x $core_y1 MY R0 1]
 
 lassign [macro_size $program] program_width program_height
-set program_x [expr {$notch_x - 10.0 - $program_width}]
-place $program $program_x $core_y1 R0
+place $program [expr {$lower_end + $halo}] $core_y1 R0

@@ -2,6 +2,11 @@
 # outline.tcl   L-shaped die and core from the synthesized area
 # ============================================================================
 
+# Layout tool settings
+if {[info exists ::env(LAYOUT_HOOK)]} {
+    source $::env(LAYOUT_HOOK)
+}
+
 # ----------------------------------------------------------------------------
 # Barred cells
 # ----------------------------------------------------------------------------
