@@ -40,13 +40,8 @@ g12b       -6.9       -10.7       +7.1        +10.1      7,023        1,238
 g12c       -5.3       +7.5        +7.5        +10.0      8,392        1,244
 =========  =========  ==========  ==========  =========  ===========  ============
 
-With its defaults the tool's setup repair took the target to be out of
-reach and stopped early:
-
-.. code-block:: text
-
-   [INFO RSZ-9960] The target was taken to be out of reach: at the pace of
-   the first steps over 10 % of the period would stay missed.
+With its defaults the tool's setup repair judged the target out of reach
+after its first steps and stopped early (``tools/logs/gr01_cts.txt``).
 
 The worst path of g12 was LB's ZUC arithmetic (``u_lb.zuc_sum`` to
 ``u_lb.cells``, -117.7 ps after the tree), followed by T1's request
