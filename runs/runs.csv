@@ -40,11 +40,11 @@ eco1b,2026-12-26,uncommitted,eco,-20.1,-20.1,8.4,,0,29641,ECO on pd16 with hold_
 eco1,2026-12-26,76aceed,signoff,13.0,0,8.5,,0,29641,release 1.2 ECO on pd16: 71 cells added; 0 moved; 251 nets rerouted; SIGNOFF PASS bpe_eco1 with figures recorded; CRC-only program memory enables 5382 to 0; memory estimate 8.34 to 6.39 mW
 rel12,2026-12-26,04140df,signoff,13.0,0,8.5,,0,29641,Release 1.2 from the clean checkout of rel11: ECO DEF identical to eco1; signoff bpe_eco1 --release PASS 30 checks with the recorded figures; checks 23 of 23; ECO views read back and arcs within 0.11 ps; equivalence proof exit 0
 gr00,2026-12-26,fea9cba,signoff-timing,-42.6,-7161,8.5,,,29641,release 1.2 layout (eco1) timed at 833.3 ps: 440 endpoints miss at SS; T1 rf_address to LA o_reg -42.6; LB arithmetic -36.9; m_axis_tready to payload gate -26.3
-g12,2026-12-26,4c157d7,global-route,-112.9,-34078,2.8,73,,29641,release 1.1 flow at 833.3 ps with the layout tool defaults: repair stops early; LB ZUC arithmetic -117.7 after the tree
-g12b,2026-12-26,4c157d7,global-route,7.1,0,10.1,7023,,29641,high effort and repair priced for room: setup within 11 ps at every stage; 14% more wire; horizontal overflow between the legs
-g12c,2026-12-26,4c157d7,global-route,7.5,0,10.0,8392,,29641,normal effort with the same prices: same overflow
-expb,2026-12-26,4c157d7,global-route,-33.2,-2650,10.3,584,,29641,T2/T3 row under its logic in the short leg; program memory east of it; host pins east: overflow down tenfold
-g12d,2026-12-26,4c157d7,global-route,7.6,0,10.2,1086,,29641,expb with late clocks for early captures after the tree: +8.9 ps after the tree
-g12e,2026-12-26,4c157d7,global-route,-81.0,-6246,8.3,2051,,29641,g12d at normal effort: -63.8 ps after the tree; dropped
-g12f,2026-12-26,4c157d7,cts,-27.9,-304,9.2,,,29641,g12d with repair priced at 10 in place of 20: -27.9 ps after the tree; stopped
-g12g,2026-12-26,4c157d7,route,10.0,0,10.6,567,0,29641,g12d with caps of 45% on the band below the notch and 35% on the north-west corner: detailed route 0 violations; drop estimate 1.76%
+g12,2026-12-26,uncommitted,global-route,-112.9,-34078,2.8,73,,29641,release 1.1 flow at 833.3 ps with the layout tool defaults: repair stops early; LB ZUC arithmetic -117.7 after the tree
+g12b,2026-12-26,uncommitted,global-route,7.1,0,10.1,7023,,29641,high effort and repair priced for room: setup within 11 ps at every stage; 14% more wire; horizontal overflow between the legs
+g12c,2026-12-26,uncommitted,global-route,7.5,0,10.0,8392,,29641,normal effort with the same prices: same overflow
+expb,2026-12-26,uncommitted,global-route,-33.2,-2650,10.3,584,,29641,T2/T3 row under its logic in the short leg; program memory east of it; host pins east: overflow down tenfold
+g12d,2026-12-26,uncommitted,global-route,7.6,0,10.2,1086,,29641,expb with late clocks for early captures after the tree: +8.9 ps after the tree
+g12e,2026-12-26,uncommitted,global-route,-81.0,-6246,8.3,2051,,29641,g12d at normal effort: -63.8 ps after the tree; dropped
+g12f,2026-12-26,uncommitted,cts,-27.9,-304,9.2,,,29641,g12d with repair priced at 10 in place of 20: -27.9 ps after the tree; stopped
+g12g,2026-12-26,uncommitted,route,10.0,0,10.6,567,0,29641,g12d with caps of 45% on the band below the notch and 35% on the north-west corner: detailed route 0 violations; drop estimate 1.76%
