@@ -47,6 +47,7 @@ expb       -5.2        -9.3        -33.2       +10.3     584          1,200
 g12d       -5.2        +8.9        +7.6        +10.2     1,086        1,206
 g12e       -4.0        -63.8       -81.0       +8.3      2,051        1,227
 g12g       -8.5        +7.9        +10.0       +10.6     567          1,169
+g12h       -9.5        +6.9        -29.4       +10.3     622          1,181
 =========  ==========  ==========  ==========  ========  ===========  ===========
 
 With the row at the east end, T2's and T3's crossbars and reductions stayed
@@ -75,12 +76,15 @@ memory row)
 The band cap of g12g moved cells out of the notch corner but not out of the
 square below the notch edge, where wires between the host registers and
 register file in the east and LA and T1 in the north-west run along the
-top of the long leg. Detailed routing of g12g's database finished with 0
-violations in 21 s.
+top of the long leg. Spreading every cell further (g12h, 55% target
+density) left 622 tracks and lost 39 ps at global route, so the congestion
+is that of the wires through the band, not of the cells in it. Detailed
+routing of g12g's database finished with 0 violations in 21 s.
 
 3. Decision
 ===========
 
-The floorplan of expb and the caps of g12g are kept. The overflow is listed
-as open with its figure and cause after the three placements g12d, g12g and
-g12h. Normal effort is not used (g12e).
+The floorplan of expb and the caps of g12g are kept, with the target
+density of 60%. After the three placements g12d, g12g and g12h the overflow
+is listed as open with its figure (567 tracks, g12g) and cause. Normal
+effort is not used (g12e).

@@ -48,3 +48,4 @@ g12d,2026-12-26,uncommitted,global-route,7.6,0,10.2,1086,,29641,expb with late c
 g12e,2026-12-26,uncommitted,global-route,-81.0,-6246,8.3,2051,,29641,g12d at normal effort: -63.8 ps after the tree; dropped
 g12f,2026-12-26,uncommitted,cts,-27.9,-304,9.2,,,29641,g12d with repair priced at 10 in place of 20: -27.9 ps after the tree; stopped
 g12g,2026-12-26,uncommitted,route,10.0,0,10.6,567,0,29641,g12d with caps of 45% on the band below the notch and 35% on the north-west corner: detailed route 0 violations; drop estimate 1.76%
+g12h,2026-12-26,08d509f,global-route,-29.4,-252,10.3,622,,29641,g12g at 55% target density: overflow 622 and worse setup; third placement for the overflow
