@@ -33,14 +33,17 @@ proc path_skew {path_end} {
     set start [get_property $path_end startpoint]
     set end   [get_property $path_end endpoint]
     if {[$start is_top_level_port] || [$end is_top_level_port]} { return "" }
-    set launch  [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "name == CLK"]
-    set capture [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "name == CLK"]
+    set launch  [get_pins -quiet [get_full_name [get_cells -of_objects $start]]/CLK]
+    set capture [get_pins -quiet [get_full_name [get_cells -of_objects $end]]/CLK]
     if {$launch eq "" || $capture eq ""} { return "" }
     expr {[get_property $launch arrival_max_rise] - [get_property $capture arrival_min_rise]}
 }
 
 proc register_cells {pattern} {
-    lmap cell [all_registers -cells] { if {![string match $pattern [get_full_name $cell]]} continue; set cell }
+    lmap cell [all_registers -cells] {
+        if {![string match $pattern [get_full_name $cell]] || [get_property $cell is_memory]} continue
+        set cell
+    }
 }
 
 set path_skews {}
@@ -48,13 +51,13 @@ set class_skews {}
 set class_limit 10.0
 if {$mode eq "func"} {
     foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1] {
-        set skew [path_skew $path_end]
-        if {$skew ne ""} { lappend path_skews $skew }
+        set path_value [path_skew $path_end]
+        if {$path_value ne ""} { lappend path_skews $path_value }
     }
     foreach path_end [find_timing_paths -from [register_cells u_t1.*] -to [register_cells u_la.*] \
                           -path_delay max -group_path_count 100 -endpoint_path_count 1] {
-        set skew [path_skew $path_end]
-        if {$skew ne ""} { lappend class_skews [list $skew [get_property $path_end slack]] }
+        set path_value [path_skew $path_end]
+        if {$path_value ne ""} { lappend class_skews [list $path_value [get_property $path_end slack]] }
     }
     if {![llength $path_skews] || ![llength $class_skews]} {
         puts "fault: no register-to-register setup path to measure skew on"
@@ -162,10 +165,10 @@ if {$mode eq "func"} {
     # budget (specification, section 6.3)
     set macro_arrivals    [lmap cell [get_cells -quiet u_t1.*] {
         if {![get_property $cell is_memory]} continue
-        get_property [get_pins -of_objects $cell -filter "name == clk"] arrival_max_rise
+        get_property [get_pins [get_full_name $cell]/clk] arrival_max_rise
     }]
     set register_arrivals [lmap cell [register_cells u_t1.*] {
-        get_property [get_pins -of_objects $cell -filter "name == CLK"] arrival_max_rise
+        get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise
     }]
     if {![llength $macro_arrivals] || ![llength $register_arrivals]} {
         puts "fault: no T1 memory or register clock pin found"
@@ -178,7 +181,7 @@ if {$mode eq "func"} {
         $register_mean [expr {$macro_mean - $register_mean}]]
 
     set mean_skew  [expr {[tcl::mathop::+ {*}$path_skews] / [llength $path_skews]}]
-    set adverse    [llength [lmap skew $path_skews { if {$skew <= 0} continue; set skew }]]
+    set adverse    [llength [lmap value $path_skews { if {$value <= 0} continue; set value }]]
     puts [format "RESULT clock path_skew %s | worst 100 setup paths: mean %.1f ps, largest %.1f ps, %d of %d adverse | reported | INFO" \
         $corner $mean_skew [tcl::mathfunc::max {*}$path_skews] $adverse [llength $path_skews]]
     set class_worst [tcl::mathfunc::max {*}[lmap entry $class_skews { lindex $entry 0 }]]

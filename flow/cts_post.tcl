@@ -128,17 +128,55 @@ puts [format "Host tree delay: %d x %s, step %s ps, offset before %s ps, expecte
 repair_timing_helper
 
 # ----------------------------------------------------------------------------
+# Late branch for LA
+# ----------------------------------------------------------------------------
+
+# T1's request registers start the register file read that LA's o_reg
+# captures, and T1's gated branch runs about 50 ps slower than LA's below
+# their gates (run g12i, sign-off at SS). T1's branch cannot be advanced,
+# because its crc_state and carry close the CRC loop against T1's memories,
+# so LA's whole branch is delayed below its gate instead, by one buffer
+# stage while every path from LA to another unit keeps the setup margin
+# after that stage.
+proc register_cells {pattern} {
+    set matched {}
+    set others {}
+    foreach cell [all_registers -cells] {
+        if {[string match $pattern [get_full_name $cell]] && ![get_property $cell is_memory]} {
+            lappend matched $cell
+        } else {
+            lappend others $cell
+        }
+    }
+    list $matched $others
+}
+
+set la_delay_cell BUFx6f_ASAP7_75t_R
+set la_step       25
+lassign [register_cells u_la.*] la_registers other_registers
+set la_paths [find_timing_paths -from $la_registers -to $other_registers -path_delay max]
+set la_slack [expr {$la_paths eq "" ? inf : [get_property $la_paths slack]}]
+if {$la_slack - $la_step > $::env(SETUP_SLACK_MARGIN)} {
+    set la_gate_net [get_nets -of_objects [get_pins u_la.u_gate.u_icg/GCLK]]
+    insert_buffer -net [get_full_name $la_gate_net] -buffer_cell $la_delay_cell \
+        -buffer_name la_clock_delay -net_name la_clock_delay
+    set_dont_touch [get_cells la_clock_delay*]
+    estimate_parasitics -placement
+    puts [format "LA branch delayed by one %s (paths from LA to other units had %.1f ps)" $la_delay_cell $la_slack]
+} else {
+    puts [format "LA branch kept (paths from LA to other units have %.1f ps)" $la_slack]
+}
+
+# ----------------------------------------------------------------------------
 # Late clocks for early captures
 # ----------------------------------------------------------------------------
 
-# LA's o_reg captures the register file read that T1's request registers
-# start, and its leaf clocks came about 60 ps ahead of T1's gated branch
-# (runs pd16, g12b). T1's branch cannot be advanced, because its crc_state
-# and carry close the CRC loop against T1's memories, so the capturing
-# registers are clocked later instead. A register that still misses setup is
-# moved behind one or more delay buffers on its own leaf net, only as far as
-# every path that it launches keeps the setup margin after the delay. T1's
-# registers are left as they are. Repair then runs again, for hold too.
+# A register that still misses setup is moved behind one or more delay
+# buffers on its own leaf net, only as far as every path that it launches
+# keeps the setup margin after the delay. T1's registers are left as they
+# are. The buffer is one that keeps the clock slew within the aim at a leaf
+# (a BUFx4 gave 55.6 ps at SS, run g12i). Repair then runs again, for hold
+# too.
 set delay_step    25
 set late_groups   [dict create]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
@@ -164,7 +202,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endp
 dict for {group pins} $late_groups {
     lassign $group leaf_net count
     for {set step 0} {$step < $count} {incr step} {
-        insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx4_ASAP7_75t_R \
+        insert_buffer -load_pins [get_pins $pins] -buffer_cell $la_delay_cell \
             -buffer_name late_clock -net_name late_clock
     }
 }

@@ -23,16 +23,16 @@ Unit = collections.namedtuple("Unit", "key label prefixes colour plan")
 # name the unit. The payload buffer's region is its macro's west edge.
 UNITS = [
     Unit("t1",     "T1 table layer",          ("u_t1",),                          0x1f77b4, "NW"),
-    Unit("la",     "LA logic layer",          ("u_la",),                          0xff7f0e, "SW"),
-    Unit("t2",     "T2 table layer",          ("u_t2",),                          0x2ca02c, "SE"),
-    Unit("lb",     "LB logic layer",          ("u_lb",),                          0xd62728, "SE"),
-    Unit("t3",     "T3 table layer",          ("u_t3",),                          0x9467bd, "SE"),
-    Unit("seq",    "Sequencer",               ("u_seq",),                         0x8c564b, "SW"),
-    Unit("agu",    "Address generators",      ("u_agu",),                         0xe8b400, ""),
+    Unit("la",     "LA logic layer",          ("u_la",),                          0xff7f0e, "NW"),
+    Unit("t2",     "T2 table layer",          ("u_t2",),                          0x2ca02c, "SW"),
+    Unit("lb",     "LB logic layer",          ("u_lb",),                          0xd62728, "NW"),
+    Unit("t3",     "T3 table layer",          ("u_t3",),                          0x9467bd, "SW"),
+    Unit("seq",    "Sequencer",               ("u_seq",),                         0x8c564b, "SE"),
+    Unit("agu",    "Address generators",      ("u_agu",),                         0xe8b400, "SE"),
     Unit("pbuf",   "Payload buffer",          ("u_pbuf",),                        0xe377c2, "West"),
-    Unit("rf",     "Register file",           ("u_rf",),                          0x9c9c00, "SW"),
-    Unit("funnel", "CRC funnel",              ("u_funnel",),                      0x1a3c5a, ""),
-    Unit("host",   "Host port and registers", ("u_axil", "u_regs", "u_reset_sync_*"), 0x17becf, "SW"),
+    Unit("rf",     "Register file",           ("u_rf",),                          0x9c9c00, "SE"),
+    Unit("funnel", "CRC funnel",              ("u_funnel",),                      0x1a3c5a, "SW"),
+    Unit("host",   "Host port and registers", ("u_axil", "u_regs", "u_reset_sync_*"), 0x17becf, "SE"),
 ]
 
 CLOCK_COLOUR   = 0xd4d4d4
