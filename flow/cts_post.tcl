@@ -15,6 +15,14 @@ read_sdc $::env(BPE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Sign-off holds the registers on port paths within 5% of the period of the
+# mean clock arrival, so no clock step below moves one of them (an early
+# reset synchronizer stage was 44.4 ps early at SS, run g12i).
+proc on_port_path {register} {
+    expr {[find_timing_paths -from [all_inputs] -to $register -path_delay max] ne ""
+          || [find_timing_paths -from $register -to [all_outputs] -path_delay max] ne ""}
+}
+
 # ----------------------------------------------------------------------------
 # Early clocks for late launches
 # ----------------------------------------------------------------------------
@@ -39,8 +47,9 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endp
                       -slack_max $launch_margin] {
     set start [get_property $path_end startpoint]
     if {[catch {get_cells -of_objects $start} register] || $register eq ""} continue
-    if {[string match u_t1.* [get_full_name $register]]} continue
-    dict set launches [get_full_name $register] 1
+    set name [get_full_name $register]
+    if {[dict exists $launches $name] || [string match u_t1.* $name] || [on_port_path $register]} continue
+    dict set launches $name 1
 }
 foreach name [dict keys $launches] {
     set data_pin [get_pins -quiet -of_objects [get_cells $name] -filter "name == D"]
@@ -185,7 +194,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endp
     if {[catch {get_cells -of_objects $end_pin} register] || $register eq ""} continue
     set name [get_full_name $register]
     if {[string match u_t1.* $name] || [get_property $register is_memory]
-        || [string match ICG* [get_property $register ref_name]]} continue
+        || [string match ICG* [get_property $register ref_name]] || [on_port_path $register]} continue
     set clock_pin [get_pins -quiet -of_objects $register -filter "name == CLK"]
     if {$clock_pin eq ""} continue
     set launched [find_timing_paths -from $register -path_delay max]

@@ -53,9 +53,27 @@ set hold_slack  [worst_slack -min]
 # take most of the hold margin that the tree's repair left (2.6 ps of 10 at
 # FF in run pd14), so the round also runs below the flow's 10 ps hold margin.
 set hold_margin 10
-if {$setup_slack < 0 || $hold_slack < $hold_margin} {
+
+# Input ports take their hold budget from the mean clock arrival at the
+# registers, which sign-off finds from its own extraction, and their paths
+# read about 8 ps less hold there than here (scan_in[2] +0.3 ps at FF
+# against +8.5 ps, run g12i). Each input path below a port margin of 20 ps
+# gets a buffer in front of its endpoint.
+set port_hold_margin 20
+set port_ends [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 1000 \
+                   -endpoint_path_count 1 -slack_max $port_hold_margin]
+puts "Input paths below the port hold margin: [llength $port_ends]"
+
+if {$setup_slack < 0 || $hold_slack < $hold_margin || [llength $port_ends] > 0} {
     source $::env(FLOW_DIR)/grt_pre.tcl
     global_route -start_incremental
+    foreach path_end $port_ends {
+        insert_buffer -load_pins [get_property $path_end endpoint] -buffer_cell BUFx2_ASAP7_75t_R \
+            -buffer_name port_hold -net_name port_hold
+    }
+    if {[llength $port_ends] > 0} {
+        set_dont_touch [get_cells port_hold*]
+    }
     repair_design_helper
     repair_timing_helper
     detailed_placement
