@@ -19,8 +19,12 @@ estimate_parasitics -placement
 # mean clock arrival, so no clock step below moves one of them (an early
 # reset synchronizer stage was 44.4 ps early at SS, run g12i).
 proc on_port_path {register} {
-    expr {[find_timing_paths -from [all_inputs] -to $register -path_delay max] ne ""
-          || [find_timing_paths -from $register -to [all_outputs] -path_delay max] ne ""}
+    foreach {from to} [list [all_inputs] $register $register [all_outputs]] {
+        if {![catch {find_timing_paths -from $from -to $to -path_delay max} paths] && $paths ne ""} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # ----------------------------------------------------------------------------
