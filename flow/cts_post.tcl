@@ -17,9 +17,22 @@ estimate_parasitics -placement
 
 # Sign-off holds the registers on port paths within 5% of the period of the
 # mean clock arrival, so no clock step below moves one of them (an early
-# reset synchronizer stage was 44.4 ps early at SS, run g12i).
+# reset synchronizer stage was 44.4 ps early at SS, run g12i). Sign-off
+# counts the reset synchronizers among them. The scan ports are left out,
+# since scan_en is free here and reaches every scan cell.
+set ::functional_inputs  [lmap port [all_inputs] {
+    if {[string match scan_* [get_full_name $port]]} continue
+    set port
+}]
+set ::functional_outputs [lmap port [all_outputs] {
+    if {[string match scan_* [get_full_name $port]]} continue
+    set port
+}]
 proc on_port_path {register} {
-    foreach {from to} [list [all_inputs] $register $register [all_outputs]] {
+    if {[string match u_reset_sync* [get_full_name $register]]} {
+        return 1
+    }
+    foreach {from to} [list $::functional_inputs $register $register $::functional_outputs] {
         if {![catch {find_timing_paths -from $from -to $to -path_delay max} paths] && $paths ne ""} {
             return 1
         }
