@@ -248,6 +248,8 @@ GRADE_SIGNOFF_base     = build/signoff/bpe
 GRADE_SIGNOFF_g12      = build/signoff/bpe_g12
 GRADE_DESIGN_base      = design.json
 GRADE_DESIGN_g12       = design_g12.json
+GRADE_LIMITS_base      = signoff/bpe.limits.toml
+GRADE_LIMITS_g12       = signoff/bpe_g12.limits.toml
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -8,14 +8,15 @@ import json
 import os
 import sys
 import textwrap
+import tomllib
 
 WORKLOADS = ("workload", "crc_only", "idle")
 LABELS = {"workload": "full load", "crc_only": "CRC-only", "idle": "idle"}
 TITLES = {"workload": "Full load", "crc_only": "CRC-only", "idle": "Idle"}
 SHARE_LIMITS = {"crc_only": 40.0, "idle": 15.0}
 
-# Assumed macro power of the specification, in mW
-ACTIVE_MW = {"fakeram7_256x32": 2.0, "fakeram7_128x64": 2.0, "fakeram_256x128": 4.5}
+# Assumed active macro power in mW, from the grade's limits ([power.macro_mw])
+ACTIVE_MW = {}
 DESELECTED_MW = 0.05
 MINIMUM_COVERAGE = 0.95
 
@@ -134,7 +135,7 @@ def simple_table(header, lines):
 
 
 def write_table(path, results):
-    active = ", ".join(f"{milliwatts:.1f} mW for {master}" for master, milliwatts in ACTIVE_MW.items())
+    active = ", ".join(f"{milliwatts:g} mW for {master}" for master, milliwatts in ACTIVE_MW.items())
     rows = [
         ("Clock period", "ps", lambda r: str(r["activity"]["period_ps"])),
         ("Window", "cycles", lambda r: str(r["activity"]["window_cycles"])),
@@ -192,7 +193,14 @@ def main():
                              "must not be enabled on CRC-only")
     parser.add_argument("--period-ps", type=float,
                         help="the grade's clk period, which every workload's activity must have been run at")
+    parser.add_argument("--limits", required=True,
+                        help="the grade's limits file, whose [power.macro_mw] gives the assumed macro power")
     arguments = parser.parse_args()
+    with open(arguments.limits, "rb") as handle:
+        macro_mw = tomllib.load(handle).get("power", {}).get("macro_mw")
+    if not macro_mw:
+        sys.exit(f"{arguments.limits}: no [power.macro_mw] table")
+    ACTIVE_MW.update(macro_mw)
     table_path = arguments.table or os.path.join(arguments.folder, "table.rst")
 
     results = {workload: load(arguments.folder, workload, arguments.period_ps) for workload in WORKLOADS}

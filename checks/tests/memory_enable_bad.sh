@@ -48,7 +48,7 @@ for workload, milliwatts in (("workload", 20.0), ("crc_only", 5.0), ("idle", 1.0
                   open(os.path.join(folder, workload, "activity.json"), "w"))
 PYTHON
 
-if python3 checks/power_report.py --folder "$work/power" > "$work/run.log" 2>&1; then
+if python3 checks/power_report.py --limits signoff/bpe.limits.toml --folder "$work/power" > "$work/run.log" 2>&1; then
   echo "FAIL: the enable count passed a T2 macro held enabled"
   exit 1
 fi

@@ -40,7 +40,7 @@ for workload, counts in enables.items():
     json.dump(power, open(os.path.join(folder, workload, "power.json"), "w"))
 PYTHON
 
-if python3 checks/power_report.py --folder "$work" > "$work/run.log" 2>&1; then
+if python3 checks/power_report.py --limits signoff/bpe.limits.toml --folder "$work" > "$work/run.log" 2>&1; then
   echo "FAIL: the power check passed a busy idle run"
   exit 1
 fi
@@ -52,7 +52,7 @@ grep -q '^RESULT memory enables CRC-only .*| FAIL$' "$work/run.log"
 grep -q '^RESULT memory enables full load .*| PASS$' "$work/run.log"
 
 # Runs at the 888.9 ps grade are not measured at the 833.3 ps one.
-if python3 checks/power_report.py --folder "$work" --period-ps 833.3 > "$work/grade.log" 2>&1; then
+if python3 checks/power_report.py --limits signoff/bpe.limits.toml --folder "$work" --period-ps 833.3 > "$work/grade.log" 2>&1; then
   echo "FAIL: the power check took runs of another grade"
   exit 1
 fi
@@ -61,7 +61,7 @@ grep -q 'clk period of 889 ps, not the grade.s 833 ps' "$work/grade.log"
 
 # A missing run fails too.
 rm -r "$work/idle"
-if python3 checks/power_report.py --folder "$work" > "$work/missing.log" 2>&1; then
+if python3 checks/power_report.py --limits signoff/bpe.limits.toml --folder "$work" > "$work/missing.log" 2>&1; then
   echo "FAIL: the power check passed without an idle run"
   exit 1
 fi

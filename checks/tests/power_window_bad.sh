@@ -56,7 +56,7 @@ for workload, milliwatts in (("workload", 20.0), ("crc_only", 5.0), ("idle", 1.0
     json.dump(groups, open(os.path.join(folder, workload, "power.json"), "w"))
 PYTHON
 
-if python3 checks/power_report.py --folder "$work/power" > "$work/run.log" 2>&1; then
+if python3 checks/power_report.py --limits signoff/bpe.limits.toml --folder "$work/power" > "$work/run.log" 2>&1; then
   echo "FAIL: the power check passed a T3 macro never enabled at full load"
   exit 1
 fi

@@ -62,7 +62,7 @@ PYTHON
 }
 
 report() {
-  python3 checks/power_report.py --folder "$work/power" --table "$work/$1.rst" "${@:2}" > "$work/$1.log" 2>&1
+  python3 checks/power_report.py --limits signoff/bpe.limits.toml --folder "$work/power" --table "$work/$1.rst" "${@:2}" > "$work/$1.log" 2>&1
 }
 
 # A held word passes the rule.
