@@ -220,3 +220,38 @@ run eco1.
                    ``repeat_left``, and the first ECO missed setup  flag then reaches only the memory enable and       and the sequencer bench passes
                    by 165.7 ps at SS on 66 of them                  ``decode_fresh``
    ====  ========  ===============================================  =================================================  ============================================
+7. Review of the 1.2 GHz grade
+==============================
+
+The plan of the 1.2 GHz grade was reviewed before its runs against the
+requirements, the specification, the locked limits of the grade and the
+worst paths of release 1.1. The findings below were fixed in the plan and
+then in the layout of release 2.0 (runs gr00 to gr04 and rel20), except the
+skew of S1's class, which stays open.
+
+.. table:: Findings on the 1.2 GHz grade
+
+   ====  ========  ===============================================  =================================================  ============================================
+   Id    Severity  Failing case                                     Fix                                                Covered by
+   ====  ========  ===============================================  =================================================  ============================================
+   S1    high      T1's request registers share T1's gated clock    LA's capturing registers are clocked behind        sign-off setup at SS (+8.7 ps, run
+                   with ``crc_state`` and ``carry``, which leads    delay buffers on their own leaf nets as far as     rel20); project clock check: T1 to LA
+                   T1's memories by 72 ps, so advancing it for      the paths they launch keep the margin; no T1       class skew 76.3 ps (at most 10, open),
+                   the register file read to LA (-45 ps at 833.3    register is advanced; the CRC budget is restated   T1 memories against registers 2.7 ps
+                   ps) would take the CRC loop to about -25 ps      with the measured skew (specification 6.3)
+   S2    medium    Starting the register file read a cycle          dropped; no RTL change to the read                 locked testbench, random programs, unchanged
+                   earlier returns the old value to a step that                                                        (sign-off bench at 833.3 ps)
+                   reads what the step before wrote
+   S3    medium    Gating the payload buffer from a registered      the gate is split into 32 gates of one 32-bit      locked testbench stream runs unchanged;
+                   valid loses the beat of the first handshake      slice each, with the port terms kept in the        sign-off gating slack at SS (run rel20);
+                   cycle                                            enables (commit "Split the payload buffer's        path report of run gr00 (-26.3 ps before)
+                                                                    clock gate into gates of 32 flip-flops")
+   S4    medium    The T2 and T3 row (65.2 um) does not fit under   a density budget by quarter (specification 8);     specification 8; doc/units.png (run rel20);
+                   its logic east of the program memory without     the row moves to the south edge of the short       global route overflow 693 tracks
+                   covering the south pins                          leg under its logic, the program memory one halo   (runs gr02, open)
+                                                                    east of it, and the host pins east of that
+   S5    low       Spreading macros away from the notch corner      no macro is moved for the drop; the north-west     drop estimate before routing 1.76%
+                   pushes T1 west, towards the worst drop point     corner is capped at 35% in global placement with   (run gr04); sign-off drop 2.13% at full
+                                                                    T1 east of it; a drop estimate runs on the         load and 2.66% at 1.25 times (run
+                                                                    placed floorplan before routing                    rel20)
+   ====  ========  ===============================================  =================================================  ============================================

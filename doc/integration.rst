@@ -9,7 +9,9 @@ Halesia-BPE Integration Notes
 1. Block
 ========
 
-These notes go with release 1.0 of the block.
+These notes go with release 2.0 of the block, which is signed off at two
+speed grades from one layout: the base grade of 1.125 GHz and the 1.2 GHz
+grade.
 
 The block is one flat hard macro, ``bpe``, with an L-shaped outline whose
 bounding box is 258.768 x 162.000 um. The northeast quarter beyond x =
@@ -28,8 +30,10 @@ assume.
    ========================  ==============================================================
    Item                      Condition
    ========================  ==============================================================
-   ``clk``                   888.9 ps, from the same source as ``s_axil_aclk``
-   ``s_axil_aclk``           1777.8 ps, rising with every second ``clk`` rising edge
+   ``clk``                   888.9 ps (base grade) or 833.3 ps (1.2 GHz grade), from the
+                             same source as ``s_axil_aclk``
+   ``s_axil_aclk``           twice the ``clk`` period, rising with every second ``clk``
+                             rising edge
    Pin skew                  at most 20 ps between the two clock pins, either way
    Scan shift                both clocks 10 ns, in phase, ``scan_en`` held at 1
    ``rst_n``                 asserted for at least 4 ``clk`` cycles
@@ -38,21 +42,29 @@ assume.
    ========================  ==============================================================
 
 The block balances its two clock trees to within 30 ps of each other. Their
-mean insertion delay is 380 ps (``s_axil_aclk``) and 371 ps (``clk``) at SS
-and 198 and 202 ps at FF (sign-off, run pd16), which the SoC clock tree must
-allow for at the block's clock pins. Transitions inside the block stay within
-55 ps on clock paths and 220 ps on data paths (specification, section 4.5).
+mean insertion delay is 382 ps (``clk``) and 374 ps (``s_axil_aclk``) at SS
+and 212 and 205 ps at FF (project clock check, run rel20), which the SoC clock tree must allow for at the block's clock pins.
+Transitions inside the block stay within 55 ps on clock paths and 208 ps on
+data paths, the limits of the faster grade (specification, section 4.5).
 
 3. Ports
 ========
 
-Port budgets, drivers and loads are those of the specification's limits. The
+Port budgets, drivers and loads are those of the specification's limits,
+and are the same at both grades. The
 stream ports are timed against ``clk`` with 355 ps of input delay and 400 ps
 of output delay, and the host port and ``irq`` against ``s_axil_aclk`` with
 890 ps each way. Every input is assumed to be driven by a BUFx4 cell and
 every output to see 4 fF. Scan ports have 40% of the period each way. Every
 host output and ``irq`` leaves an ``s_axil_aclk`` flip-flop, and every
 stream output a ``clk`` flip-flop, through a buffer.
+
+The stream ports are on M6 on the west edge. From release 2.0 the host port
+(``s_axil_*`` but its clock and reset) and ``irq`` are on M5 on the south
+edge east of the program memory, from x = 129.3 um to the east end, by the
+host registers. ``clk``, ``s_axil_aclk``, ``rst_n``, ``s_axil_aresetn`` and
+the scan ports are on M5 on the south edge west of the table memory row,
+from x = 2.16 to 41.4 um. The abstract gives every pin's place.
 
 4. Power
 ========
@@ -75,65 +87,74 @@ sign-off feeds each rail at three points on the M9 straps under each pad.
    ====  ========  =========  ====  ========  =========
 
 The table below gives the static drop over the full-load window of
-``test=workload`` and at 1.25 times that load (sign-off, runs pd16 and
-eco1, which read the same). Both
-rest on the memories' assumed power and are estimates. The limit is 2.4% at
-full load.
+``test=workload`` and at 1.25 times that load at each grade (sign-off, run
+rel20). Both rest on the memories' assumed power and are estimates. The
+limit is 2.4% at full load at either grade.
 
 .. table:: Static drop by rail
 
-   ====  =====================  =====================  ==================
-   Rail  Full load              1.25 times             Worst point (um)
-   ====  =====================  =====================  ==================
-   VDD   10.6 mV (1.51%)        13.2 mV (1.88%)        (114.2, 133.7)
-   VSS   14.5 mV (2.07%)        18.1 mV (2.59%)        (13.2, 146.3)
-   ====  =====================  =====================  ==================
+   ====  ======  =====================  =====================  ==================
+   Rail  Grade   Full load              1.25 times             Worst point (um)
+   ====  ======  =====================  =====================  ==================
+   VDD   base    11.2 mV (1.59%)        13.9 mV (1.99%)        (98.2, 141.2)
+   VSS   base    14.0 mV (1.99%)        17.4 mV (2.49%)        (53.8, 139.0)
+   VDD   1.2GHz  11.9 mV (1.70%)        14.9 mV (2.12%)        (98.2, 141.2)
+   VSS   1.2GHz  14.9 mV (2.13%)        18.6 mV (2.66%)        (53.8, 139.0)
+   ====  ======  =====================  =====================  ==================
 
-The worst point of each rail lies in the short leg, VSS in its north-west
-corner about 90 um from the nearest VSS pads. The figures are sign-off's
-analysis from the bump feed points. The flow's own drop analysis, which
-knows no bumps, is turned off. ``doc/ir_map.png`` draws both
-rails at 1.25 times full load with the pads and worst points.
+The worst point of each rail lies in the north-west quarter of the short
+leg, about 90 um from the nearest pads of its rail. The figures are
+sign-off's analysis from the bump feed points. The flow's own drop
+analysis, which knows no bumps, is turned off. ``doc/ir_map.png`` draws
+both rails at 1.25 times the 1.2 GHz grade's full load with the pads and
+worst points.
 
 .. image:: ir_map.png
    :width: 480
 
 .. include:: power_table.rst
 
-Sign-off's power over the same full-load window is 43.36 mW: 18.02 mW of
-cells (clock 3.73, sequential 6.23, combinational 7.76, leakage 0.30) and
-25.64 mW of memories (run eco1). The cells agree with the table's within 1%.
-The memories differ because sign-off charges every macro its assumed active
-power in every cycle, while the table charges each by its enable count, so
-the table's total is the better estimate of the block's own
-consumption and sign-off's is the bound that the grid is checked against.
+The table above is that of the 1.2 GHz grade. Sign-off's power over the
+same full-load window at that grade is 47.65 mW: 21.45 mW of cells (clock
+4.21, sequential 6.49, combinational 9.97, leakage 0.47) and 26.99 mW of
+memories (run rel20), and 44.63 mW at the base grade (20.13 mW of cells and
+25.24 mW of memories). The cells agree with
+the table's within 3%. The memories differ because sign-off charges every
+macro its assumed active power in every cycle, while the table charges each
+by its enable count, so the table's total is the better estimate of the
+block's own consumption and sign-off's is the bound that the grid is checked
+against.
 
 5. Hand-off views
 =================
 
-``make handoff`` writes the views below from a final database and reads
-each back with the open tools. The views of release 1.2 are those of the
-ECO layout, which ``make signoff`` writes into ``build/bpe_eco1/handoff``
-after those of the release 1.1 layout in ``build/bpe/handoff``. The ECO
-adds 71 cells inside the sequencer and changes no port, pin or outline, so
-both sets have the same abstract and port timing within the figures below.
+``make handoff`` writes the views below from the final database into
+``build/bpe/handoff`` and reads each back with the open tools. One layout
+serves both grades, so there is one GDS, netlist, abstract and set of timing
+views, and the constraints are written for each grade in both modes
+(``bpe_func.sdc`` and ``bpe_scan_shift.sdc`` at 888.9 ps,
+``bpe_g12_func.sdc`` and ``bpe_g12_scan_shift.sdc`` at 833.3 ps). The timing
+views carry the transition limits of the faster grade.
 
-.. table:: Hand-off views (run pd16)
+.. table:: Hand-off views (run rel20)
 
    ======================  ===========  ========================================================
    View                    Size         Written by
    ======================  ===========  ========================================================
-   ``bpe.gds``             134.7 MB     ``flow/handoff_gds.py`` from the flow's GDS, with only
+   ``bpe.gds``             145.1 MB     ``flow/handoff_gds.py`` from the flow's GDS, with only
                                         the platform's layers kept
-   ``bpe.v``               12.8 MB      the flow's final netlist
+   ``bpe.v``               12.9 MB      the flow's final netlist
    ``bpe.lef``             106 kB       ``flow/handoff.tcl``, abstract
    ``bpe_SS.lib``,         1.1 to       ``flow/handoff.tcl``, one timing session a corner
    ``bpe_TT.lib``,         1.2 MB
    ``bpe_FF.lib``
-   ``bpe_SS.spef`` and     149.5 MB     the same sessions, from the kit's extraction rules
+   ``bpe_SS.spef`` and     162.0 MB     the same sessions, from the kit's extraction rules
    the TT and FF views     each
-   ``bpe_func.sdc``,       198 kB       ``flow/handoff.tcl``, the constraints of each mode as
-   ``bpe_scan_shift.sdc``  each         sign-off reads them, with units
+   ``bpe_func.sdc``,       202 kB       ``flow/handoff.tcl``, the constraints of each grade
+   ``bpe_scan_shift.sdc``, each         and mode as sign-off reads them, with units
+   ``bpe_g12_func.sdc``,
+   ``bpe_g12_scan_shift``
+   ``.sdc``
    ======================  ===========  ========================================================
 
 The abstract obstructs the L-shaped outline only, with a cut-out at every
@@ -150,8 +171,8 @@ tables by the late and early derates of the constraints. Setup and hold arcs
 already carry them. ``make handoff`` then compares the Liberty views with
 flat timing of the routed block at the same corner in mission mode, on 15
 ports of every interface (252 arcs, ``make handoff-arcs``), and fails on an
-arc that is more than 1 ps better than flat timing. In run pd16 no arc was
-more than 0.11 ps better, and the largest pessimism was 7.25 ps, on a setup
+arc that is more than 1 ps better than flat timing. In run rel20 no arc was
+more than 0.10 ps better, and the largest pessimism was 4.61 ps, on a hold
 arc at SS. The arcs include the block's clock insertion delay, so the parent
 must time with propagated clocks, and it must not derate the block's arcs
 again.

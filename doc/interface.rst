@@ -9,17 +9,18 @@ Halesia-BPE Interface Description
 1. Ports
 ========
 
-The block has the ports below. Streams are on the west edge. The host port,
-clocks, resets, ``irq`` and scan are on the west half of the south edge.
+The block has the ports below. Streams are on the west edge. The host port
+and ``irq`` are on the south edge east of the program memory, and the
+clocks, resets and scan at the west end of the south edge.
 
 .. table:: Ports
 
    ====================  ===  =====  =============  ==========================================
    Port                  Dir  Width  Clock          Function
    ====================  ===  =====  =============  ==========================================
-   ``clk``               in   1                     core clock, 888.9 ps
+   ``clk``               in   1                     core clock, 888.9 or 833.3 ps
    ``rst_n``             in   1                     core reset, active low
-   ``s_axil_aclk``       in   1                     host clock, 1777.8 ps, 2:1 with ``clk``
+   ``s_axil_aclk``       in   1                     host clock, twice ``clk``, 2:1
    ``s_axil_aresetn``    in   1                     host port reset, active low
    ``s_axis_tdata``      in   128    ``clk``        stream input data, byte 0 first
    ``s_axis_tkeep``      in   16     ``clk``        byte enables, used by the CRC funnel only

@@ -13,8 +13,9 @@ Halesia-BPE is a programmable 128-bit bit-processing engine for a modem SoC.
 One engine serves both link directions. It runs AES-128 in CTR and CBC modes,
 SNOW 3G, ZUC, RS(255,239) decoding and CRCs of 8 to 32 bits from step programs
 that the host writes over AXI4-Lite. Payload enters and leaves on 128-bit
-AXI4-Stream ports. The engine is one flat block, `bpe`, signed off in ASAP7
-at 1.125 GHz (888.9 ps).
+AXI4-Stream ports. The engine is one flat block, `bpe`, in ASAP7. One layout
+is signed off at two speed grades, the base grade of 1.125 GHz (888.9 ps)
+and the 1.2 GHz grade (833.3 ps).
 
 The datapath descends from the table-based bit processor of Huo and Liu
 ("High-throughput bit processor for cryptography, error correction, and error
@@ -637,8 +638,12 @@ full-load program makes one access in every four cycles on average (table
 4.1 Clocks
 ----------
 
-``clk`` runs the core at 888.9 ps. ``s_axil_aclk`` runs the host port at
-1777.8 ps. The SoC makes both from one source, so every second rising edge of
+``clk`` runs the core at 888.9 ps in the base grade and at 833.3 ps in the
+1.2 GHz grade. ``s_axil_aclk`` runs the host port at twice the period, 1777.8
+ps or 1666.6 ps. The constraints take the grade from the core clock's period
+(``CLK_PERIOD_PS``), which each sign-off configuration's modes set, and the
+layout is built at the faster grade. The SoC makes both clocks from one
+source, so every second rising edge of
 ``clk`` coincides with a rising edge of ``s_axil_aclk`` at the block's pins.
 Paths between the domains are ordinary synchronous paths with one ``clk``
 period for setup. The skew between the two clock pins must be at most 20 ps.
@@ -718,12 +723,13 @@ widest handshake that each reset must clear.
 4.5 Transition limits
 ---------------------
 
-The constraints limit transitions (10% to 90%) to 55 ps on clock paths and
-220 ps on data paths, at every corner and in both modes. The limits are
-derived at SS from the period of the core clock ``clk`` (888.9 ps), the
-duty-cycle distortion of the tree and the spread that the uncertainty
-allows. The figures below are read from the SS tables of
-BUFx12f_ASAP7_75t_R, the tree's most common buffer, and of
+The constraints limit transitions (10% to 90%) to 55 ps on clock paths at
+both grades, and on data paths to 220 ps at 888.9 ps and 208 ps at 833.3 ps,
+at every corner and in both modes. The limits are derived at SS from the
+period of the core clock ``clk``, the duty-cycle distortion of the tree and
+the spread that the uncertainty allows. The layout is built to the tighter
+set, that of the 1.2 GHz grade. The figures below are read from the SS
+tables of BUFx12f_ASAP7_75t_R, the tree's most common buffer, and of
 SDFHx1_ASAP7_75t_R, the most common flip-flop.
 
 The hold uncertainty of 8 ps is the clock spread between a launching and a
@@ -734,33 +740,39 @@ the delay by 0.57 ps for each fF of load, so a 10% load error moves the
 buffer's delay by 0.046 ``S`` and the transition by 0.1 ``S``. The flip-flop's
 clock-to-output time grows by 0.27 ps for each ps of clock transition, which
 adds 0.027 ``S``. Two registers whose errors go opposite ways then differ by
-0.145 ``S``, and 0.145 ``S`` <= 8 ps gives ``S`` <= 55 ps.
+0.145 ``S``, and 0.145 ``S`` <= 8 ps gives ``S`` <= 55 ps. This bound does not
+depend on the period.
 
 The period and the duty cycle bind far less. The flip-flop's minimum pulse
 width at SS equals about ``S`` above 80 ps, and it must fit in half of the
-444 ps half period, which holds up to about 190 ps. At a transition of ``S``
-each buffer stage also delays the rising edge by up to 1.3 + 0.11 (``S`` - 64)
-ps more than the falling one. With the tree's eight or nine stages from the
-clock pin to a register, the high phase shrinks by that much at each stage,
-and the pulse width then fits up to about 140 ps.
+half period (444 ps at 888.9, 417 ps at 833.3), which holds up to about 190
+and 180 ps. At a transition of ``S`` each buffer stage also delays the rising
+edge by up to 1.3 + 0.11 (``S`` - 64) ps more than the falling one. With the
+tree's eight or nine stages from the clock pin to a register, the high phase
+shrinks by that much at each stage, and the pulse width then fits up to about
+140 ps at either grade.
 
 Data edges have no duty-cycle term. A data transition must fit in a quarter of
-the period (222 ps), so that a register input settles early in the cycle and
-the flip-flop's setup tables, characterized to 320 ps, are used well inside
-their range. The memories' views set 227 ps on their pins for the same reason.
-A 10% load error moves a data stage's delay by 0.046 ``S`` and the next
-stage's by 0.024 ``S`` (0.24 ps for each ps of input transition). This 0.07
-``S`` acts on setup, where the 27 ps uncertainty less the 8 ps that the clock
-spread takes leaves 19 ps, so it binds only above about 270 ps.
+the period (222 ps at 888.9, 208 ps at 833.3), so that a register input
+settles early in the cycle and the flip-flop's setup tables, characterized to
+320 ps, are used well inside their range. The memories' views set 227 ps on
+their pins for the same reason. A 10% load error moves a data stage's delay
+by 0.046 ``S`` and the next stage's by 0.024 ``S`` (0.24 ps for each ps of
+input transition). This 0.07 ``S`` acts on setup, where the 27 ps uncertainty
+less the 8 ps that the clock spread takes leaves 19 ps, so it binds only
+above about 270 ps.
 
 .. table:: Transition limits at SS
 
    ===========  ======================  ===================  =============  ========
    Path         Period                  Duty cycle           Spread         Limit
    ===========  ======================  ===================  =============  ========
-   Clock        about 190 ps            about 140 ps         55 ps          55 ps
-   Data         222 ps                  none                 about 270 ps   220 ps
+   Clock        about 190 / 180 ps      about 140 ps         55 ps          55 ps
+   Data         222 / 208 ps            none                 about 270 ps   220 / 208 ps
    ===========  ======================  ===================  =============  ========
+
+The first figure of a pair is the base grade's, the second the 1.2 GHz
+grade's.
 
 The tree is built and repaired to the clock limit at SS, and the project's
 clock check reads the transition at every pin of both trees (buffers, clock
@@ -828,23 +840,41 @@ project's power check applies that rule to the ECO configuration alone.
 6.3 CRC loop timing
 -------------------
 
-The CRC recurrence is the tightest single-cycle path.
+The CRC recurrence is the tightest single-cycle loop. It runs from a T1
+memory's clock through its read data, the lane XOR, the shift XOR, the data
+XOR, the group steering and the frame-start select into ``crc_state`` and
+``carry`` and the next address of every T1 memory. Those registers are on
+T1's gated clock and the memories on the ungated one, so the loop's budget
+holds the skew between the two branches as well as the skew among the
+memories. The table below gives the budget at SS for each grade.
 
 .. table:: CRC loop budget at SS
 
-   ================================================  ======
-   Segment                                           ps
-   ================================================  ======
-   Period less setup uncertainty                     862
-   Macro clock to read data, 218 ps derated 10%      240
-   Macro address setup, 50 ps derated 10%            55
-   Skew between T1 macros                            15
-   Four-lane XOR, shift XOR, data XOR, group         552
+   ================================================  =========  =========
+   Segment (ps)                                      888.9      833.3
+   ================================================  =========  =========
+   Period less setup uncertainty                     862        806
+   Macro clock to read data, 218 ps derated 10%      240        240
+   Macro address setup, 50 ps derated 10%            55         55
+   Skew between T1 macros, measured                  2          2
+   Skew between T1's macros and its gated            3          3
+   registers, measured
+   Four-lane XOR, shift XOR, data XOR, group         562        506
    steering, frame-start select and wire
-   ================================================  ======
+   ================================================  =========  =========
 
-The logic share allows about nine gate levels at SS plus 70 um of wire, so
-T1's macros and loop logic are kept within a 60 x 50 um cluster.
+The first budget gave the macros 15 ps of skew and left the branches out.
+Release 1.1 measured 72 ps between T1's gated registers and its memories,
+the registers being clocked first (run pd16), which its loop still met
+with +75.0 ps. In release 2.0 the tree clocks T1's memories 2.7 ps after
+the mean of T1's gated registers, and the memories within 1.7 ps of each
+other, without derates, at SS (project clock check, run rel20). No T1
+register is clocked early or late by the post-tree hook. At 833.3 ps the
+loop keeps +65.2 ps at SS from a T1 memory through the logic to the next
+address, +79.1 ps into T1's registers and +47.4 ps from T1's registers to
+the memory addresses (sign-off's parasitics, run rel20). The logic share
+allows about eight gate levels at SS plus 70 um of wire at the faster
+grade, so T1's macros and loop logic are kept within a 60 x 50 um cluster.
 
 7. Size and LANES
 =================
@@ -917,59 +947,94 @@ degrees and never touch a notch edge.
    =================  ==================================================================
    West edge          payload buffer at mid height, flush with the core edge, pins east
    Northwest quarter  T1 macros in a row on the north core edge, pins facing down to
-                      the T1 loop logic
-   Southwest quarter  host port and registers by the south pins, sequencer and program
-                      memory, register file, LA
-   Southeast quarter  T2 and T3 macros in a row on the south core edge as mirrored
-                      pairs, pins up; LB between them
+                      the T1 loop logic; LA; LB
+   Southwest quarter  T2 and T3 macros in one row on the south core edge as mirrored
+                      pairs, pins up, under T2's and T3's crossbars and reductions
+                      (x 43.4 to 108.6 um); program memory one halo east of the row
+                      (x 110.6 to 127.3 um); CRC funnel and payload logic by the
+                      stream pins
+   Southeast quarter  register file at the inner corner, sequencer and address
+                      generators, host port and registers at the east end, host pins
+                      on the south edge
    =================  ==================================================================
+
+Until release 1.2 the T2 and T3 row stood at the east end of the long leg,
+60 to 125 um from its logic, which the placer kept beside LB and the register
+file, and the host registers filled the space between. At the 1.2 GHz grade
+that floorplan overflowed global routing by 7,023 tracks on the horizontal
+layers between the legs (run g12b). The row now stands under its logic, and
+the overflow fell to 584 tracks with the same settings (run gr02).
+
+Each quarter's density was budgeted from the units' placed areas of run
+g12b, repair buffers included, before the regions above were fixed, as the
+table below gives. The north-west quarter's share was over the placer's 60%
+target, so the budget expects part of T1 (its crossbar towards the register
+file) and of LB to spill out of it. The placed densities are those of the
+release layout (run rel20), counted by ``flow/quarter_density.py``.
+
+.. table:: Density budget by quarter
+
+   =========  ============  ==========================  ===========  ========  ========
+   Quarter    Free area     Units                       Unit area    Budget    Placed
+              (um2)                                     (um2)
+   =========  ============  ==========================  ===========  ========  ========
+   NW         7,404         T1, LA, LB                  4,916        66%       53.5%
+   SW         5,454         T2, T3, CRC funnel,         3,256        60%       52.2%
+                            payload logic
+   SE         9,756         register file, sequencer,   3,563        37%       49.9%
+                            address generators, host
+   =========  ============  ==========================  ===========  ========  ========
+
+The free area is the quarter's core less the macros and their halos. A
+unit's area counts its own cells and the buffers that take the unit from
+their loads.
 
 The macros are placed in these regions. The standard cells are not held to
 them, because the placer closes a unit region to every cell outside it, the
 clock tree and repair buffers included, and could not place the block with
 regions (run pd08). The timing-driven placer arranges the logic by its
-connections to the macros, the pins and the other units, and global
-placement caps the density at 52% west of the notch corner (x 60 to 100 um,
-y 30 to 105 um), where every wire between the two legs passes (run grt01).
+connections to the macros, the pins and the other units. Global placement
+caps the density at 45% in the band between the notch and the memory row
+(x 100 to 180 um, y 44 to 78.84 um), where every wire between the two legs
+passes, and at 35% in the north-west corner of the short leg (x 2.16 to 47
+um, y 123 to 159.84 um), which is the farthest from the bumps (section 9).
 ``doc/units.png`` draws the placed cells coloured by unit, and the table
-below gives where each unit's cells lie in run pd16. Its counts leave out
-the buffers that the flow added and the 4,181 cells that synthesis leaves at
-the top level without a unit prefix.
+below gives where each unit's cells lie in the release layout. Its counts
+leave out the buffers that the flow added and the cells that synthesis
+leaves at the top level without a unit prefix.
 
-.. table:: Placed cells by unit (run pd16)
+.. table:: Placed cells by unit (run rel20)
 
    =========================  ======  ========  =============  ================  ===========
    Unit                       Cells   Area      Centre (um)    Most cells in     Plan region
    =========================  ======  ========  =============  ================  ===========
-   T1 (``u_t1``)              6,108   931 um2   (72.7, 105.7)  northwest, 91%    northwest
-   LA (``u_la``)              11,395  1,528     (99.7, 123.3)  northwest, 96%    southwest
-   T2 (``u_t2``)              5,976   892       (81.0, 53.3)   southwest, 89%    southeast
-   LB (``u_lb``)              7,511   1,121     (42.9, 21.5)   southwest, 99%    southeast
-   T3 (``u_t3``)              5,901   875       (82.5, 27.1)   southwest, 90%    southeast
-   ``u_seq``                  747     112       (169.5, 57.9)  southeast, 95%    southwest
-   ``u_agu``                  484     86        (191.4, 70.7)  southeast, 100%   none
-   ``u_pbuf``                 4,571   781       (32.8, 97.5)   northwest, 64%    west edge
-   ``u_rf``                   4,214   820       (103.9, 60.8)  southeast, 44%    southwest
-   ``u_funnel``               1,246   210       (13.9, 146.7)  northwest, 100%   none
-   ``u_axil``, ``u_regs``     12,621  2,103     (206.1, 51.0)  southeast, 89%    southwest
+   T1 (``u_t1``)              6,284   931 um2   (112.9, 84.4)  northwest, 69%    northwest
+   LA (``u_la``)              9,198   1,284     (106.8, 120.4) northwest, 95%    northwest
+   T2 (``u_t2``)              5,647   872       (107.5, 58.9)  southwest, 53%    southwest
+   LB (``u_lb``)              6,863   1,071     (42.4, 102.2)  northwest, 80%    northwest
+   T3 (``u_t3``)              5,287   850       (112.2, 38.0)  southwest, 51%    southwest
+   ``u_seq``                  814     119       (190.1, 11.7)  southeast, 100%   southeast
+   ``u_agu``                  498     85        (207.7, 13.0)  southeast, 100%   southeast
+   ``u_pbuf``                 4,285   774       (37.6, 35.9)   southwest, 92%    west edge
+   ``u_rf``                   4,187   813       (147.8, 55.1)  southeast, 67%    southeast
+   ``u_funnel``               1,225   209       (21.0, 26.7)   southwest, 98%    southwest
+   ``u_axil``, ``u_regs``     12,422  2,085     (218.9, 37.3)  southeast, 97%    southeast
    =========================  ======  ========  =============  ================  ===========
 
-The five layers fill the short leg and the west half of the long leg. T1's
-logic lies below its macro row and LA east of it, both in the northwest
-quarter. LB is placed in the southwest corner below the payload buffer, T2
-in the middle of the southwest quarter and T3 along its south edge, so the
-logic of T2 and T3 sits 60 to 125 um west of its own macros. Each of these
-layers has 2,000 to 2,300 nets to other units against 161 to its memories,
-which is why the placer keeps it beside LB and the register file. The host
-port and registers fill the east of the long leg, and the sequencer and
-address generators lie near its north edge. In run pd16, 1,886 signal nets
-join cells on both sides of x = 129.4 um, most of them driven by the host
-registers, the register file and LA.
+T1's loop logic lies below its macro row, and its crossbar side reaches east
+towards the register file, 28% of its cells in the long leg. LA lies east
+of T1 and LB west of it, in the north-west quarter. T2's and T3's logic lies
+above their memory row, split by the quarter line at x = 129.4 um. The
+register file sits at the inner corner of the long leg, and the host port
+and registers fill its east end with the sequencer and address generators
+along the south edge.
 
 Stream ports are on M6 along the west edge, because the payload buffer blocks
-M1 to M4 there and M5 and M7 are vertical. The host port, clocks, resets,
-``irq`` and scan are on the west half of the south edge. The notch edges carry
-no pin.
+M1 to M4 there and M5 and M7 are vertical. The host port and ``irq`` are on
+M5 on the south edge east of the program memory (x 129.3 um to the east
+end), by the host registers. Clocks, resets and scan are on M5 on the south
+edge west of the memory row (x 2.16 to 41.4 um). The notch edges carry no
+pin.
 
 9. Power grid
 =============
@@ -989,15 +1054,23 @@ sources. Static drop must stay within 2.4% of the supply at full-load power,
 which is 3% at 1.25 times that power. It is measured by sign-off's analysis
 of the routed grid, fed at the bumps' points on M9 and loaded with the power
 of the full-load window. The flow's own analysis, which has no bumps and
-takes default activity, is turned off. The worst drop is 2.07% on VSS, in
-the north-west corner of the short leg, and 2.59% at 1.25 times (run pd16,
-an estimate on the memories' assumed power).
+takes default activity, is turned off. Before routing, ``make
+check-ir_estimate`` solves the same grid on a saved stage with the
+workload's activity (run gr04). The worst drop of the release layout at the
+1.2 GHz grade is 2.13% on VSS at its full load, in the north-west quarter of
+the short leg at (53.8, 139.0) um, and 2.66% at 1.25 times (run rel20, an
+estimate on the memories' assumed power). The estimate before routing read
+1.76% there (run gr04).
 
 10. Sign-off
 ============
 
 The block is signed off as one flat level by the installed sign-off command,
-configured in ``signoff/bpe.toml`` on top of the locked limits. Because the
+once for each grade from the same layout: ``signoff/bpe.toml`` on the locked
+limits of the base grade and ``signoff/bpe_g12.toml`` on those of the 1.2 GHz
+grade. The grade's configuration reads ``design_g12.json``, which differs
+from ``design.json`` only in the clock periods, so that its bench runs at
+833.3 ps. Because the
 block has no hardened partition, the flat timing across a hierarchy that a
 hierarchical design needs does not apply. The project's own scripts
 (``checks/``) cover what the command does not measure: a scan shift through
@@ -1006,9 +1079,10 @@ the share of flip-flops behind clock gates, the clock trees' insertion delay,
 skew and offset, the transition at every pin of the trees, utilization over
 the L, the three workload power figures with each run's own activity, the
 memory enable counts, the IR map and the worst paths of each mode and
-interface. Sign-off's power and drop and the project's power check are taken
-over the same full-load window (section 6.1), and ``make signoff`` ends with
-the hand-off views and their read-back.
+interface. The checks run at each grade with that grade's period, activity
+and limits. Sign-off's power and drop and the project's power check are
+taken over the same full-load window (section 6.1), and ``make signoff``
+ends with the hand-off views and their read-back.
 
 11. RTL freeze
 ==============

@@ -66,3 +66,18 @@ The hook now also delays LA's whole branch by one buffer stage below its
 gate while every path from LA to another unit keeps the margin after it,
 and both steps use BUFx6f (commit "Delay LA's gated branch by one stage;
 stronger late-clock buffers"). The result is in run rel20.
+
+4. Result
+=========
+
+In run rel20 the paths from LA to other units kept only 25.5 ps after the
+tree's first repair, so LA's branch was kept, and 27 registers were moved
+to late clocks, none of them on a port path. Sign-off at 833.3 ps gave
++8.7 ps of setup at SS on the class, with its launch clock 73.3 ps after
+its capture clock and 730.4 ps of data delay (44.0 ps less than in release
+1.2). The project's clock check reads the class's adverse skew as 76.3 ps
+at SS against the plan's 10 ps, which stays open: three steps were tried
+(late clocks on the capturing registers, g12d and g12i; LA's whole branch
+delayed while its outgoing paths allow, rel20; T1 never advanced), and the
+paths from LA to T1's and T2's memory addresses bound any further delay of
+LA.

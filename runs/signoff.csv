@@ -13,18 +13,18 @@ bpe,bench_rs_mean_codeword_host_reads,269
 bpe,bench_rs_mean_codeword_host_writes,471
 bpe,bench_window_from_ns,18189.4
 bpe,bench_window_to_ns,31332.4
-bpe,cell_area_um2,11767.9
+bpe,cell_area_um2,12596.7
 bpe,core_area_um2,40121.4
 bpe,die_area_um2,41920.4
 bpe,excepted_endpoints,0
 bpe,exceptions,2
-bpe,hold_slack_ns,0.008475
+bpe,hold_slack_ns,0.010715
 bpe,period_ns,0.8889
-bpe,power_mw,43.3044
-bpe,setup_slack_ns,0.012972
-bpe,synth_cells,68203
-bpe,timed_endpoints,44486
-bpe,wire_length_um,925974
+bpe,power_mw,44.6315
+bpe,setup_slack_ns,0.06426
+bpe,synth_cells,66894
+bpe,timed_endpoints,44572
+bpe,wire_length_um,1.00278e+06
 bpe_eco1,bench_crc_bytes_per_lane_cycle,1
 bpe_eco1,bench_rs_codeword_cycles,4970
 bpe_eco1,bench_rs_codeword_host_reads,269
@@ -51,3 +51,29 @@ bpe_eco1,setup_slack_ns,0.012971
 bpe_eco1,synth_cells,67910
 bpe_eco1,timed_endpoints,44510
 bpe_eco1,wire_length_um,927179
+bpe_g12,bench_crc_bytes_per_lane_cycle,1
+bpe_g12,bench_rs_codeword_cycles,4970
+bpe_g12,bench_rs_codeword_host_reads,269
+bpe_g12,bench_rs_codeword_host_writes,228
+bpe_g12,bench_rs_codeword_status_polls,203
+bpe_g12,bench_rs_codewords,5
+bpe_g12,bench_rs_first_codeword_cycles,17120
+bpe_g12,bench_rs_first_codeword_host_reads,269
+bpe_g12,bench_rs_first_codeword_host_writes,1443
+bpe_g12,bench_rs_mean_codeword_cycles,7400
+bpe_g12,bench_rs_mean_codeword_host_reads,269
+bpe_g12,bench_rs_mean_codeword_host_writes,471
+bpe_g12,bench_window_from_ns,17043.6
+bpe_g12,bench_window_to_ns,29358.7
+bpe_g12,cell_area_um2,12596.7
+bpe_g12,core_area_um2,40121.4
+bpe_g12,die_area_um2,41920.4
+bpe_g12,excepted_endpoints,0
+bpe_g12,exceptions,2
+bpe_g12,hold_slack_ns,0.010715
+bpe_g12,period_ns,0.8333
+bpe_g12,power_mw,47.6531
+bpe_g12,setup_slack_ns,0.00866
+bpe_g12,synth_cells,66894
+bpe_g12,timed_endpoints,44572
+bpe_g12,wire_length_um,1.00278e+06
