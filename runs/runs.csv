@@ -52,3 +52,4 @@ g12h,2026-12-26,08d509f,global-route,-29.4,-252,10.3,622,,29641,g12g at 55% targ
 g12i,2026-12-26,08d509f,signoff-timing,5.0,0,0.3,567,0,29641,first full layout of the grade: sign-off timing at 833.3 passes setup (+5.0) but fails clocks (early-clocked reset synchronizer 44.4 ps off the mean) and hold +0.3 ps on scan_in; 21 late-clock pins at 55.6 ps slew
 rel20a,2026-12-26,d63e7ba,signoff,8.7,0,10.7,751,0,29641,port registers kept out of the clock steps and input hold padded: SIGNOFF PASS bpe_g12 (not kept); SLVT 35.02% fails the checks
 rel20,2026-12-26,39729cd,signoff,8.7,0,10.7,751,0,29641,release 2.0 layout: SIGNOFF PASS bpe (+64.3 ps) and bpe_g12 (+8.7 ps) with --record; SLVT 34.0%; drop 2.13% at 833.3; class skew T1 to LA 76.3 ps open; clean clone DEF identical
+rel20r,2026-12-26,f2b4281,signoff,8.7,0,10.7,751,0,29641,Release 2.0 from a clean checkout: make signoff with --release; bpe and bpe_g12 SIGNOFF PASS 29 with the recorded figures; checks 22 of 27 at each grade with the listed clock-check misses; views identical but the GDS
