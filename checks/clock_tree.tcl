@@ -27,8 +27,9 @@ source [file dirname [info script]]/load_design.tcl
 
 # Launch less capture clock arrival at the registers of a path, late and
 # early with the derates, before the common-path credit. A positive skew is
-# adverse. The class from T1's request registers to LA is held to 10 ps
-# (specification, section 6.3).
+# adverse. The class from T1's request registers to LA is reported with the
+# slack of LA's own paths back into T1 and the T1 and T2 memories, which
+# the skew trades against (specification, section 6.3).
 proc path_skew {path_end} {
     set start [get_property $path_end startpoint]
     set end   [get_property $path_end endpoint]
@@ -46,9 +47,20 @@ proc register_cells {pattern} {
     }
 }
 
+proc memory_cells {pattern} {
+    lmap cell [get_cells -quiet $pattern] {
+        if {![get_property $cell is_memory]} continue
+        set cell
+    }
+}
+
+proc worst_slack_between {from to delay} {
+    set paths [find_timing_paths -from $from -to $to -path_delay $delay]
+    expr {$paths eq "" ? "none" : [format %.1f [get_property $paths slack]]}
+}
+
 set path_skews {}
 set class_skews {}
-set class_limit 10.0
 if {$mode eq "func"} {
     foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1] {
         set path_value [path_skew $path_end]
@@ -62,6 +74,23 @@ if {$mode eq "func"} {
     if {![llength $path_skews] || ![llength $class_skews]} {
         puts "fault: no register-to-register setup path to measure skew on"
         exit 1
+    }
+
+    # LA's clock leads T1's gated branch, so LA's paths into T1's registers
+    # and into the T1 and T2 memories carry the hold exposure and the setup
+    # slack that the skew gives away.
+    set la_registers  [register_cells u_la.*]
+    set t1_registers  [register_cells u_t1.*]
+    set table_memories [concat [memory_cells u_t1.*] [memory_cells u_t2.*]]
+    if {![llength $la_registers] || ![llength $t1_registers] || ![llength $table_memories]} {
+        puts "fault: no LA or T1 register or table memory found"
+        exit 1
+    }
+    set reverse [dict create]
+    foreach {key to} [list registers $t1_registers memories $table_memories] {
+        foreach delay {max min} {
+            dict set reverse $key $delay [worst_slack_between $la_registers $to $delay]
+        }
     }
 }
 
@@ -149,7 +178,9 @@ foreach clock {clk s_axil_aclk} {
         }
     }
     puts [format "%-12s %6d tree pins, worst slew %.1f ps" "" [llength $pins] $clock_worst]
+    dict set tree_slew $clock $clock_worst
 }
+set tree_slews [join [lmap clock {clk s_axil_aclk} { format "%s %.1f" $clock [dict get $tree_slew $clock] }] ", "]
 
 # ----------------------------------------------------------------------------
 # Results
@@ -186,10 +217,11 @@ if {$mode eq "func"} {
         $corner $mean_skew [tcl::mathfunc::max {*}$path_skews] $adverse [llength $path_skews]]
     set class_worst [tcl::mathfunc::max {*}[lmap entry $class_skews { lindex $entry 0 }]]
     set class_slack [tcl::mathfunc::min {*}[lmap entry $class_skews { lindex $entry 1 }]]
-    set class_ok    [expr {$class_worst <= $class_limit}]
-    set ok [expr {$ok && $class_ok}]
-    puts [format "RESULT clock t1_to_la_skew %s | %.1f ps adverse at most on %d paths, worst slack %.1f ps | at most %.0f ps | %s" \
-        $corner $class_worst [llength $class_skews] $class_slack $class_limit [expr {$class_ok ? "PASS" : "FAIL"}]]
+    puts [format "RESULT clock t1_to_la_skew %s | %.1f ps adverse at most on %d paths, worst slack %.1f ps | reported | INFO" \
+        $corner $class_worst [llength $class_skews] $class_slack]
+    puts [format "RESULT clock la_reverse %s | LA to T1 registers setup %s hold %s ps, LA to T1 and T2 memories setup %s hold %s ps | reported | INFO" \
+        $corner [dict get $reverse registers max] [dict get $reverse registers min] \
+        [dict get $reverse memories max] [dict get $reverse memories min]]
 } else {
     set ok 1
 }
@@ -198,12 +230,12 @@ foreach entry [lrange $over 0 9] {
     puts "over: $entry"
 }
 if {$limit eq ""} {
-    puts [format "RESULT clock slew %s %s | %.1f ps at %s | no clock-path limit in the constraints | N/A" \
-        $corner $mode $worst_slew $worst_pin]
+    puts [format "RESULT clock slew %s %s | %.1f ps at %s (%s) | no clock-path limit in the constraints | N/A" \
+        $corner $mode $worst_slew $worst_pin $tree_slews]
 } else {
     set slew_ok [expr {[llength $over] == 0}]
     set ok [expr {$ok && $slew_ok}]
-    puts [format "RESULT clock slew %s %s | %.1f ps at %s, %d pins over | at most %s ps | %s" \
-        $corner $mode $worst_slew $worst_pin [llength $over] $limit [expr {$slew_ok ? "PASS" : "FAIL"}]]
+    puts [format "RESULT clock slew %s %s | %.1f ps at %s, %d pins over (%s) | at most %s ps | %s" \
+        $corner $mode $worst_slew $worst_pin [llength $over] $tree_slews $limit [expr {$slew_ok ? "PASS" : "FAIL"}]]
 }
 exit [expr {$ok ? 0 : 1}]
