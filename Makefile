@@ -213,10 +213,11 @@ do-eco:
 	cp $(RESULTS)/5_4_eco.odb $(DB)/eco.odb
 
 # Fill, the final database and DEF with parasitics and reports, and the GDS
-# merged by the open tools with the platform's layer map.
+# merged by the open tools with the platform's layer map and written again
+# without time stamps.
 final: eco
 	@$(STAGE) $(STAMPS)/final.stamp $(DB)/final.gds \
-	    $(STAMPS)/eco.stamp $(FLOW_SETTINGS) flow/final_post.tcl flow/clock_report.tcl -- \
+	    $(STAMPS)/eco.stamp $(FLOW_SETTINGS) flow/final_post.tcl flow/clock_report.tcl flow/final_gds.py -- \
 	    $(MAKE) --no-print-directory do-final
 
 .PHONY: do-final
@@ -227,7 +228,7 @@ do-final:
 	cp $(RESULTS)/6_final.odb $(DB)/final.odb
 	cp $(RESULTS)/6_final.def $(DB)/final.def
 	cp $(RESULTS)/6_final.v $(DB)/final.v
-	cp $(RESULTS)/6_final.gds $(DB)/final.gds
+	$(or $(PYTHON_EXE),python3) flow/final_gds.py $(RESULTS)/6_final.gds $(DB)/final.gds
 
 # ----------------------------------------------------------------------------
 # Speed grades
@@ -381,6 +382,20 @@ handoff-arcs:
 	done
 	@$(HANDOFF_PYTHON) checks/handoff_arcs.py --folder $(HANDOFF) --flat $(HANDOFF)/arcs --corners $(HANDOFF_CORNERS) \
 	    > $(HANDOFF)/arcs/table.txt; status=$$?; sed -n '/^corner/,$$p' $(HANDOFF)/arcs/table.txt; exit $$status
+
+# Checksums of the final layout and the hand-off views. A rebuild from a
+# clean checkout is compared with those of the recorded run
+# (make handoff-compare VIEW_SUMS=runs/NAME_views.sha256).
+VIEW_SUMS      ?=
+VIEW_FILES      = $(DB)/final.def $(DB)/final.gds $(DB)/final.v $(HANDOFF_VIEWS)
+
+.PHONY: handoff-sums handoff-compare
+handoff-sums:
+	@cd $(BUILD) && sha256sum $(patsubst $(BUILD)/%,%,$(VIEW_FILES))
+
+handoff-compare:
+	@test -n "$(VIEW_SUMS)" || { echo "VIEW_SUMS names no file of checksums"; exit 1; }
+	@cd $(BUILD) && sha256sum --check --strict $(abspath $(VIEW_SUMS))
 
 # Views with their sizes, checksums and the commands that wrote them
 handoff-list:

@@ -29,5 +29,9 @@ for index in list(layout.layer_indexes()):
     print(f"dropped layer {info.layer}/{info.datatype}: {shapes} shapes")
     layout.delete_layer(index)
 
-layout.write(target)
+# Without time stamps, a rebuild of one layout gives the same bytes.
+options = db.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+layout.write(target, options)
 print(f"wrote {target}: {len(layout.layer_indexes())} layers, top cell {layout.top_cell().name}")
