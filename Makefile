@@ -165,7 +165,7 @@ do-place:
 cts: place
 	@$(STAGE) $(STAMPS)/cts.stamp $(DB)/cts.odb \
 	    $(STAMPS)/place.stamp $(FLOW_SETTINGS) $(CONSTRAINTS) \
-	    flow/cts_pre.tcl flow/cts_post.tcl flow/clock_report.tcl -- \
+	    flow/cts_pre.tcl flow/cts_post.tcl flow/clock_report.tcl flow/clock_slew.tcl -- \
 	    $(MAKE) --no-print-directory do-cts
 
 .PHONY: do-cts
@@ -203,7 +203,7 @@ do-route:
 
 eco: route
 	@$(STAGE) $(STAMPS)/eco.stamp $(DB)/eco.odb \
-	    $(STAMPS)/route.stamp $(FLOW_SETTINGS) flow/eco.tcl flow/grt_pre.tcl -- \
+	    $(STAMPS)/route.stamp $(FLOW_SETTINGS) flow/eco.tcl flow/grt_pre.tcl flow/clock_slew.tcl -- \
 	    $(MAKE) --no-print-directory do-eco
 
 .PHONY: do-eco

@@ -56,8 +56,15 @@ proc on_port_path {register} {
 # which the launch margin covers. Hold repair below mends the inputs. T1's
 # registers are never advanced, since T1's gated branch already leads its
 # memories in the CRC loop.
+#
+# The net above a leaf buffer can be a trunk that spans the die, and a pin
+# that joins it far from its other loads can take it over the clock slew
+# limit once routed. A register more than 10 um from its leaf buffer is
+# therefore driven from a buffer of its own on that net, placed beside it.
 set launch_margin 25
 set input_margin  70
+set beside        10
+set early_cell    BUFx4f_ASAP7_75t_R
 set block [ord::get_db_block]
 set launches [dict create]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
@@ -84,10 +91,21 @@ foreach name [dict keys $launches] {
     }
     if {$leaf_buffer eq "" || ![string match clkbuf_* [$leaf_buffer getName]]} continue
     set parent_net [[$leaf_buffer findITerm A] getNet]
+    set units      [$block getDbUnitsPerMicron]
+    lassign [$instance getLocation] register_x register_y
+    lassign [$leaf_buffer getLocation] buffer_x buffer_y
+    set distance [expr {(abs($register_x - $buffer_x) + abs($register_y - $buffer_y)) / double($units)}]
     $clock_pin disconnect
     $clock_pin connect $parent_net
-    puts [format "Early clock: %s from %s to %s (input slack %.1f ps)" $name [$leaf_net getName] \
-        [$parent_net getName] [get_property $data_paths slack]]
+    set how "on the net"
+    if {$distance > $beside} {
+        insert_buffer -load_pins [get_pins -of_objects [get_cells $name] -filter "name == CLK"] \
+            -buffer_cell $early_cell -location [list [expr {$register_x / double($units)}] \
+            [expr {$register_y / double($units)}]] -buffer_name early_clock -net_name early_clock
+        set how "by a buffer of its own"
+    }
+    puts [format "Early clock: %s from %s to %s %s, %.1f um from its leaf buffer (input slack %.1f ps)" $name \
+        [$leaf_net getName] [$parent_net getName] $how $distance [get_property $data_paths slack]]
 }
 estimate_parasitics -placement
 
@@ -235,6 +253,26 @@ dict for {group pins} $late_groups {
 if {[dict size $late_groups] > 0} {
     set_dont_touch [get_cells late_clock*]
     estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves some trunk nets over its aim, and the steps above
+# add loads and buffers of their own, so every clock net over the aim is
+# repaired on the placement estimate before the last timing repair.
+source $::env(FLOW_DIR)/clock_slew.tcl
+set clock_changes 0
+for {set round 1} {$round <= 4} {incr round} {
+    set changed [repair_clock_slew $::clock_slew_aim " (tree, round $round)"]
+    if {!$changed} break
+    incr clock_changes $changed
+    estimate_parasitics -placement
+}
+report_clock_slew
+
+if {[dict size $late_groups] > 0 || $clock_changes > 0} {
     repair_timing_helper
 }
 

@@ -37,7 +37,9 @@ set_wire_rc -clock -layers {M4 M3}
 # Clock slew aim
 # ----------------------------------------------------------------------------
 
-# Routed tree nets came out up to 2% slower than the placement estimate
-# (run pd14), so the tree is built to 50 ps, 10% inside the constraints'
-# clock-path limit. The post-tree hook reads the constraints again.
-set_max_transition -clock_path 50 [all_clocks]
+# On the project's extraction, routed tree nets came out up to 1.28 times
+# the placement estimate at SS (run rel20), so the tree is built and
+# repaired to 55 / 1.28 = 43 ps (specification, section 4.5). The post-tree
+# hook reads the constraints again and repairs to this aim.
+set ::clock_slew_aim 43
+set_max_transition -clock_path $::clock_slew_aim [all_clocks]

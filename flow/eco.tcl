@@ -44,6 +44,22 @@ report_corners
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
 
+# The clock nets are timed on the same extraction as the project's clock
+# check, whose limit is 55 ps at every tree pin. Nets over 52 ps are
+# repaired, which leaves room for the nets that the router changes after
+# the repair.
+source $::env(FLOW_DIR)/clock_slew.tcl
+set clock_slew_limit 52
+proc clock_nets_over {limit} {
+    llength [lmap net [clock_tree_nets] {
+        if {![llength [clock_loads_over $net $limit]]} continue
+        set net
+    }]
+}
+report_clock_slew
+set clock_over [clock_nets_over $clock_slew_limit]
+puts "Clock nets over $clock_slew_limit ps: $clock_over"
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -64,9 +80,20 @@ set port_ends [find_timing_paths -from [all_inputs] -path_delay min -group_path_
                    -endpoint_path_count 1 -slack_max $port_hold_margin]
 puts "Input paths below the port hold margin: [llength $port_ends]"
 
-if {$setup_slack < 0 || $hold_slack < $hold_margin || [llength $port_ends] > 0} {
+proc reroute_changes {name} {
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/${name}_drc.rpt -verbose 1
+    global_connect
+    read_routed_parasitics $name
+    report_corners
+    report_clock_slew
+}
+
+if {$setup_slack < 0 || $hold_slack < $hold_margin || [llength $port_ends] > 0 || $clock_over > 0} {
     source $::env(FLOW_DIR)/grt_pre.tcl
     global_route -start_incremental
+    repair_clock_slew $clock_slew_limit " (routed)"
     foreach path_end $port_ends {
         insert_buffer -load_pins [get_property $path_end endpoint] -buffer_cell BUFx2_ASAP7_75t_R \
             -buffer_name port_hold -net_name port_hold
@@ -76,13 +103,15 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin || [llength $port_ends] > 0} 
     }
     repair_design_helper
     repair_timing_helper
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-    global_connect
+    reroute_changes 5_4_eco_after
+}
 
-    read_routed_parasitics 5_4_eco_after
-    report_corners
+# A split or resized clock net is routed anew, so the nets still over are
+# repaired again on the new extraction.
+for {set round 2} {$round <= 3 && [clock_nets_over $clock_slew_limit] > 0} {incr round} {
+    global_route -start_incremental
+    repair_clock_slew $clock_slew_limit " (routed, round $round)"
+    reroute_changes 5_4_eco_clock$round
 }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,110 @@
+# ============================================================================
+# clock_slew.tcl   Clock net repair to a transition aim
+# ============================================================================
+
+# Upsizes the driver of every clock net whose worst load transition is over
+# the aim, one size a round, and splits off the loads that are still over
+# once the driver is the largest buffer or a clock gate. A split load gets a
+# buffer of its own at the centroid of the loads that it takes. Returns the
+# number of nets changed.
+
+set ::clock_buffer_sizes {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set ::clock_split_cell   BUFx12f_ASAP7_75t_R
+
+proc clock_tree_nets {} {
+    set nets {}
+    set queue [lmap clock {clk s_axil_aclk} { get_nets -of_objects [get_ports $clock] }]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        lappend nets $net
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell      [get_cells -of_objects $pin]
+            set reference [get_property $cell ref_name]
+            set cell_pin  [get_property [get_property $pin liberty_port] name]
+            if {[regexp {^(SDF|DFF|fakeram)} $reference] || ([string match ICG* $reference] && $cell_pin ne "CLK")} {
+                continue
+            }
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                lappend queue [get_nets -of_objects $output]
+            }
+        }
+    }
+    return $nets
+}
+
+proc clock_loads_over {net aim} {
+    lmap pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[get_property $pin slew_max] <= $aim} continue
+        set pin
+    }
+}
+
+proc larger_clock_buffer {master} {
+    if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_.*)$} $master -> size flavour]} {
+        return ""
+    }
+    set index [lsearch -exact $::clock_buffer_sizes $size]
+    if {$index < 0 || $index + 1 >= [llength $::clock_buffer_sizes]} {
+        return ""
+    }
+    return [lindex $::clock_buffer_sizes [expr {$index + 1}]]_$flavour
+}
+
+proc pin_location {pin} {
+    set block [ord::get_db_block]
+    set instance [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [[$instance getBBox] getBox] x0 y0 x1 y1
+    set units [$block getDbUnitsPerMicron]
+    list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]
+}
+
+proc repair_clock_slew {aim {label ""}} {
+    set changed 0
+    foreach net [clock_tree_nets] {
+        set over [clock_loads_over $net $aim]
+        if {![llength $over]} continue
+        set driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver_pin eq ""} continue
+        set driver [get_cells -of_objects $driver_pin]
+        set master [get_property $driver ref_name]
+        set worst  [tcl::mathfunc::max {*}[lmap pin $over { get_property $pin slew_max }]]
+        set larger [larger_clock_buffer $master]
+        if {$larger ne "" && ![get_property $driver dont_touch]} {
+            replace_cell $driver $larger
+            puts [format "Clock slew%s: %s %.1f ps at %d loads, %s sized from %s to %s" $label \
+                [get_full_name $net] $worst [llength $over] [get_full_name $driver] $master $larger]
+        } else {
+            set xs {}
+            set ys {}
+            foreach pin $over {
+                lassign [pin_location $pin] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                              [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+            insert_buffer -load_pins $over -buffer_cell $::clock_split_cell -location $location \
+                -buffer_name clock_split -net_name clock_split
+            puts [format "Clock slew%s: %s %.1f ps at %d loads, split to a buffer at (%.1f, %.1f)" $label \
+                [get_full_name $net] $worst [llength $over] {*}$location]
+        }
+        incr changed
+    }
+    return $changed
+}
+
+proc report_clock_slew {} {
+    set worst 0.0
+    set worst_pin ""
+    foreach net [clock_tree_nets] {
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+        }
+    }
+    puts [format "Clock slew: worst %.1f ps at %s" $worst $worst_pin]
+    return $worst
+}
