@@ -137,6 +137,25 @@ check-clock_tree_%: $(CHECKS_SPEF)
 	    CHECK_SDC=constraints/bpe_$(call check_mode,$*).sdc \
 	    $(CHECK_PNR_RUN) checks/clock_tree.tcl)
 
+# The ratio of routed to estimated clock slew at every tree pin, at SS,
+# from which the tree's aim is derived (specification, section 4.5). The
+# estimate is the tree builder's, on the saved tree.
+CHECKS_SLEW_RATIO     = $(CHECKS_BUILD)/slew_ratio
+
+.PHONY: clock-slew-ratio
+clock-slew-ratio: $(CHECKS_SPEF)
+	@mkdir -p $(CHECKS_SLEW_RATIO)
+	ODB_IN=$(DB)/cts.odb DEF_OUT=$(CHECKS_SLEW_RATIO)/cts.def $(CHECK_PNR_RUN) flow/write_def.tcl \
+	    > $(CHECKS_SLEW_RATIO)/cts.def.log 2>&1
+	$(CHECKS_ENV) DEF_IN=$(CHECKS_SLEW_RATIO)/cts.def CHECK_CORNER=SS CHECK_SDC=constraints/bpe_func.sdc \
+	    SLEWS_OUT=$(CHECKS_SLEW_RATIO)/estimate.txt $(CHECK_PNR_RUN) checks/clock_slews.tcl \
+	    > $(CHECKS_SLEW_RATIO)/estimate.log 2>&1
+	$(CHECKS_ENV) DEF_IN=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF) CHECK_CORNER=SS CHECK_SDC=constraints/bpe_func.sdc \
+	    SLEWS_OUT=$(CHECKS_SLEW_RATIO)/routed.txt $(CHECK_PNR_RUN) checks/clock_slews.tcl \
+	    > $(CHECKS_SLEW_RATIO)/routed.log 2>&1
+	python3 checks/clock_slew_ratio.py --estimate $(CHECKS_SLEW_RATIO)/estimate.txt \
+	    --routed $(CHECKS_SLEW_RATIO)/routed.txt | tee $(CHECKS_SLEW_RATIO)/ratio.txt
+
 # The floorplan check holds utilization to its planned window. It reads the
 # placed layout, because fill and decap cells of the routed one count as
 # cell area there. The make command is named through a variable, so that
