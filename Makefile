@@ -129,7 +129,7 @@ do-scan-swap:
 
 global-place: scan-swap
 	@$(STAGE) $(STAMPS)/global_place.stamp $(DB)/global_place.odb \
-	    $(STAMPS)/scan_swap.stamp $(FLOW_SETTINGS) flow/pins.tcl flow/place_pre.tcl -- \
+	    $(STAMPS)/scan_swap.stamp $(FLOW_SETTINGS) flow/pins.tcl flow/place_pre.tcl flow/place_post.tcl -- \
 	    $(MAKE) --no-print-directory do-global-place
 
 .PHONY: do-global-place

@@ -95,8 +95,10 @@ export GPL_ROUTABILITY_DRIVEN    = 1
 export TNS_END_PERCENT           = 100
 export POST_RESIZE_TCL           = $(FLOW_DIR)/place_repair.tcl
 
-# Global placement caps the cells west of the notch corner (run grt01).
+# Global placement caps the cells west of the notch corner (run grt01) and
+# holds the register file in one box, which it releases afterwards.
 export PRE_GLOBAL_PLACE_TCL      = $(FLOW_DIR)/place_pre.tcl
+export POST_GLOBAL_PLACE_TCL     = $(FLOW_DIR)/place_post.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
