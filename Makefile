@@ -430,6 +430,26 @@ $(DB)/units.png: $(DB)/final.def flow/unit_picture.py
 .PHONY: unit-picture
 unit-picture: $(DB)/units.png
 
+# The nets that cross the band between the legs, by unit pair at each cut
+# line, and the global route's overflow drawn on the die and on the band
+# (specification, section 8). The run named in the titles is given on the
+# command line (BAND_RUN=rel21).
+GRT_CONGESTION = $(BUILD_PATH)/orfs/reports/asap7/$(DESIGN)/base/congestion.rpt
+BAND_WINDOW    = 70 30 190 90
+
+$(DB)/band_crossings.txt: $(DB)/final.def flow/band_crossings.py
+	python3 flow/band_crossings.py $< --platform $(PLATFORM_DIR) --infer-logic --output $@ > $@.log
+
+$(DB)/congestion.png $(DB)/congestion_band.png: $(DB)/final.def flow/congestion_picture.py
+	$(PICTURE_PYTHON) flow/congestion_picture.py $(GRT_CONGESTION) $< --platform $(PLATFORM_DIR) \
+	    --title "Global route overflow, run $(BAND_RUN)" --output $(DB)/congestion.png > $(DB)/congestion.txt
+	$(PICTURE_PYTHON) flow/congestion_picture.py $(GRT_CONGESTION) $< --platform $(PLATFORM_DIR) \
+	    --title "Global route overflow in the band, run $(BAND_RUN)" --window $(BAND_WINDOW) \
+	    --output $(DB)/congestion_band.png > $(DB)/congestion_band.txt
+
+.PHONY: band-pictures
+band-pictures: $(DB)/band_crossings.txt $(DB)/congestion.png
+
 # Sign-off reads the memories' timing views without their power groups, so
 # that the assumed macro power of the specification is counted once.
 MACRO_VIEWS    = $(foreach m,$(MACRO_NAMES),$(BUILD)/views/$(m).lib)
