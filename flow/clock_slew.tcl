@@ -8,7 +8,7 @@
 # buffer of its own at the centroid of the loads that it takes. Returns the
 # number of nets changed.
 
-set ::clock_buffer_sizes {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set ::clock_buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set ::clock_split_cell   BUFx12f_ASAP7_75t_R
 
 proc clock_tree_nets {} {
@@ -53,9 +53,9 @@ proc larger_clock_buffer {master} {
 proc pin_location {pin} {
     set block [ord::get_db_block]
     set instance [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    lassign [[$instance getBBox] getBox] x0 y0 x1 y1
+    set box   [$instance getBBox]
     set units [$block getDbUnitsPerMicron]
-    list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
 }
 
 proc repair_clock_slew {aim {label ""}} {
@@ -63,16 +63,27 @@ proc repair_clock_slew {aim {label ""}} {
     foreach net [clock_tree_nets] {
         set over [clock_loads_over $net $aim]
         if {![llength $over]} continue
-        set driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {$driver_pin eq ""} continue
-        set driver [get_cells -of_objects $driver_pin]
-        set master [get_property $driver ref_name]
-        set worst  [tcl::mathfunc::max {*}[lmap pin $over { get_property $pin slew_max }]]
-        set larger [larger_clock_buffer $master]
-        if {$larger ne "" && ![get_property $driver dont_touch]} {
-            replace_cell $driver $larger
+        set db_net  [[ord::get_db_block] findNet [get_full_name $net]]
+        set drivers [lmap pin [$db_net getITerms] { if {![$pin isOutputSignal]} continue; set pin }]
+        set worst   [tcl::mathfunc::max {*}[lmap pin $over { get_property $pin slew_max }]]
+        if {[llength $drivers] != 1} {
+            puts [format "Clock slew%s: %s %.1f ps, driven by %d cell pins, left as it is" $label \
+                [get_full_name $net] $worst [llength $drivers]]
+            continue
+        }
+        set instance [[lindex $drivers 0] getInst]
+        set master   [[$instance getMaster] getName]
+        set larger   [larger_clock_buffer $master]
+
+        # The delay buffers of the clock steps are kept from repair, and
+        # take their larger size all the same.
+        if {$larger ne ""} {
+            set kept [$instance isDoNotTouch]
+            $instance setDoNotTouch 0
+            replace_cell [get_cells [$instance getName]] $larger
+            $instance setDoNotTouch $kept
             puts [format "Clock slew%s: %s %.1f ps at %d loads, %s sized from %s to %s" $label \
-                [get_full_name $net] $worst [llength $over] [get_full_name $driver] $master $larger]
+                [get_full_name $net] $worst [llength $over] [$instance getName] $master $larger]
         } else {
             set xs {}
             set ys {}
