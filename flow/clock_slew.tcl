@@ -3,10 +3,9 @@
 # ============================================================================
 
 # Upsizes the driver of every clock net whose worst load transition is over
-# the aim, one size a round, and splits off the loads that are still over
-# once the driver is the largest buffer or a clock gate. A split load gets a
-# buffer of its own at the centroid of the loads that it takes. Returns the
-# number of nets changed.
+# the aim, and splits off the loads that are still over once the driver is
+# the largest buffer or a clock gate. A split gets a buffer of its own at
+# the centroid of the loads that it takes. Returns the number of changes.
 
 set ::clock_buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set ::clock_split_cell   BUFx12f_ASAP7_75t_R
@@ -58,47 +57,72 @@ proc pin_location {pin} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
 }
 
-proc repair_clock_slew {aim {label ""}} {
-    set changed 0
-    foreach net [clock_tree_nets] {
+proc clock_nets_over_aim {aim} {
+    lmap net [clock_tree_nets] {
         set over [clock_loads_over $net $aim]
         if {![llength $over]} continue
-        set db_net  [[ord::get_db_block] findNet [get_full_name $net]]
-        set drivers [lmap pin [$db_net getITerms] { if {![$pin isOutputSignal]} continue; set pin }]
-        set worst   [tcl::mathfunc::max {*}[lmap pin $over { get_property $pin slew_max }]]
-        if {[llength $drivers] != 1} {
-            puts [format "Clock slew%s: %s %.1f ps, driven by %d cell pins, left as it is" $label \
-                [get_full_name $net] $worst [llength $drivers]]
-            continue
-        }
-        set instance [[lindex $drivers 0] getInst]
-        set master   [[$instance getMaster] getName]
-        set larger   [larger_clock_buffer $master]
+        list $net $over
+    }
+}
 
-        # The delay buffers of the clock steps are kept from repair, and
-        # take their larger size all the same.
-        if {$larger ne ""} {
+proc clock_net_driver {net label worst} {
+    set db_net  [[ord::get_db_block] findNet [get_full_name $net]]
+    set drivers [lmap pin [$db_net getITerms] { if {![$pin isOutputSignal]} continue; set pin }]
+    if {[llength $drivers] != 1} {
+        puts [format "Clock slew%s: %s %.1f ps, driven by %d cell pins, left as it is" $label \
+            [get_full_name $net] $worst [llength $drivers]]
+        return ""
+    }
+    return [[lindex $drivers 0] getInst]
+}
+
+# Sizing leaves the wires as they are, so the timer's slews stay exact
+# between rounds, and a net is sized as far as the ladder goes before the
+# loads still over the aim are split off.
+proc repair_clock_slew {aim {label ""}} {
+    set changed 0
+    for {set round 1} {$round <= 12} {incr round} {
+        set sized 0
+        foreach entry [clock_nets_over_aim $aim] {
+            lassign $entry net over
+            set worst    [tcl::mathfunc::max {*}[lmap pin $over { get_property $pin slew_max }]]
+            set instance [clock_net_driver $net $label $worst]
+            if {$instance eq ""} continue
+            set master [[$instance getMaster] getName]
+            set larger [larger_clock_buffer $master]
+            if {$larger eq ""} continue
+
+            # The delay buffers of the clock steps are kept from repair, and
+            # take their larger size all the same.
             set kept [$instance isDoNotTouch]
             $instance setDoNotTouch 0
             replace_cell [get_cells [$instance getName]] $larger
             $instance setDoNotTouch $kept
             puts [format "Clock slew%s: %s %.1f ps at %d loads, %s sized from %s to %s" $label \
                 [get_full_name $net] $worst [llength $over] [$instance getName] $master $larger]
-        } else {
-            set xs {}
-            set ys {}
-            foreach pin $over {
-                lassign [pin_location $pin] x y
-                lappend xs $x
-                lappend ys $y
-            }
-            set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-                              [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-            insert_buffer -load_pins $over -buffer_cell $::clock_split_cell -location $location \
-                -buffer_name clock_split -net_name clock_split
-            puts [format "Clock slew%s: %s %.1f ps at %d loads, split to a buffer at (%.1f, %.1f)" $label \
-                [get_full_name $net] $worst [llength $over] {*}$location]
+            incr sized
         }
+        if {!$sized} break
+        incr changed $sized
+    }
+
+    foreach entry [clock_nets_over_aim $aim] {
+        lassign $entry net over
+        set worst [tcl::mathfunc::max {*}[lmap pin $over { get_property $pin slew_max }]]
+        if {[clock_net_driver $net $label $worst] eq ""} continue
+        set xs {}
+        set ys {}
+        foreach pin $over {
+            lassign [pin_location $pin] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                          [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        insert_buffer -load_pins $over -buffer_cell $::clock_split_cell -location $location \
+            -buffer_name clock_split -net_name clock_split
+        puts [format "Clock slew%s: %s %.1f ps at %d loads, split to a buffer at (%.1f, %.1f)" $label \
+            [get_full_name $net] $worst [llength $over] {*}$location]
         incr changed
     }
     return $changed
