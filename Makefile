@@ -13,6 +13,10 @@ LANES         ?= 3
 # The layout is built at the faster grade and signed off at both.
 export CLK_PERIOD_PS ?= 833.3
 
+# Global placement may hold the register file in a box, x0 y0 x1 y1 in um
+# (flow/place_pre.tcl). None is set.
+RF_CLUSTER_BOX ?=
+
 include tools/tools.mk
 include tools/layout.mk
 
@@ -36,11 +40,11 @@ DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD_PATH)/orfs \
-                 BPE_BUILD=$(BUILD_PATH) NUM_CORES=$(NUM_CORES) TABLE_LANES=$(LANES) \
+                 BPE_BUILD=$(BUILD_PATH) NUM_CORES=$(NUM_CORES) TABLE_LANES=$(LANES) RF_CLUSTER_BOX="$(RF_CLUSTER_BOX)" \
                  DONT_USE_CELLS="$(DONT_USE)" $(FLOW_TOOL_VARS)
 
 FLOW_SETTINGS  = flow/config.mk tools/tools.mk tools/layout.mk tools/layout_hook.tcl =NUM_CORES=$(NUM_CORES) =LANES=$(LANES) =CLK_PERIOD_PS=$(CLK_PERIOD_PS) \
-                 =DIE_WIDTH_UM=$(DIE_WIDTH_UM) =DIE_HEIGHT_UM=$(DIE_HEIGHT_UM)
+                 =DIE_WIDTH_UM=$(DIE_WIDTH_UM) =DIE_HEIGHT_UM=$(DIE_HEIGHT_UM) "=RF_CLUSTER_BOX=$(RF_CLUSTER_BOX)"
 
 .PHONY: all rtl-check synth floorplan scan-swap global-place scan-stitch place \
         cts global-route route eco final pictures macro-views signoff \
