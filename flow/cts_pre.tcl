@@ -38,8 +38,11 @@ set_wire_rc -clock -layers {M4 M3}
 # ----------------------------------------------------------------------------
 
 # On the project's extraction, routed tree nets came out up to 1.28 times
-# the placement estimate at SS (run rel20), so the tree is built and
-# repaired to 55 / 1.28 = 43 ps (specification, section 4.5). The post-tree
-# hook reads the constraints again and repairs to this aim.
+# the placement estimate at SS (run rel20), so every tree net is held to
+# 55 / 1.28 = 43 ps on the estimate (specification, section 4.5). The tree
+# builder is still given 50 ps, at which its leaves aim at 38.5 ps at the
+# registers. Given 43 ps, it aimed them at 33.1 ps, the tree grew by a
+# level and the T1 to LA class lost 15 ps of setup (run cl02). The
+# post-tree hook repairs every net over the aim.
 set ::clock_slew_aim 43
-set_max_transition -clock_path $::clock_slew_aim [all_clocks]
+set_max_transition -clock_path 50 [all_clocks]
