@@ -37,7 +37,8 @@ CHECKS_IR_FOLDER     ?= $(GRADE_SIGNOFF_$(GRADE))/ir
 CHECKS_CLOCK_RUNS     = SS_func TT_func FF_func SS_scan_shift TT_scan_shift FF_scan_shift
 CHECKS_WORKLOADS      = workload crc_only idle
 CHECKS_NAMES          = scan_shift xstate_rtl xstate_netlist seq_loop barred_cells vt_mix clock_gating \
-                        $(addprefix clock_tree_,$(CHECKS_CLOCK_RUNS)) utilization power ir_map paths
+                        $(addprefix clock_tree_,$(CHECKS_CLOCK_RUNS)) $(addprefix clock_signoff_rc_,$(CHECKS_CLOCK_RUNS)) \
+                        utilization power ir_map paths
 
 # The sequencer holds the word of a one-step loop, so the program memory
 # must stay disabled on CRC-only.
@@ -155,6 +156,18 @@ clock-slew-ratio: $(CHECKS_SPEF)
 	    > $(CHECKS_SLEW_RATIO)/routed.log 2>&1
 	python3 checks/clock_slew_ratio.py --estimate $(CHECKS_SLEW_RATIO)/estimate.txt \
 	    --routed $(CHECKS_SLEW_RATIO)/routed.txt | tee $(CHECKS_SLEW_RATIO)/ratio.txt
+
+# The same check on the parasitics that the grade's last whole sign-off run
+# extracted at each corner, so that the tree's figures can be read in both
+# extractions
+CHECKS_SIGNOFF_RC     = $(GRADE_SIGNOFF_$(GRADE))/parasitics
+
+check-clock_signoff_rc_%:
+	$(call run_check,clock_signoff_rc_$*,$(CHECKS_ENV) DEF_IN=$(CHECKS_DEF) \
+	    CHECK_SPEF=$(CHECKS_SIGNOFF_RC)/$(firstword $(subst _, ,$*)).spef CHECK_LABEL=signoff_rc \
+	    CHECK_CORNER=$(firstword $(subst _, ,$*)) CHECK_MODE=$(call check_mode,$*) \
+	    CHECK_SDC=constraints/bpe_$(call check_mode,$*).sdc \
+	    $(CHECK_PNR_RUN) checks/clock_tree.tcl)
 
 # The floorplan check holds utilization to its planned window. It reads the
 # placed layout, because fill and decap cells of the routed one count as

@@ -6,6 +6,10 @@ set corner  $::env(CHECK_CORNER)
 set mode    $::env(CHECK_MODE)
 set offset_limit 30.0
 
+# A run on other parasitics than the project's extraction names them in its
+# result lines.
+set label [expr {[info exists ::env(CHECK_LABEL)] && $::env(CHECK_LABEL) ne "" ? " $::env(CHECK_LABEL)" : ""}]
+
 # A clock-path slew limit may be set anywhere in the constraints, so the
 # command records the value that it is given.
 set slew_limits {}
@@ -189,8 +193,8 @@ set tree_slews [join [lmap clock {clk s_axil_aclk} { format "%s %.1f" $clock [di
 if {$mode eq "func"} {
     set offset [expr {abs([dict get $insertion clk] - [dict get $insertion s_axil_aclk])}]
     set ok [expr {$offset <= $offset_limit}]
-    puts [format "RESULT clock offset %s | %.1f ps (clk %.1f skew %.1f, s_axil_aclk %.1f skew %.1f) | at most %.0f ps | %s" \
-        $corner $offset [dict get $insertion clk] [dict get $skew clk] \
+    puts [format "RESULT clock%s offset %s | %.1f ps (clk %.1f skew %.1f, s_axil_aclk %.1f skew %.1f) | at most %.0f ps | %s" \
+        $label $corner $offset [dict get $insertion clk] [dict get $skew clk] \
         [dict get $insertion s_axil_aclk] [dict get $skew s_axil_aclk] $offset_limit [expr {$ok ? "PASS" : "FAIL"}]]
     # T1's memories against its gated registers, the skew of the CRC loop
     # budget (specification, section 6.3)
@@ -207,20 +211,20 @@ if {$mode eq "func"} {
     }
     set macro_mean    [expr {[tcl::mathop::+ {*}$macro_arrivals] / [llength $macro_arrivals]}]
     set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-    puts [format "RESULT clock t1_macro_skew %s | T1 memories %.1f ps (%.1f to %.1f), T1 registers %.1f ps mean, memories later by %.1f ps | reported | INFO" \
-        $corner $macro_mean [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] \
+    puts [format "RESULT clock%s t1_macro_skew %s | T1 memories %.1f ps (%.1f to %.1f), T1 registers %.1f ps mean, memories later by %.1f ps | reported | INFO" \
+        $label $corner $macro_mean [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] \
         $register_mean [expr {$macro_mean - $register_mean}]]
 
     set mean_skew  [expr {[tcl::mathop::+ {*}$path_skews] / [llength $path_skews]}]
     set adverse    [llength [lmap value $path_skews { if {$value <= 0} continue; set value }]]
-    puts [format "RESULT clock path_skew %s | worst 100 setup paths: mean %.1f ps, largest %.1f ps, %d of %d adverse | reported | INFO" \
-        $corner $mean_skew [tcl::mathfunc::max {*}$path_skews] $adverse [llength $path_skews]]
+    puts [format "RESULT clock%s path_skew %s | worst 100 setup paths: mean %.1f ps, largest %.1f ps, %d of %d adverse | reported | INFO" \
+        $label $corner $mean_skew [tcl::mathfunc::max {*}$path_skews] $adverse [llength $path_skews]]
     set class_worst [tcl::mathfunc::max {*}[lmap entry $class_skews { lindex $entry 0 }]]
     set class_slack [tcl::mathfunc::min {*}[lmap entry $class_skews { lindex $entry 1 }]]
-    puts [format "RESULT clock t1_to_la_skew %s | %.1f ps adverse at most on %d paths, worst slack %.1f ps | reported | INFO" \
-        $corner $class_worst [llength $class_skews] $class_slack]
-    puts [format "RESULT clock la_reverse %s | LA to T1 registers setup %s hold %s ps, LA to T1 and T2 memories setup %s hold %s ps | reported | INFO" \
-        $corner [dict get $reverse registers max] [dict get $reverse registers min] \
+    puts [format "RESULT clock%s t1_to_la_skew %s | %.1f ps adverse at most on %d paths, worst slack %.1f ps | reported | INFO" \
+        $label $corner $class_worst [llength $class_skews] $class_slack]
+    puts [format "RESULT clock%s la_reverse %s | LA to T1 registers setup %s hold %s ps, LA to T1 and T2 memories setup %s hold %s ps | reported | INFO" \
+        $label $corner [dict get $reverse registers max] [dict get $reverse registers min] \
         [dict get $reverse memories max] [dict get $reverse memories min]]
 } else {
     set ok 1
@@ -230,12 +234,12 @@ foreach entry [lrange $over 0 9] {
     puts "over: $entry"
 }
 if {$limit eq ""} {
-    puts [format "RESULT clock slew %s %s | %.1f ps at %s (%s) | no clock-path limit in the constraints | N/A" \
-        $corner $mode $worst_slew $worst_pin $tree_slews]
+    puts [format "RESULT clock%s slew %s %s | %.1f ps at %s (%s) | no clock-path limit in the constraints | N/A" \
+        $label $corner $mode $worst_slew $worst_pin $tree_slews]
 } else {
     set slew_ok [expr {[llength $over] == 0}]
     set ok [expr {$ok && $slew_ok}]
-    puts [format "RESULT clock slew %s %s | %.1f ps at %s, %d pins over (%s) | at most %s ps | %s" \
-        $corner $mode $worst_slew $worst_pin [llength $over] $tree_slews $limit [expr {$slew_ok ? "PASS" : "FAIL"}]]
+    puts [format "RESULT clock%s slew %s %s | %.1f ps at %s, %d pins over (%s) | at most %s ps | %s" \
+        $label $corner $mode $worst_slew $worst_pin [llength $over] $tree_slews $limit [expr {$slew_ok ? "PASS" : "FAIL"}]]
 }
 exit [expr {$ok ? 0 : 1}]
