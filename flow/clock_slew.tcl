@@ -3,9 +3,9 @@
 # ============================================================================
 
 # Upsizes the driver of every clock net whose worst load transition is over
-# the aim, and splits off the loads that are still over once the driver is
-# the largest buffer or a clock gate. A split gets a buffer of its own at
-# the centroid of the loads that it takes. Returns the number of changes.
+# the aim and, where asked, splits off the loads that are still over once
+# the driver is the largest buffer or a clock gate. Returns the number of
+# changes.
 
 set ::clock_buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set ::clock_split_cell   BUFx12f_ASAP7_75t_R
@@ -79,7 +79,7 @@ proc clock_net_driver {net label worst} {
 # Sizing leaves the wires as they are, so the timer's slews stay exact
 # between rounds, and a net is sized as far as the ladder goes before the
 # loads still over the aim are split off.
-proc repair_clock_slew {aim {label ""}} {
+proc repair_clock_slew {aim {label ""} {split 1}} {
     set changed 0
     for {set round 1} {$round <= 12} {incr round} {
         set sized 0
@@ -106,10 +106,19 @@ proc repair_clock_slew {aim {label ""}} {
         incr changed $sized
     }
 
+    # A split adds a stage to the loads that it takes, so a net is split
+    # once, by a buffer halfway along the wire to those loads.
     foreach entry [clock_nets_over_aim $aim] {
         lassign $entry net over
-        set worst [tcl::mathfunc::max {*}[lmap pin $over { get_property $pin slew_max }]]
-        if {[clock_net_driver $net $label $worst] eq ""} continue
+        set worst    [tcl::mathfunc::max {*}[lmap pin $over { get_property $pin slew_max }]]
+        set instance [clock_net_driver $net $label $worst]
+        if {$instance eq ""} continue
+        set name [get_full_name $net]
+        if {!$split || [info exists ::clock_split_nets($name)]} {
+            puts [format "Clock slew%s: %s %.1f ps at %d loads, %s at its largest driver, left as it is" $label \
+                $name $worst [llength $over] [[$instance getMaster] getName]]
+            continue
+        }
         set xs {}
         set ys {}
         foreach pin $over {
@@ -117,12 +126,16 @@ proc repair_clock_slew {aim {label ""}} {
             lappend xs $x
             lappend ys $y
         }
-        set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-                          [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        set units [[ord::get_db_block] getDbUnitsPerMicron]
+        set box   [$instance getBBox]
+        set location [list \
+            [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + ([$box xMin] + [$box xMax]) / 2.0 / $units) / 2.0}] \
+            [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + ([$box yMin] + [$box yMax]) / 2.0 / $units) / 2.0}]]
         insert_buffer -load_pins $over -buffer_cell $::clock_split_cell -location $location \
             -buffer_name clock_split -net_name clock_split
-        puts [format "Clock slew%s: %s %.1f ps at %d loads, split to a buffer at (%.1f, %.1f)" $label \
-            [get_full_name $net] $worst [llength $over] {*}$location]
+        set ::clock_split_nets($name) 1
+        puts [format "Clock slew%s: %s %.1f ps at %d loads, split by a buffer at (%.1f, %.1f)" $label \
+            $name $worst [llength $over] {*}$location]
         incr changed
     }
     return $changed

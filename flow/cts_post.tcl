@@ -259,17 +259,15 @@ if {[dict size $late_groups] > 0} {
 # Clock slew
 # ----------------------------------------------------------------------------
 
-# The tree builder leaves some trunk nets over its aim, and the steps above
-# add loads and buffers of their own, so every clock net over the aim is
-# repaired on the placement estimate before the last timing repair.
+# The tree builder leaves some trunk nets over the aim, and the steps above
+# add loads and buffers of their own, so every clock net over the aim gets
+# a larger driver on the placement estimate before the last timing repair.
+# Nets are not split here: a split adds a stage to a branch of the balanced
+# tree (four splits in a row on the root net in run cl03), so only the
+# routed repair splits a net, once, where it is over the limit's margin.
 source $::env(FLOW_DIR)/clock_slew.tcl
-set clock_changes 0
-for {set round 1} {$round <= 4} {incr round} {
-    set changed [repair_clock_slew $::clock_slew_aim " (tree, round $round)"]
-    if {!$changed} break
-    incr clock_changes $changed
-    estimate_parasitics -placement
-}
+set clock_changes [repair_clock_slew $::clock_slew_aim " (tree)" 0]
+estimate_parasitics -placement
 report_clock_slew
 
 if {[dict size $late_groups] > 0 || $clock_changes > 0} {
