@@ -55,6 +55,8 @@ run_test abstract_bad "$layout" "$work/abstract"
 run_test handoff_views_bad "$layout" "$work/handoff_views"
 run_test paths_bad "$layout" "$spef" "$work/paths"
 run_test handoff_arcs_bad "$handoff" "$work/handoff_arcs"
+run_test handoff_compare_bad "$work/handoff_compare"
+run_test clock_slew_ratio_bad "$work/clock_slew_ratio"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
