@@ -58,6 +58,10 @@ if {[info exists ::env(PATHS_REPORT)]} {
         crc_macro   "crc T1->T1"
         crc_words   "crc T1->regs"
         crc_self    "crc regs->regs"
+        decode      "decode"
+        t1_la       "T1 regs->LA"
+        la_t1       "LA->T1 regs"
+        la_tables   "LA->T1,T2 mem"
     }
     set stage_width [tcl::mathfunc::max {*}[lmap row $rows { string length [lindex $row 11] }]]
     set columns [format "%-14s %-5s %7s %7s %6s  %-24s %6s %4s  %-*s  %s" \
@@ -293,6 +297,15 @@ proc objects {what pattern} {
     return $found
 }
 
+proc registers_of {pattern} {
+    set found [lmap cell [get_cells -quiet $pattern] {
+        if {![get_property $cell is_sequential] || [get_property $cell is_memory]} continue
+        set cell
+    }]
+    if {![llength $found]} { error "no register matches $pattern" }
+    return $found
+}
+
 proc ports_named {pattern ports} {
     set found {}
     foreach port $ports {
@@ -328,6 +341,15 @@ if {[catch {
         set t1_macros     [objects cells u_t1.g_lane*.u_ram.u_macro]
         set t1_addresses  [objects pins u_t1.g_lane*.u_ram.u_macro/addr_in*]
 
+        # A step's configuration select is decoded from the program memory's
+        # read data in one cycle. T1's request registers launch the register
+        # file read that LA's o_reg captures, and LA launches into T1's
+        # registers and the T1 and T2 memories, a loop over two cycles.
+        set program_memory [objects cells u_seq.u_prog.u_macro]
+        set t1_registers   [registers_of u_t1.*]
+        set la_registers   [registers_of u_la.*]
+        set table_memories [concat $t1_macros [objects cells u_t2.g_lane*.u_ram.u_macro]]
+
         set groups [list \
             stream_in  [list -from [ports_named s_axis_* $inputs]] \
             stream_out [list -to [ports_named m_axis_* $outputs]] \
@@ -338,7 +360,11 @@ if {[catch {
             crc_state  [list -from $crc_registers -to $t1_addresses] \
             crc_macro  [list -from $t1_macros -to $t1_addresses] \
             crc_words  [list -from $t1_macros -to $crc_inputs] \
-            crc_self   [list -from $crc_registers -to $crc_inputs]]
+            crc_self   [list -from $crc_registers -to $crc_inputs] \
+            decode     [list -from $program_memory] \
+            t1_la      [list -from $t1_registers -to $la_registers] \
+            la_t1      [list -from $la_registers -to $t1_registers] \
+            la_tables  [list -from $la_registers -to $table_memories]]
         foreach {group options} $groups {
             set found [worst_paths 1 {*}$options]
             if {![llength $found]} { error "no $check path in group $group" }
