@@ -80,6 +80,51 @@ set port_ends [find_timing_paths -from [all_inputs] -path_delay min -group_path_
                    -endpoint_path_count 1 -slack_max $port_hold_margin]
 puts "Input paths below the port hold margin: [llength $port_ends]"
 
+# Late captures that the routed wires left below the setup margin, as the
+# post-tree hook finds them: a register that is neither in T1 nor on a port
+# path, whose own launches keep the margin after one more delay step, gets
+# one more delay buffer on its clock pin (run cl04: the T1 to LA class came
+# out of routing at +0.6 ps after 111 late clocks at the tree).
+set late_step   25
+set late_cell   BUFx6f_ASAP7_75t_R
+set late_margin $::env(SETUP_SLACK_MARGIN)
+set functional_inputs  [lmap port [all_inputs] {
+    if {[string match scan_* [get_full_name $port]]} continue
+    set port
+}]
+set functional_outputs [lmap port [all_outputs] {
+    if {[string match scan_* [get_full_name $port]]} continue
+    set port
+}]
+proc on_port_path {register} {
+    global functional_inputs functional_outputs
+    if {[string match u_reset_sync* [get_full_name $register]]} {
+        return 1
+    }
+    foreach {from to} [list $functional_inputs $register $register $functional_outputs] {
+        if {![catch {find_timing_paths -from $from -to $to -path_delay max} paths] && $paths ne ""} {
+            return 1
+        }
+    }
+    return 0
+}
+set late_pins {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                      -slack_max $late_margin] {
+    set end_pin [get_property $path_end endpoint]
+    if {[catch {get_cells -of_objects $end_pin} register] || $register eq ""} continue
+    set name [get_full_name $register]
+    if {[string match u_t1.* $name] || [get_property $register is_memory]
+        || [string match ICG* [get_property $register ref_name]] || [on_port_path $register]} continue
+    set clock_pin [get_pins -quiet -of_objects $register -filter "name == CLK"]
+    set launched  [find_timing_paths -from $register -path_delay max]
+    if {$clock_pin eq "" || $launched eq ""} continue
+    if {[get_property $launched slack] - $late_step < $late_margin} continue
+    lappend late_pins $clock_pin
+    puts [format "Late clock (routed): %s (setup slack %.1f ps, launched slack %.1f ps)" $name \
+        [get_property $path_end slack] [get_property $launched slack]]
+}
+
 proc reroute_changes {name} {
     detailed_placement
     global_route -end_incremental
@@ -90,9 +135,16 @@ proc reroute_changes {name} {
     report_clock_slew
 }
 
-if {$setup_slack < 0 || $hold_slack < $hold_margin || [llength $port_ends] > 0 || $clock_over > 0} {
+if {$setup_slack < 0 || $hold_slack < $hold_margin || [llength $port_ends] > 0 || $clock_over > 0
+    || [llength $late_pins] > 0} {
     source $::env(FLOW_DIR)/grt_pre.tcl
     global_route -start_incremental
+    foreach pin $late_pins {
+        insert_buffer -load_pins $pin -buffer_cell $late_cell -buffer_name late_clock -net_name late_clock
+    }
+    if {[llength $late_pins] > 0} {
+        set_dont_touch [get_cells late_clock*]
+    }
     repair_clock_slew $clock_slew_limit " (routed)"
     foreach path_end $port_ends {
         insert_buffer -load_pins [get_property $path_end endpoint] -buffer_cell BUFx2_ASAP7_75t_R \
