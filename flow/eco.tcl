@@ -87,7 +87,7 @@ puts "Input paths below the port hold margin: [llength $port_ends]"
 # out of routing at +0.6 ps after 111 late clocks at the tree).
 set late_step   25
 set late_cell   BUFx6f_ASAP7_75t_R
-set late_margin $::env(SETUP_SLACK_MARGIN)
+set late_margin 10
 set functional_inputs  [lmap port [all_inputs] {
     if {[string match scan_* [get_full_name $port]]} continue
     set port
@@ -154,7 +154,10 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin || [llength $port_ends] > 0 |
         set_dont_touch [get_cells port_hold*]
     }
     repair_design_helper
-    repair_timing_helper
+
+    # The routing stage's settings hold no setup margin, so the flow's 10 ps
+    # is given here, as for the late clocks above.
+    repair_timing_helper -setup_margin $late_margin
     reroute_changes 5_4_eco_after
 }
 
