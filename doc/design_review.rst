@@ -220,14 +220,16 @@ run eco1.
                    ``repeat_left``, and the first ECO missed setup  flag then reaches only the memory enable and       and the sequencer bench passes
                    by 165.7 ps at SS on 66 of them                  ``decode_fresh``
    ====  ========  ===============================================  =================================================  ============================================
+
 7. Review of the 1.2 GHz grade
 ==============================
 
 The plan of the 1.2 GHz grade was reviewed before its runs against the
 requirements, the specification, the locked limits of the grade and the
 worst paths of release 1.1. The findings below were fixed in the plan and
-then in the layout of release 2.0 (runs gr00 to gr04 and rel20), except the
-skew of S1's class, which stays open.
+then in the layout of release 2.0 (runs gr00 to gr04 and rel20). The 10 ps
+bound on the skew of S1's class, which release 2.0 left open, was withdrawn
+in release 2.1 as a wrong fix (section 8).
 
 .. table:: Findings on the 1.2 GHz grade
 
@@ -236,9 +238,11 @@ skew of S1's class, which stays open.
    ====  ========  ===============================================  =================================================  ============================================
    S1    high      T1's request registers share T1's gated clock    LA's capturing registers are clocked behind        sign-off setup at SS (+8.7 ps, run
                    with ``crc_state`` and ``carry``, which leads    delay buffers on their own leaf nets as far as     rel20); project clock check: T1 to LA
-                   T1's memories by 72 ps, so advancing it for      the paths they launch keep the margin; no T1       class skew 76.3 ps (at most 10, open),
-                   the register file read to LA (-45 ps at 833.3    register is advanced; the CRC budget is restated   T1 memories against registers 2.7 ps
-                   ps) would take the CRC loop to about -25 ps      with the measured skew (specification 6.3)
+                   T1's memories by 72 ps, so advancing it for      the paths they launch keep the margin; no T1       class skew reported with the slack of
+                   the register file read to LA (-45 ps at 833.3    register is advanced; the CRC budget is restated   LA's paths into T1 and the T1 and T2
+                   ps) would take the CRC loop to about -25 ps      with the measured skew (specification 6.3); the    memories, since the two form a loop
+                                                                    class's 10 ps bound was withdrawn in release 2.1   over two cycles (specification 6.3);
+                                                                                                                       T1 memories against registers 2.7 ps
    S2    medium    Starting the register file read a cycle          dropped; no RTL change to the read                 locked testbench, random programs, unchanged
                    earlier returns the old value to a step that                                                        (sign-off bench at 833.3 ps)
                    reads what the step before wrote
@@ -255,3 +259,55 @@ skew of S1's class, which stays open.
                                                                     T1 east of it; a drop estimate runs on the         load and 2.66% at 1.25 times (run
                                                                     placed floorplan before routing                    rel20)
    ====  ========  ===============================================  =================================================  ============================================
+
+8. Review of release 2.1
+========================
+
+The plan of release 2.1 was reviewed before its runs against the
+requirements and the released repository of release 2.0. The review found
+the loop argument for withdrawing the 10 ps bound on the T1 to LA class
+sound for setup, and named LA's paths into T1's gated branch and into the
+T1 and T2 memories as the ones that carry the hold exposure. The findings
+below were fixed in the plan and then in the layout of release 2.1 (runs
+bd00 to bd02, cl01 to cl05 and rel21).
+
+.. table:: Findings on release 2.1
+
+   ====  ========  ===============================================  =================================================  ============================================
+   Id    Severity  Failing case                                     Fix                                                Covered by
+   ====  ========  ===============================================  =================================================  ============================================
+   B1    high      Moving the register file's read muxes away from  a read mux stays with its entries: the register    band crossing count and redone density
+                   their entries widens the bus (1,024 entry bits   file moves only whole, with its muxes and the      budget (specification 8.1); runs bd01 and
+                   in, 128 out), and the whole register file takes  cells that read it, and only where the redone      bd02 (``runs/bd01.rst``); sign-off setup of
+                   the north-west quarter to 77% or the south-west  budget keeps every quarter at or below 60%         the class at 833.3 ps (run rel21); path
+                   to 75%                                                                                              report, T1 regs->LA
+   B2    high      A layer's configuration select at the east end   no configuration select or register is moved; the  band crossing count (specification 8.1:
+                   adds 150 to 240 um to the decode cycle (-17.8    count found the 2,560 configuration nets already   every load of the 2,560 configuration nets
+                   ps at 833.3 ps in gr00), and a registered        wholly in the long leg, with their selects         east of x = 129.4 um); path report, decode
+                   select is a step late                                                                               class at both grades (run rel21)
+   B3    medium    Configuration registers beside their layers      not moved, since the configuration bus already     redone density budget before the placement
+                   overfill the short leg (74% north-west, 66.5%    crosses the band only as selected fields           runs (specification 8.1)
+                   south-west)
+   B4    medium    The 50 ps tree aim gave 65.2 ps at SS, and no    tree nets held to 55 / 1.28 = 43 ps on the         project clock check at every tree pin, at
+                   repair ran after the post-tree clock steps       estimate by sizing after the post-tree steps;      SS, TT and FF in both modes, on the
+                                                                    routed repair on the project's extraction sizes,   project's extraction and on sign-off's
+                                                                    then splits once, every net over 52 ps; early      parasitics, in ``make signoff`` (run rel21);
+                                                                    clocks join a net beside their register or a       ``make clock-slew-ratio`` (runs rel20,
+                                                                    buffer of their own                                rel21); runs cl01 to cl05
+   B5    low       The band of the plan (x 100 to 180 um) missed a  the band is x 80 to 180 um, y 40 to 79 um, from    congestion pictures of the band before and
+                   hot spot at x 80 to 100 um                       the congestion map of rel20                        after (``doc/congestion_band_rel20.png``,
+                                                                                                                       ``doc/congestion_band_rel21.png``); global
+                                                                                                                       route overflow (run rel21)
+   ====  ========  ===============================================  =================================================  ============================================
+
+Finding B4 named the early-clock step as the likely cause of the slew at
+SS. The failing net of release 2.0 carries none of the registers that the
+step moves, so the cause on that net is the missing repair of tree nets
+(``runs/cl01.rst``). The step now follows the fix all the same.
+
+The overflow that B1 aimed at stays open. Both boxes for the register file
+routed inside themselves, but the one at the inner corner stood across the
+band's through traffic (9,819 tracks, run bd01) and the one along the notch
+edge lengthened the T1 to LA class, which missed by 56.1 ps in the tree's
+repair (run bd02). The release
+keeps the placement of release 2.0.

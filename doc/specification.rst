@@ -774,10 +774,32 @@ above about 270 ps.
 The first figure of a pair is the base grade's, the second the 1.2 GHz
 grade's.
 
-The tree is built and repaired to the clock limit at SS, and the project's
-clock check reads the transition at every pin of both trees (buffers, clock
-gates, any other cell in the tree and the register and memory clock pins) at
-SS, TT and FF in both modes.
+The project's clock check reads the transition at every pin of both trees
+(buffers, clock gates, any other cell in the tree and the register and
+memory clock pins) at SS, TT and FF in both modes, on the project's own
+extraction of the routed layout, and fails on any pin over 55 ps.
+
+The tree is built to an aim below the limit, because routing lengthens and
+detours some tree nets after the tree builder has judged them on its
+placement estimate. On the layout of release 2.0, the ratio of the routed
+slew on the project's extraction to the tree builder's estimate, taken at
+each of the 11,389 tree pins at SS, had a median of 1.03, a 99th
+percentile of 1.10 and a worst value of 1.28, at the far leaf buffer of a
+payload-buffer gate's trunk that runs 1.45 times its Manhattan length
+through the band between the legs (``make clock-slew-ratio``, run rel20).
+The aim is therefore 55 / 1.28 = 43 ps. The tree builder is still given
+50 ps, at which it aims its leaves at 38.5 ps at the registers. Given
+43 ps, it aimed them at 33.1 ps, the tree grew by a level and the T1 to LA
+class lost about 15 ps of setup (run cl02). After the clock steps of the
+post-tree hook, every clock net over 43 ps on the estimate gets a larger
+driver, as far as the buffer sizes go. A net is not split there, because a
+split adds a stage to one branch of the balanced tree. Because a ratio
+measured on one layout need not bound the next, the routed repair then
+times the trees on the same extraction as the clock check and repairs
+every clock net over 52 ps, 3 ps inside the limit for the nets that the
+router changes afterwards. Its driver is sized first, and the loads still
+over are then split off once, to a buffer halfway between the driver and
+those loads, and the net is routed again, up to three times.
 
 5. Interfaces and registers
 ===========================
@@ -999,30 +1021,33 @@ caps the density at 45% in the band between the notch and the memory row
 passes, and at 35% in the north-west corner of the short leg (x 2.16 to 47
 um, y 123 to 159.84 um), which is the farthest from the bumps (section 9).
 ``doc/units.png`` draws the placed cells coloured by unit, and the table
-below gives where each unit's cells lie in the release layout. Its counts
-leave out the buffers that the flow added and the cells that synthesis
-leaves at the top level without a unit prefix.
+below gives where each unit's cells lie in the release layout
+(``make unit-picture``). Cells counts the cells that carry the unit's
+prefix. The layout tool renames much of the logic that it restructures,
+and Loads counts those cells by the unit that most of the cells behind
+their loads belong to.
 
-.. table:: Placed cells by unit (run rel20)
+.. table:: Placed cells by unit (run rel21)
 
-   =========================  ======  ========  =============  ================  ===========
-   Unit                       Cells   Area      Centre (um)    Most cells in     Plan region
-   =========================  ======  ========  =============  ================  ===========
-   T1 (``u_t1``)              6,284   931 um2   (112.9, 84.4)  northwest, 69%    northwest
-   LA (``u_la``)              9,198   1,284     (106.8, 120.4) northwest, 95%    northwest
-   T2 (``u_t2``)              5,647   872       (107.5, 58.9)  southwest, 53%    southwest
-   LB (``u_lb``)              6,863   1,071     (42.4, 102.2)  northwest, 80%    northwest
-   T3 (``u_t3``)              5,287   850       (112.2, 38.0)  southwest, 51%    southwest
-   ``u_seq``                  814     119       (190.1, 11.7)  southeast, 100%   southeast
-   ``u_agu``                  498     85        (207.7, 13.0)  southeast, 100%   southeast
-   ``u_pbuf``                 4,285   774       (37.6, 35.9)   southwest, 92%    west edge
-   ``u_rf``                   4,187   813       (147.8, 55.1)  southeast, 67%    southeast
-   ``u_funnel``               1,225   209       (21.0, 26.7)   southwest, 98%    southwest
-   ``u_axil``, ``u_regs``     12,422  2,085     (218.9, 37.3)  southeast, 97%    southeast
-   =========================  ======  ========  =============  ================  ===========
+   =========================  ======  ========  ======  ===============  ================  ===========
+   Unit                       Cells   Area      Loads   Centre (um)      Most cells in     Plan region
+                                      (um2)
+   =========================  ======  ========  ======  ===============  ================  ===========
+   T1 (``u_t1``)              4,012   678       4,477   (115.2, 83.9)    northwest, 67%    northwest
+   LA (``u_la``)              4,519   673       16,964  (106.1, 119.2)   northwest, 97%    northwest
+   T2 (``u_t2``)              3,993   667       3,750   (107.0, 59.0)    southwest, 54%    southwest
+   LB (``u_lb``)              4,927   846       6,364   (37.4, 106.2)    northwest, 84%    northwest
+   T3 (``u_t3``)              3,663   642       4,799   (111.0, 37.2)    southwest, 51%    southwest
+   ``u_seq``                  541     93        427     (185.9, 11.1)    southeast, 100%   southeast
+   ``u_agu``                  468     82        115     (207.9, 13.1)    southeast, 100%   southeast
+   ``u_pbuf``                 4,024   742       3,510   (36.1, 36.2)     southwest, 93%    west edge
+   ``u_rf``                   3,541   734       3,442   (149.0, 54.9)    southeast, 67%    southeast
+   ``u_funnel``               833     164       1,180   (21.1, 27.5)     southwest, 97%    southwest
+   ``u_axil``, ``u_regs``     9,352   1,820     6,196   (216.7, 37.1)    southeast, 97%    southeast
+   =========================  ======  ========  ======  ===============  ================  ===========
 
 T1's loop logic lies below its macro row, and its crossbar side reaches east
-towards the register file, 28% of its cells in the long leg. LA lies east
+towards the register file, 30% of its cells in the long leg. LA lies east
 of T1 and LB west of it, in the north-west quarter. T2's and T3's logic lies
 above their memory row, split by the quarter line at x = 129.4 um. The
 register file sits at the inner corner of the long leg, and the host port
@@ -1035,6 +1060,85 @@ M5 on the south edge east of the program memory (x 129.3 um to the east
 end), by the host registers. Clocks, resets and scan are on M5 on the south
 edge west of the memory row (x 2.16 to 41.4 um). The notch edges carry no
 pin.
+
+8.1 The band between the legs
+-----------------------------
+
+Every wire between the short leg (T1, LA, LB, T2, T3 and the payload
+buffer) and the long leg (register file, sequencer, address generators,
+host port and registers) passes the band between the notch edge and the
+memory row, x 80 to 180 um and y 40 to 79 um, taken from the congestion map
+of release 2.0. The band held 516 of the 693 overflow tracks of that
+layout's global route, all on the horizontal layers.
+
+The table below counts, on the routed layout of release 2.0 (run rel20),
+the signal nets whose wires cross each vertical cut line of the band inside
+it, by the units that drive and load them (``make band-pictures``). Logic
+without a unit prefix takes the unit of its loads, marked with an
+asterisk, and a net with loads in several units counts once for each.
+
+.. table:: Nets crossing the band's cut lines by unit pair (run rel20)
+
+   ==========================  ======  =======  =========  =======  =======
+   Driver to load              x = 80  x = 100  x = 129.4  x = 160  x = 180
+   ==========================  ======  =======  =========  =======  =======
+   register file to LA*        183     0        0          2        642
+   register file to LB*        186     0        0          2        586
+   register file to T3*        153     0        0          2        503
+   register file to host       99      0        0          0        443
+   register file to itself     201     62       86         83       614
+   LA* to LA*                  0       22       134        172      3
+   T2 to T2                    130     154      109        70       35
+   T1 to T1                    6       27       123        141      73
+   payload buffer to itself    124     82       37         27       0
+   T3 to T3                    115     116      46         6        3
+   host to payload buffer      80      73       63         51       48
+   host to LA                  0       1        36         29       32
+   all nets                    1,317   1,329    1,428      1,149    1,290
+   ==========================  ======  =======  =========  =======  =======
+
+The widest buses are the register file's own entry nets. The placer spread
+its 1,024 entry flip-flops along the band, 224 of them at x 30 to 60 um and
+about 800 at x 170 to 210 um, and put the read muxes of LA's, LB's and T3's
+ports and the host's read select between them, so that the entry nets
+cross the cut lines at both ends of the band, where the two worst overflow
+columns are (x 160 to 170 um, 155 tracks, and x 80 to 100 um, 172 tracks).
+Each of these buses is narrowest at its mux's output (128 bits a port).
+The configuration registers, whose 1,640 wires the plan expected across the
+band, sit with their selects at the east end of the long leg, and every
+load of each of the 2,560 configuration nets lies east of x = 129.4 um, so
+only the selected fields cross. The other crossings are the wiring inside
+T1, T2, T3 and LA, which straddle the corner.
+
+A read mux stays with its entries, so the logic to move was the whole
+register file with its muxes, held together in one box during global
+placement (``RF_CLUSTER_BOX``, ``flow/place_pre.tcl``). The density budget
+was redone for that move before its placement runs, from the units' placed
+areas of run rel20 with the register file's cells outside the long leg
+moved into it. No receiving quarter goes over the placer's 60%.
+
+.. table:: Density budget with the register file in the long leg
+
+   =========  ============  ==============  ==============================
+   Quarter    Free area     Placed, rel20   With the register file in the
+              (um2)                         long leg
+   =========  ============  ==============  ==============================
+   NW         7,404         53.5%           53.4%
+   SW         5,454         52.2%           48.0%
+   SE         9,756         49.9%           52.4%
+   =========  ============  ==============  ==============================
+
+Moving all of the register file into the short leg instead would take the
+north-west quarter to 64.5% or the south-west one to 67.1%, and so was not
+tried. The box routed inside itself but failed the band as a whole
+(``runs/bd01.rst``). At the inner corner (x 131.5 to 175 um, y 40 to 79 um)
+it stood across the band's through traffic, drew T3's logic east away from
+its memories, and took the overflow from 693 to 9,819 tracks (run bd01).
+Along the notch edge (x 131.5 to 200 um, y 55 to 79 um) it lengthened the
+register file read from T1's request registers to LA's ``o_reg``, whose
+class missed by 56.1 ps in the tree's repair (run bd02). The box is
+therefore not set, and the release keeps the placement of release 2.0,
+with the band capped at 45% in global placement.
 
 9. Power grid
 =============
@@ -1200,3 +1304,31 @@ function groups on ``signoff/bpe_g12.toml`` (bench at 833.3 ps) gave 100.0%
 of lines and 99.8% of branches. The benches caught 30 of 30 mutants over all
 modules, after sign-off set two aside by its rule and drew them again, and 20
 of 20 in control logic.
+
+11.2 Release 2.1
+----------------
+
+Release 2.1 changes no RTL. The RTL stays frozen at the commit of section
+11.1, so its coverage and mutant figures stand, and the locked testbench
+runs unchanged. The release changes the layout's clock steps, the routed
+repair, the GDS writing and the project's checks:
+
+.. table:: Layout changes of release 2.1
+
+   ============================================  ==================================================
+   Change                                        Reason
+   ============================================  ==================================================
+   tree nets sized to 43 ps on the estimate       clock slew of 65.2 ps at SS in release 2.0
+   after the post-tree steps; routed repair of    (section 4.5, ``runs/cl01.rst``)
+   every clock net over 52 ps
+   early clocks join a net beside their           the net above a leaf buffer can span the die
+   register or drive it from a buffer of its
+   own
+   routed repair with the flow's 10 ps setup      the routing stage's settings hold none, so the
+   margin, and one more delay step for late       routed repair stopped at the first positive
+   captures below it                              slack (run cl04)
+   GDS written without time stamps                two builds of one layout differed in the bytes
+                                                  of the GDS alone
+   register file box in global placement, a       the band's overflow (section 8.1); not set,
+   setting left empty                             since both boxes tried failed (run bd01)
+   ============================================  ==================================================

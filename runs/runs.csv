@@ -53,3 +53,11 @@ g12i,2026-12-26,08d509f,signoff-timing,5.0,0,0.3,567,0,29641,first full layout o
 rel20a,2026-12-26,d63e7ba,signoff,8.7,0,10.7,751,0,29641,port registers kept out of the clock steps and input hold padded: SIGNOFF PASS bpe_g12 (not kept); SLVT 35.02% fails the checks
 rel20,2026-12-26,39729cd,signoff,8.7,0,10.7,751,0,29641,release 2.0 layout: SIGNOFF PASS bpe (+64.3 ps) and bpe_g12 (+8.7 ps) with --record; SLVT 34.0%; drop 2.13% at 833.3; class skew T1 to LA 76.3 ps open; clean clone DEF identical
 rel20r,2026-12-26,f2b4281,signoff,8.7,0,10.7,751,0,29641,Release 2.0 from a clean checkout: make signoff with --release; bpe and bpe_g12 SIGNOFF PASS 29 with the recorded figures; checks 22 of 27 at each grade with the listed clock-check misses; views identical but the GDS
+cl01,2026-12-26,f775ddd,eco,-22.6,,10.0,648,,29641,rel20 placement; tree builder given 43 ps (latency 394-409 ps): -22.6 ps after the tree; routed clock slew 56.7 ps on one net; routed repair stopped on the split's location
+bd00,2026-12-26,d3b94df,cts,,,,,,29641,register file box at the inner corner (x 131.5-175 y 40-79 um) on 4 threads: stopped in the tree's clock repair on a property the layout tool lacks
+bd01,2026-12-26,b3b2bd1,global-route,-15.7,,10.1,9819,,29641,register file box at the inner corner: overflow 9819 (10967 after repair) and -15.7 ps after the tree; stopped at global route
+bd02,2026-12-26,5f6e324,cts,-56.1,,,,,29641,register file box along the notch edge (x 131.5-200 y 55-79 um) on 6 threads: T1 to LA class -56.1 ps in the tree's repair; stopped
+cl02,2026-12-26,5f6e324,eco,-11.1,-111.7,10.2,648,,29641,cl01 rerun: routed repair took the one clock net over 52 ps (56.7) to 46.1 ps worst; setup -16.8 to -11.1 ps (project extraction); not kept
+cl03,2026-12-26,57c9852,cts,,,,,,29641,tree builder given 50 ps with tree nets sized and split to 43 ps on 6 threads: four splits in a row on the root net; stopped
+cl04,2026-12-26,f7fe9ea,signoff-timing,6.3,0,10.5,514,0,29641,tree nets sized to 43 ps; routed repair sized two nets (59.3 ps) to 51.2 ps worst; sign-off setup +6.3 ps at 833.3 (below rel20's 8.7); 111 late clocks at the tree
+cl05,2026-12-26,9bcbcb7,final,10.1,0,11.1,514,0,29641,cl04 with the routed repair's 10 ps setup margin and 5 more late clocks: +10.1 ps at SS on the project's extraction after the repair
