@@ -13,18 +13,18 @@ bpe,bench_rs_mean_codeword_host_reads,269
 bpe,bench_rs_mean_codeword_host_writes,471
 bpe,bench_window_from_ns,18189.4
 bpe,bench_window_to_ns,31332.4
-bpe,cell_area_um2,12596.7
+bpe,cell_area_um2,12496.1
 bpe,core_area_um2,40121.4
 bpe,die_area_um2,41920.4
 bpe,excepted_endpoints,0
 bpe,exceptions,2
-bpe,hold_slack_ns,0.010715
+bpe,hold_slack_ns,0.010493
 bpe,period_ns,0.8889
-bpe,power_mw,44.6315
-bpe,setup_slack_ns,0.06426
+bpe,power_mw,44.5449
+bpe,setup_slack_ns,0.071558
 bpe,synth_cells,66894
 bpe,timed_endpoints,44572
-bpe,wire_length_um,1.00278e+06
+bpe,wire_length_um,990168
 bpe_eco1,bench_crc_bytes_per_lane_cycle,1
 bpe_eco1,bench_rs_codeword_cycles,4970
 bpe_eco1,bench_rs_codeword_host_reads,269
@@ -65,15 +65,15 @@ bpe_g12,bench_rs_mean_codeword_host_reads,269
 bpe_g12,bench_rs_mean_codeword_host_writes,471
 bpe_g12,bench_window_from_ns,17043.6
 bpe_g12,bench_window_to_ns,29358.7
-bpe_g12,cell_area_um2,12596.7
+bpe_g12,cell_area_um2,12496.1
 bpe_g12,core_area_um2,40121.4
 bpe_g12,die_area_um2,41920.4
 bpe_g12,excepted_endpoints,0
 bpe_g12,exceptions,2
-bpe_g12,hold_slack_ns,0.010715
+bpe_g12,hold_slack_ns,0.010493
 bpe_g12,period_ns,0.8333
-bpe_g12,power_mw,47.6531
-bpe_g12,setup_slack_ns,0.00866
+bpe_g12,power_mw,47.5611
+bpe_g12,setup_slack_ns,0.015958
 bpe_g12,synth_cells,66894
 bpe_g12,timed_endpoints,44572
-bpe_g12,wire_length_um,1.00278e+06
+bpe_g12,wire_length_um,990168
