@@ -285,8 +285,8 @@ bd00 to bd02, cl01 to cl05 and rel21).
                    adds 150 to 240 um to the decode cycle (-17.8    count found the 2,560 configuration nets already   every load of the 2,560 configuration nets
                    ps at 833.3 ps in gr00), and a registered        wholly in the long leg, with their selects         east of x = 129.4 um); path report, decode
                    select is a step late                                                                               class at both grades (run rel21)
-   B3    medium    Configuration registers beside their layers      not moved, since the configuration bus already     redone density budget before the placement
-                   overfill the short leg (74% north-west, 66.5%    crosses the band only as selected fields           runs (specification 8.1)
+   B3    medium    Configuration registers beside their layers      not moved, since the configuration bus already     redone density budget (specification 8.1),
+                   overfill the short leg (74% north-west, 66.5%    crosses the band only as selected fields           written once run bd00 had started
                    south-west)
    B4    medium    The 50 ps tree aim gave 65.2 ps at SS, and no    tree nets held to 55 / 1.28 = 43 ps on the         project clock check at every tree pin, at
                    repair ran after the post-tree clock steps       estimate by sizing after the post-tree steps;      SS, TT and FF in both modes, on the

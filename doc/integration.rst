@@ -9,7 +9,7 @@ Halesia-BPE Integration Notes
 1. Block
 ========
 
-These notes go with release 2.0 of the block, which is signed off at two
+These notes go with release 2.1 of the block, which is signed off at two
 speed grades from one layout: the base grade of 1.125 GHz and the 1.2 GHz
 grade.
 
@@ -42,8 +42,9 @@ assume.
    ========================  ==============================================================
 
 The block balances its two clock trees to within 30 ps of each other. Their
-mean insertion delay is 382 ps (``clk``) and 374 ps (``s_axil_aclk``) at SS
-and 212 and 205 ps at FF (project clock check, run rel20), which the SoC clock tree must allow for at the block's clock pins.
+mean insertion delay is 381 ps (``clk``) and 376 ps (``s_axil_aclk``) at SS
+and 211 and 207 ps at FF (project clock check, run rel21), which the SoC
+clock tree must allow for at the block's clock pins.
 Transitions inside the block stay within 55 ps on clock paths and 208 ps on
 data paths, the limits of the faster grade (specification, section 4.5).
 
@@ -88,7 +89,7 @@ sign-off feeds each rail at three points on the M9 straps under each pad.
 
 The table below gives the static drop over the full-load window of
 ``test=workload`` and at 1.25 times that load at each grade (sign-off, run
-rel20). Both rest on the memories' assumed power and are estimates. The
+rel21). Both rest on the memories' assumed power and are estimates. The
 limit is 2.4% at full load at either grade.
 
 .. table:: Static drop by rail
@@ -96,9 +97,9 @@ limit is 2.4% at full load at either grade.
    ====  ======  =====================  =====================  ==================
    Rail  Grade   Full load              1.25 times             Worst point (um)
    ====  ======  =====================  =====================  ==================
-   VDD   base    11.2 mV (1.59%)        13.9 mV (1.99%)        (98.2, 141.2)
-   VSS   base    14.0 mV (1.99%)        17.4 mV (2.49%)        (53.8, 139.0)
-   VDD   1.2GHz  11.9 mV (1.70%)        14.9 mV (2.12%)        (98.2, 141.2)
+   VDD   base    10.9 mV (1.56%)        13.6 mV (1.95%)        (97.7, 140.7)
+   VSS   base    13.9 mV (1.99%)        17.4 mV (2.49%)        (53.8, 139.0)
+   VDD   1.2GHz  11.6 mV (1.66%)        14.6 mV (2.08%)        (97.7, 140.7)
    VSS   1.2GHz  14.9 mV (2.13%)        18.6 mV (2.66%)        (53.8, 139.0)
    ====  ======  =====================  =====================  ==================
 
@@ -115,10 +116,10 @@ worst points.
 .. include:: power_table.rst
 
 The table above is that of the 1.2 GHz grade. Sign-off's power over the
-same full-load window at that grade is 47.65 mW: 21.45 mW of cells (clock
-4.21, sequential 6.49, combinational 9.97, leakage 0.47) and 26.99 mW of
-memories (run rel20), and 44.63 mW at the base grade (20.13 mW of cells and
-25.24 mW of memories). The cells agree with
+same full-load window at that grade is 47.56 mW: 21.02 mW of cells (clock
+4.23, sequential 6.48, combinational 9.84, leakage 0.47) and 27.00 mW of
+memories (run rel21), and 44.54 mW at the base grade (19.77 mW of cells and
+25.25 mW of memories). The cells agree with
 the table's within 3%. The memories differ because sign-off charges every
 macro its assumed active power in every cycle, while the table charges each
 by its enable count, so the table's total is the better estimate of the
@@ -136,21 +137,21 @@ views, and the constraints are written for each grade in both modes
 ``bpe_g12_func.sdc`` and ``bpe_g12_scan_shift.sdc`` at 833.3 ps). The timing
 views carry the transition limits of the faster grade.
 
-.. table:: Hand-off views (run rel20)
+.. table:: Hand-off views (run rel21)
 
    ======================  ===========  ========================================================
    View                    Size         Written by
    ======================  ===========  ========================================================
-   ``bpe.gds``             145.1 MB     ``flow/handoff_gds.py`` from the flow's GDS, with only
-                                        the platform's layers kept
-   ``bpe.v``               12.9 MB      the flow's final netlist
+   ``bpe.gds``             141.6 MB     ``flow/handoff_gds.py`` from the flow's GDS, with only
+                                        the platform's layers kept and no time stamps
+   ``bpe.v``               12.8 MB      the flow's final netlist
    ``bpe.lef``             106 kB       ``flow/handoff.tcl``, abstract
    ``bpe_SS.lib``,         1.1 to       ``flow/handoff.tcl``, one timing session a corner
    ``bpe_TT.lib``,         1.2 MB
    ``bpe_FF.lib``
-   ``bpe_SS.spef`` and     162.0 MB     the same sessions, from the kit's extraction rules
+   ``bpe_SS.spef`` and     160.2 MB     the same sessions, from the kit's extraction rules
    the TT and FF views     each
-   ``bpe_func.sdc``,       202 kB       ``flow/handoff.tcl``, the constraints of each grade
+   ``bpe_func.sdc``,       195 kB       ``flow/handoff.tcl``, the constraints of each grade
    ``bpe_scan_shift.sdc``, each         and mode as sign-off reads them, with units
    ``bpe_g12_func.sdc``,
    ``bpe_g12_scan_shift``
@@ -171,9 +172,8 @@ tables by the late and early derates of the constraints. Setup and hold arcs
 already carry them. ``make handoff`` then compares the Liberty views with
 flat timing of the routed block at the same corner in mission mode, on 15
 ports of every interface (252 arcs, ``make handoff-arcs``), and fails on an
-arc that is more than 1 ps better than flat timing. In run rel20 no arc was
-more than 0.10 ps better, and the largest pessimism was 4.61 ps, on a hold
-arc at SS. The arcs include the block's clock insertion delay, so the parent
+arc that is more than 1 ps better than flat timing. In run rel21 no arc was
+more than 0.09 ps better, and the largest pessimism was 6.49 ps. The arcs include the block's clock insertion delay, so the parent
 must time with propagated clocks, and it must not derate the block's arcs
 again.
 

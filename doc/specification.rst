@@ -879,24 +879,51 @@ memories. The table below gives the budget at SS for each grade.
    Macro clock to read data, 218 ps derated 10%      240        240
    Macro address setup, 50 ps derated 10%            55         55
    Skew between T1 macros, measured                  2          2
-   Skew between T1's macros and its gated            3          3
+   Skew between T1's macros and its gated            4          4
    registers, measured
-   Four-lane XOR, shift XOR, data XOR, group         562        506
+   Four-lane XOR, shift XOR, data XOR, group         561        505
    steering, frame-start select and wire
    ================================================  =========  =========
 
 The first budget gave the macros 15 ps of skew and left the branches out.
 Release 1.1 measured 72 ps between T1's gated registers and its memories,
 the registers being clocked first (run pd16), which its loop still met
-with +75.0 ps. In release 2.0 the tree clocks T1's memories 2.7 ps after
-the mean of T1's gated registers, and the memories within 1.7 ps of each
-other, without derates, at SS (project clock check, run rel20). No T1
-register is clocked early or late by the post-tree hook. At 833.3 ps the
-loop keeps +65.2 ps at SS from a T1 memory through the logic to the next
-address, +79.1 ps into T1's registers and +47.4 ps from T1's registers to
-the memory addresses (sign-off's parasitics, run rel20). The logic share
+with +75.0 ps. In release 2.1 the tree clocks T1's memories 4.4 ps after
+the mean of T1's gated registers, and the memories within 1.8 ps of each
+other, without derates, at SS (project clock check, run rel21). No T1
+register is clocked early or late by the post-tree hook or the routed
+repair. At 833.3 ps the loop keeps +64.9 ps at SS on the project's
+extraction, its worst leg (path report, run rel21). The logic share
 allows about eight gate levels at SS plus 70 um of wire at the faster
 grade, so T1's macros and loop logic are kept within a 60 x 50 um cluster.
+
+T1's request registers launch the register file read that LA's ``o_reg``
+captures, and LA's registers launch into T1's registers and the T1 and T2
+memory addresses in the next cycle. The two form a loop over two cycles,
+so the skew between T1's gated branch and LA's branch only moves slack
+from one cycle to the other. Delaying LA's branch by the 66 ps that a
+10 ps bound on the class would need takes its paths to the memories from
+about +25 ps to -41 ps, so the class keeps its skew, and no T1 register is
+advanced. Because LA's clock leads, the hold exposure is on LA's paths into
+T1's registers and into the memories. The table below gives, at 833.3 ps,
+the class's adverse skew (launch less capture clock arrival, with the
+derates) beside the setup slack of both legs and the hold slack of LA's
+paths, on the project's extraction (project clock check and path report,
+run rel21).
+
+.. table:: T1 to LA class and LA's return paths at 833.3 ps (ps)
+
+   ======  ============  ===============  ===============  ===============  ============  ============
+   Corner  Class skew    Setup, T1 to LA  Setup, LA to T1  Setup, LA to     Hold, LA to   Hold, LA to
+                                          registers        memories         T1 registers  memories
+   ======  ============  ===============  ===============  ===============  ============  ============
+   SS      83.6          +10.1            +241.9           +41.3            +55.9         +187.5
+   TT      61.3          +220.8           +402.3           +235.6           +34.5         +113.5
+   FF      49.1          +332.9           +486.3           +342.7           +18.9         +67.8
+   ======  ============  ===============  ===============  ===============  ============  ============
+
+Sign-off's own timing of the same layout gives the class +16.0 ps at SS,
+and its worst hold at FF, +10.5 ps, lies elsewhere (run rel21).
 
 7. Size and LANES
 =================
@@ -1113,9 +1140,11 @@ T1, T2, T3 and LA, which straddle the corner.
 A read mux stays with its entries, so the logic to move was the whole
 register file with its muxes, held together in one box during global
 placement (``RF_CLUSTER_BOX``, ``flow/place_pre.tcl``). The density budget
-was redone for that move before its placement runs, from the units' placed
-areas of run rel20 with the register file's cells outside the long leg
-moved into it. No receiving quarter goes over the placer's 60%.
+was redone for that move from the units' placed areas of run rel20 with
+the register file's cells outside the long leg moved into it. It was
+written once the first run with the box (bd00) had reached global
+placement, not before it, and the runs after it (bd01, bd02) followed it.
+No receiving quarter goes over the placer's 60%.
 
 .. table:: Density budget with the register file in the long leg
 
@@ -1138,7 +1167,15 @@ Along the notch edge (x 131.5 to 200 um, y 55 to 79 um) it lengthened the
 register file read from T1's request registers to LA's ``o_reg``, whose
 class missed by 56.1 ps in the tree's repair (run bd02). The box is
 therefore not set, and the release keeps the placement of release 2.0,
-with the band capped at 45% in global placement.
+with the band capped at 45% in global placement. Its global route leaves
+514 tracks of overflow, 385 of them in the band (run rel21), against 693
+and 516 in release 2.0, because the tree's resized drivers and the changed
+repair moved cells and wires, not the floorplan. The overflow stays open.
+``doc/congestion_band_rel20.png`` and ``doc/congestion_band_rel21.png`` draw
+the band's overflow before and after, and ``doc/congestion_band_bd01.png``
+that of the box at the inner corner, each drawn by
+``flow/congestion_picture.py`` from the run's congestion report (``make
+band-pictures`` for the release layout).
 
 9. Power grid
 =============

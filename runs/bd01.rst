@@ -2,9 +2,9 @@
 .. bd01.rst   Register file held in one box during global placement
 .. ============================================================================
 
-========================================================
+===========================================================
 bd01: Register file held in one box during global placement
-========================================================
+===========================================================
 
 1. Cause
 ========
@@ -24,8 +24,10 @@ A read mux stays with its entries (design review, B1), so the fourth
 attempt at the overflow held the register file, and the 195 cells outside
 it that take most of their inputs from it, in one box during global
 placement, and released the box afterwards. The quarter densities of the
-move were budgeted first from the unit areas of run rel20 (specification,
-section 8): NW 53.4%, SW 48.0% and SE 52.4%, all under the placer's 60%.
+move were budgeted from the unit areas of run rel20 (specification,
+section 8.1): NW 53.4%, SW 48.0% and SE 52.4%, all under the placer's 60%.
+The budget was written once run bd00 had reached global placement, not
+before its start, and runs bd01 and bd02 followed it.
 
 2. Runs
 =======
@@ -49,15 +51,15 @@ bd00, because the placement's inputs had changed on main.
 3. Results
 ==========
 
-==================================  ==========  ==========  ==========
-Figure                              rel20       bd01        bd02
-==================================  ==========  ==========  ==========
-Density after global placement,     50.3, 50.6, 49.0, 47.1, 53.4, 49.0,
-NW, SW, SE (%)                      49.5        52.8        53.8
-Setup after the tree (ps)           +9.1        -15.7       -56.1 (in
-                                                            repair)
-Global route overflow (tracks)      693         9,819       not reached
-==================================  ==========  ==========  ==========
+==================================  ==============  ==============  ==============
+Figure                              rel20           bd01            bd02
+==================================  ==============  ==============  ==============
+Density after global placement,     50.3, 50.6,     49.0, 47.1,     53.4, 49.0,
+NW, SW, SE (%)                      49.5            52.8            53.8
+Setup after the tree (ps)           +9.1            -15.7           -56.1 (in
+                                                                    repair)
+Global route overflow (tracks)      693             9,819           not reached
+==================================  ==============  ==============  ==============
 
 The box routed inside itself, but it stood across the band's through
 traffic. In bd01 that traffic crowded into the channel west of the box
