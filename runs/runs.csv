@@ -62,3 +62,4 @@ cl03,2026-12-26,57c9852,cts,,,,,,29641,tree builder given 50 ps with tree nets s
 cl04,2026-12-26,f7fe9ea,signoff-timing,6.3,0,10.5,514,0,29641,tree nets sized to 43 ps; routed repair sized two nets (59.3 ps) to 51.2 ps worst; sign-off setup +6.3 ps at 833.3 (below rel20's 8.7); 111 late clocks at the tree
 cl05,2026-12-26,9bcbcb7,final,10.1,0,11.1,514,0,29641,cl04 with the routed repair's 10 ps setup margin and 5 more late clocks: +10.1 ps at SS on the project's extraction after the repair
 rel21,2026-12-26,9bcbcb7,signoff,16.0,0,10.5,514,0,29641,release 2.1 layout (run cl05): SIGNOFF PASS bpe (+71.6 ps) and bpe_g12 (+16.0 ps) with --record; checks 33 of 33 at each grade; clock slew 51.2 ps at SS; make signoff exit 0
+rel21r,2026-12-26,255e43f,signoff,16.0,0,10.5,514,0,29641,Release 2.1 from a clean checkout: make signoff with --release exit 0; bpe and bpe_g12 SIGNOFF PASS 29 with the recorded figures; checks 33 of 33 at each grade; final layout and all views identical to rel21, GDS included
