@@ -26,7 +26,9 @@ gives an aim of 55 / 1.28 = 43 ps.
 2. Runs
 =======
 
-All runs start from the synthesized netlist of release 2.0. Runs cl01,
+All runs start from the synthesized netlist of release 2.0. Run cl01 was
+started a few minutes before its flow change was committed as f775ddd,
+with exactly the files of that commit. Runs cl01,
 cl02, cl04 and cl05 keep the placement of rel20, whose placed DEF they
 rebuilt byte for byte.
 
