@@ -2,8 +2,15 @@
 // bpe.sv   Halesia-BPE bit-processing engine top
 // ============================================================================
 
+// The number of table lanes per layer. A design description selects it by
+// defining BPE_LANES, which synthesis reads as well; a sign-off configuration
+// cannot set a parameter, and the bench instantiates the top without one.
+`ifndef BPE_LANES
+`define BPE_LANES 3
+`endif
+
 module bpe #(
-    parameter int LANES = 3
+    parameter int LANES = `BPE_LANES
 ) (
     input  logic         clk,
     input  logic         rst_n,
