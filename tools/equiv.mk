@@ -81,7 +81,7 @@ endef
 # Checks
 # ----------------------------------------------------------------------------
 
-EQUIV_REF       = $(SYNTH_EXE) ref --top $(DESIGN) -G LANES=$(LANES) --threads $(EQUIV_THREADS) \
+EQUIV_REF       = $(SYNTH_EXE) ref --top $(DESIGN) $(addprefix -D ,$(RTL_DEFINES)) --threads $(EQUIV_THREADS) \
                   $(addprefix --lib ,$(EQUIV_LIBS))
 
 # Only exit 0 passes. The checker ends with 2 when it finds no answer

@@ -34,7 +34,12 @@ set_dont_use $::env(SYNTH_DONT_USE)
 # Design
 # ----------------------------------------------------------------------------
 
-read_rtl -top $top -parameter LANES=$::env(SYNTH_LANES) {*}$sources
+# The design description's defines, which select the lane count
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$sources
 
 # Registers keep their RTL names and polarity, so that the scan swap and the
 # equivalence check can pair them with the source.
