@@ -3,15 +3,47 @@
 # ============================================================================
 
 DESIGN        := bpe
-DESIGN_JSON   ?= design.json
-BUILD         ?= build/$(DESIGN)
 NUM_CORES     ?= 8
 SYNTH_EFFORT  ?= medium
-LANES         ?= 3
+
+# The block is built at two sizes, each from its own design description and
+# in its own build folder: l3, three table lanes, the released layout and
+# the default, and l4, the four-lane derivative (specification, section 13).
+# The design description's defines select the lane count, which synthesis
+# and the benches read from it (BPE_LANES, 3 where it is not defined).
+SIZE          ?= l3
+SIZES          = l3 l4
+SIZE_DESIGN_l3 = design.json
+SIZE_DESIGN_l4 = design_l4.json
+SIZE_BUILD_l3  = build/$(DESIGN)
+SIZE_BUILD_l4  = build/$(DESIGN)_l4
+ifeq ($(filter $(SIZE),$(SIZES)),)
+$(error SIZE must be one of $(SIZES), not '$(SIZE)')
+endif
+DESIGN_JSON   ?= $(SIZE_DESIGN_$(SIZE))
+BUILD         ?= $(SIZE_BUILD_$(SIZE))
+
+RTL_DEFINES   := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' $(DESIGN_JSON))
+LANES         := $(or $(patsubst BPE_LANES=%,%,$(filter BPE_LANES=%,$(RTL_DEFINES))),3)
 
 # The constraints take the speed grade from the core clock's period in ps.
-# The layout is built at the faster grade and signed off at both.
-export CLK_PERIOD_PS ?= 833.3
+# The three-lane layout is built at the faster grade and signed off at both;
+# the four-lane one is built and signed off at the base grade.
+SIZE_PERIOD_l3 = 833.3
+SIZE_PERIOD_l4 = 888.9
+export CLK_PERIOD_PS ?= $(SIZE_PERIOD_$(SIZE))
+
+# Each size has its own outline (specification, section 8).
+SIZE_DIE_l3    = 258.768 162.000
+SIZE_DIE_l4    = 269.568 168.480
+export DIE_WIDTH_UM  ?= $(word 1,$(SIZE_DIE_$(SIZE)))
+export DIE_HEIGHT_UM ?= $(word 2,$(SIZE_DIE_$(SIZE)))
+
+# The four-lane derivative's program memory stands wholly east of the
+# quarter line (flow/macros.tcl, specification section 8).
+SIZE_PROGRAM_EAST_l3 = 0
+SIZE_PROGRAM_EAST_l4 = 1
+PROGRAM_EAST  ?= $(SIZE_PROGRAM_EAST_$(SIZE))
 
 # Global placement may hold the register file in a box, x0 y0 x1 y1 in um
 # (flow/place_pre.tcl). None is set.
@@ -40,11 +72,11 @@ DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD_PATH)/orfs \
-                 BPE_BUILD=$(BUILD_PATH) NUM_CORES=$(NUM_CORES) TABLE_LANES=$(LANES) RF_CLUSTER_BOX="$(RF_CLUSTER_BOX)" \
+                 BPE_BUILD=$(BUILD_PATH) NUM_CORES=$(NUM_CORES) TABLE_LANES=$(LANES) PROGRAM_EAST=$(PROGRAM_EAST) RF_CLUSTER_BOX="$(RF_CLUSTER_BOX)" \
                  DONT_USE_CELLS="$(DONT_USE)" $(FLOW_TOOL_VARS)
 
 FLOW_SETTINGS  = flow/config.mk tools/tools.mk tools/layout.mk tools/layout_hook.tcl =NUM_CORES=$(NUM_CORES) =LANES=$(LANES) =CLK_PERIOD_PS=$(CLK_PERIOD_PS) \
-                 =DIE_WIDTH_UM=$(DIE_WIDTH_UM) =DIE_HEIGHT_UM=$(DIE_HEIGHT_UM) "=RF_CLUSTER_BOX=$(RF_CLUSTER_BOX)"
+                 =DIE_WIDTH_UM=$(DIE_WIDTH_UM) =DIE_HEIGHT_UM=$(DIE_HEIGHT_UM) "=RF_CLUSTER_BOX=$(RF_CLUSTER_BOX)" =PROGRAM_EAST=$(PROGRAM_EAST)
 
 .PHONY: all rtl-check synth floorplan scan-swap global-place scan-stitch place \
         cts global-route route eco final pictures macro-views signoff \
@@ -74,7 +106,7 @@ bench:
 	tb/run.sh
 
 bench-lanes4:
-	tb/run.sh LANES=4
+	tb/run.sh design=$(SIZE_DESIGN_l4)
 
 model:
 	python3 -m pytest -q model/tests
@@ -94,7 +126,7 @@ synth:
 do-synth:
 	DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(BUILD)/synth LIB_DIR=$(PLATFORM_DIR)/lib/NLDM \
 	MACRO_LIBS="$(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)" \
-	RTL_FILES="$(RTL_FILES)" SYNTH_LANES=$(LANES) SYNTH_SDC=constraints/bpe_func.sdc SCAN_EN_FREE=1 \
+	RTL_FILES="$(RTL_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=constraints/bpe_func.sdc SCAN_EN_FREE=1 \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) NUM_CORES=$(NUM_CORES) SYNTH_DONT_USE="$(DONT_USE)" \
 	$(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; false)
 	$(ORFS) do-yosys do-1_synth > $(BUILD)/synth/orfs.log 2>&1 || (tail -30 $(BUILD)/synth/orfs.log; false)
@@ -242,31 +274,51 @@ do-final:
 # ps, sign-off configuration and folder, and design description. The data
 # transition limit is derived in constraints/clocks.sdc and repeated here
 # for the read-back of the constraints views.
-GRADES                 = base g12
+# The four-lane derivative is signed off at the base grade alone, under its
+# own configuration (grade l4).
+SIZE_GRADES_l3         = base g12
+SIZE_GRADES_l4         = l4
+GRADES                 = $(SIZE_GRADES_$(SIZE))
 GRADE_PERIOD_base      = 888.9
 GRADE_PERIOD_g12       = 833.3
+GRADE_PERIOD_l4        = 888.9
 GRADE_TRANSITION_base  = 220
 GRADE_TRANSITION_g12   = 208
+GRADE_TRANSITION_l4    = 220
 GRADE_CONFIG_base      = signoff/bpe.toml
 GRADE_CONFIG_g12       = signoff/bpe_g12.toml
+GRADE_CONFIG_l4        = signoff/bpe_l4.toml
 GRADE_SIGNOFF_base     = build/signoff/bpe
 GRADE_SIGNOFF_g12      = build/signoff/bpe_g12
+GRADE_SIGNOFF_l4       = build/signoff/bpe_l4
 GRADE_DESIGN_base      = design.json
 GRADE_DESIGN_g12       = design_g12.json
+GRADE_DESIGN_l4        = design_l4.json
 GRADE_LIMITS_base      = signoff/bpe.limits.toml
 GRADE_LIMITS_g12       = signoff/bpe_g12.limits.toml
+GRADE_LIMITS_l4        = signoff/bpe_l4.limits.toml
+
+# The fastest grade of the size, whose transition limits the timing views
+# take
+FAST_GRADE             = $(lastword $(GRADES))
+
+# A make of the other size. The size's period and outline are exported, so
+# they are taken out of the environment first.
+SIZE_MAKE              = env -u CLK_PERIOD_PS -u DIE_WIDTH_UM -u DIE_HEIGHT_UM $(MAKE) --no-print-directory SIZE=
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
 # One layout gives one GDS, netlist, abstract and set of timing views. The
-# constraints are written for each grade in both modes.
+# constraints are written for each grade in both modes. The four-lane
+# derivative's base-grade constraints take the base grade's names in its
+# own folder.
 HANDOFF          = $(BUILD)/handoff
 HANDOFF_CORNERS  = SS TT FF
 HANDOFF_MODES    = func scan_shift
 HANDOFF_SDC_base = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/bpe_$(mode).sdc)
-HANDOFF_SDC_g12  = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/bpe_g12_$(mode).sdc)
+HANDOFF_SDC_g12  = $(if $(filter g12,$(GRADES)),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/bpe_g12_$(mode).sdc))
 HANDOFF_VIEWS    = $(HANDOFF)/bpe.gds $(HANDOFF)/bpe.v $(HANDOFF)/bpe.lef \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bpe_$(corner).lib $(HANDOFF)/bpe_$(corner).spef) \
                    $(HANDOFF_SDC_base) $(HANDOFF_SDC_g12)
@@ -305,10 +357,10 @@ $(HANDOFF)/bpe.lef: $(DB)/final.odb $(DB)/final.def flow/handoff.tcl checks/abst
 	    if [ $$status -ne 0 ]; then head -20 $(HANDOFF)/logs/bpe.lef.check; mv $@ $@.rejected; exit 1; fi
 
 # Each corner has a session of its own, because with several corners loaded
-# every view gets the slow clock-to-output. The timing views serve both
-# grades, so they take the transition limits of the faster one.
+# every view gets the slow clock-to-output. The timing views serve every
+# grade of the size, so they take the transition limits of the fastest.
 $(HANDOFF)/bpe_%.lib $(HANDOFF)/bpe_%.spef: $(DB)/final.odb flow/handoff.tcl flow/handoff_derate.py $(CONSTRAINTS)
-	$(call handoff_write,bpe_$*.spef,CLK_PERIOD_PS=$(GRADE_PERIOD_g12) HANDOFF_VIEW=timing HANDOFF_CORNER=$* \
+	$(call handoff_write,bpe_$*.spef,CLK_PERIOD_PS=$(GRADE_PERIOD_$(FAST_GRADE)) HANDOFF_VIEW=timing HANDOFF_CORNER=$* \
 	    $(HANDOFF_RUN))
 	$(call handoff_write,bpe_$*.lib,python3 flow/handoff_derate.py --sdc constraints/clocks.sdc \
 	    --input $(HANDOFF)/logs/bpe_$*.model.lib --output $(HANDOFF)/bpe_$*.lib)
@@ -474,9 +526,19 @@ bumps-check:
 	    sys.exit("bump feed points in " + " and ".join(bad) + " differ from " + sys.argv[1] if bad else 0)' \
 	    $(DB)/bumps.toml $(foreach grade,$(GRADES),$(GRADE_CONFIG_$(grade)))
 
-# The runs of both grades and the project's own checks are in
+# The runs of every grade and the project's own checks are in
 # checks/checks.mk. SIGNOFF_FLAGS go to every run (--record, for example).
-signoff: final macro-views bumps-check
+# The three-lane size builds both layouts side by side first, each with
+# its own pinned thread count, and keeps the derivative's log beside its
+# build folder.
+.PHONY: layouts
+layouts:
+	@$(SIZE_MAKE)l4 final > $(SIZE_BUILD_l4)_layout.log 2>&1 & derivative=$$!; \
+	    status=0; $(MAKE) --no-print-directory final || status=1; \
+	    wait $$derivative || { status=1; tail -20 $(SIZE_BUILD_l4)_layout.log; }; \
+	    exit $$status
+
+signoff: $(if $(filter l3,$(SIZE)),layouts)
 
 # A DEF beside a saved database, for the open tools and the checks
 .PHONY: def
@@ -488,7 +550,7 @@ def:
 # ----------------------------------------------------------------------------
 
 floorplan-check:
-	DEF_IN=$(CHECK_DEF) FLOW_CONFIG=flow/config.mk LANES=$(LANES) \
+	DEF_IN=$(CHECK_DEF) FLOW_CONFIG=flow/config.mk LANES=$(LANES) PROGRAM_EAST=$(PROGRAM_EAST) \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) flow/check_floorplan.tcl
 
 CHECK_DB      ?= place

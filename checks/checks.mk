@@ -14,6 +14,7 @@ GRADE                ?=
 CHECKS_PERIOD_PS      = $(GRADE_PERIOD_$(GRADE))
 CHECKS_BUILD_base     = build/checks
 CHECKS_BUILD_g12      = build/checks_g12
+CHECKS_BUILD_l4       = build/checks_l4
 CHECKS_BUILD         ?= $(CHECKS_BUILD_$(GRADE))
 CHECKS_LOGS           = $(CHECKS_BUILD)/logs
 
@@ -230,14 +231,22 @@ checks-selftest: $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) $(CHECKS_SPEF)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both grades are signed off, each in its own folder, then checked, and the
-# hand-off views are written and read back. SIGNOFF OPEN, with every miss on
-# the pending list, passes like SIGNOFF PASS. Every step runs after a failed
-# one. Each is a make of its own, so that make -n runs none of them.
+# Every grade of the size is signed off, each in its own folder, then
+# checked, and the hand-off views are written and read back. The three-lane
+# size then does the same for the four-lane derivative, whose layout was
+# built beside its own (layouts in the Makefile). SIGNOFF OPEN, with every
+# miss on the pending list, passes like SIGNOFF PASS. Every step runs after
+# a failed one. Each is a make of its own, so that make -n runs none of them.
 SIGNOFF_FLAGS        ?=
 
-.PHONY: $(addprefix signoff-,$(GRADES))
+.PHONY: $(addprefix signoff-,$(GRADES)) signoff-size
 signoff:
+	@status=0; \
+	    $(MAKE) --no-print-directory signoff-size || status=1; \
+	    $(if $(filter l3,$(SIZE)),$(SIZE_MAKE)l4 signoff-size || status=1;) \
+	    exit $$status
+
+signoff-size: final macro-views bumps-check
 	@status=0; \
 	    for grade in $(GRADES); do $(MAKE) --no-print-directory signoff-$$grade || status=1; done; \
 	    for grade in $(GRADES); do $(MAKE) --no-print-directory checks GRADE=$$grade || status=1; done; \

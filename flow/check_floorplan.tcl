@@ -236,7 +236,13 @@ foreach inst $macros {
             }
         }
         program {
-            if {$x2 > $notch_x || $y2 > $notch_y || abs($y1 - $core_y1) > 0.05} {
+            # West of the quarter line, or wholly east of it with PROGRAM_EAST
+            # (the four-lane derivative)
+            if {[info exists ::env(PROGRAM_EAST)] && $::env(PROGRAM_EAST) == 1} {
+                if {$x1 < $notch_x || $y2 > $notch_y || abs($y1 - $core_y1) > 0.05} {
+                    lappend macro_faults "$name not on the south edge wholly east of the quarter line"
+                }
+            } elseif {$x2 > $notch_x || $y2 > $notch_y || abs($y1 - $core_y1) > 0.05} {
                 lappend macro_faults "$name not on the south edge of the southwest quarter"
             }
         }

@@ -50,10 +50,10 @@ export CORE_UTILIZATION_TARGET   = 48
 export CORE_ASPECT_TARGET        = 1.6
 export CORE_MARGIN_UM            = 2.16
 
-# The outline is frozen at that of the first synthesis at three lanes, so
+# The outline of each size is frozen at that of its first synthesis, so
 # that the bump map and its feed points stay put while synthesis moves the
-# cell area by a few tenths of a percent. Set both empty to derive it from
-# the synthesized area again.
+# cell area by a few tenths of a percent. The Makefile sets it by size; set
+# both empty to derive it from the synthesized area again.
 export DIE_WIDTH_UM             ?= 258.768
 export DIE_HEIGHT_UM            ?= 162.000
 

@@ -141,5 +141,12 @@ set lower_width [row_width $lower_row]
 set lower_x [expr {max(76.0 - $lower_width / 2.0, $core_x1 + $payload_width + $halo)}]
 set lower_end [place_row $lower_row $lower_x $core_y1 MY R0 1]
 
+# With PROGRAM_EAST set (the four-lane derivative), the program memory
+# stands wholly east of the quarter line instead, one halo past it, which
+# moves its area out of the south-west quarter (specification, section 8).
 lassign [macro_size $program] program_width program_height
-place $program [expr {$lower_end + $halo}] $core_y1 R0
+set program_x [expr {$lower_end + $halo}]
+if {[info exists ::env(PROGRAM_EAST)] && $::env(PROGRAM_EAST) == 1} {
+    set program_x [expr {max($program_x, $notch_x + $halo)}]
+}
+place $program $program_x $core_y1 R0

@@ -25,9 +25,31 @@ if {[info exists ::env(LAYOUT_HOOK)]} {
 # the box is released afterwards. A box at the inner corner (x 131.5 to
 # 175, y 40 to 79 um) took global route overflow from 693 to 9,819 tracks
 # (run bd01), so none is set by default.
+#
+# The band's box is taken from the notch corner: from 29.384 um west of it
+# to 50.616 um east, and from 37 um below it up to the notch's core edge
+# (x 100 to 180 and y 44 to 78.84 um at three lanes, x 105.4 to 185.4 and
+# y 47.24 to 82.08 um at four).
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set die     [$block getDieArea]
+set margin  $::env(CORE_MARGIN_UM)
+set notch_x [expr {double([$die xMax]) / 2 / $dbu}]
+set notch_y [expr {double([$die yMax]) / 2 / $dbu}]
+set core_x1 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set core_y2 [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+
+# Coordinates in um, rounded to the nm so that equal sums give equal boxes
+proc nm {value} {
+    format %.3f $value
+}
+
 set rf_box [expr {[info exists ::env(RF_CLUSTER_BOX)] ? [string trim $::env(RF_CLUSTER_BOX)] : ""}]
 if {$rf_box eq ""} {
-    create_blockage -region {100 44 180 78.84} -max_density 45
+    set band [list [nm [expr {$notch_x - 29.384}]] [nm [expr {$notch_y - 37.0}]] \
+                   [nm [expr {$notch_x + 50.616}]] [nm [expr {$notch_y - $margin}]]]
+    puts "Band density cap 45 % over {$band}"
+    create_blockage -region $band -max_density 45
 } else {
     set block     [ord::get_db_block]
     set units     [$block getDbUnitsPerMicron]
@@ -74,5 +96,21 @@ if {$rf_box eq ""} {
 # The north-west corner of the short leg is the farthest from the bumps and
 # gave the worst static drop of release 1.1 (run pd16). Global placement
 # caps it at 35 %, which spreads the logic there south and east while T1
-# stays east of it (drop estimate 1.76 % on both rails, run g12g).
-create_blockage -region {2.16 123 47 159.84} -max_density 35
+# stays east of it (drop estimate 1.76 % on both rails, run g12g). The box
+# is 44.84 um wide and 36.84 um tall at the core's north-west corner.
+#
+# The cap is set only where the bumps' top row lies more than 25 um below
+# the core's north edge. Rows stand 10 um above the south edge every 50 um
+# (flow/bumps.tcl) while a 16 um pad fits on the die, so the three-lane
+# die's top row is 49.84 um below that edge and the four-lane die's fourth
+# row, at y = 160 um, 6.32 um below it; that die's drop estimate without the
+# cap is in specification 8.
+set die_y2   [expr {double([$die yMax]) / $dbu}]
+set bump_top [expr {10.0 + 50.0 * floor(($die_y2 - 18.0) / 50.0)}]
+if {$core_y2 - $bump_top > 25.0} {
+    set corner [list [nm $core_x1] [nm [expr {$core_y2 - 36.84}]] [nm [expr {$core_x1 + 44.84}]] [nm $core_y2]]
+    puts "North-west corner density cap 35 % over {$corner}"
+    create_blockage -region $corner -max_density 35
+} else {
+    puts "No north-west corner cap: the top bump row is at y = $bump_top um"
+}
