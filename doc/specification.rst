@@ -1369,3 +1369,66 @@ repair, the GDS writing and the project's checks:
    register file box in global placement, a       the band's overflow (section 8.1); not set,
    setting left empty                             since both boxes tried failed (run bd01)
    ============================================  ==================================================
+
+12. Four-lane derivative
+========================
+
+The derivative is the same RTL at ``LANES`` = 4, selected by the define
+``BPE_LANES`` of its own design description (``design_l4.json``), which the
+benches and synthesis read. It has 14 macros and its own outline, floorplan
+and layout, and is signed off at the base grade (clk 888.9 ps) under its own
+configuration. CRC-32 runs at four bytes a cycle.
+
+12.1 Outline
+------------
+
+The outline follows from 48% starting utilization of the first four-lane
+synthesis over the L-shaped core, by the rule of section 8.
+
+.. table:: Outline at LANES = 4 (from the first four-lane synthesis)
+
+   ==========================  ================================
+   Item                        Value
+   ==========================  ================================
+   Synthesized cells, macros   9,479 + 5,979 um2 (LEF sizes)
+   L-shaped core needed        32,204 um2
+   L-shaped core               32,189 um2 (48.0%)
+   Die bounding box            269.568 x 168.480 um
+   Die area                    45,416.8 um2 (goal at most 45,417)
+   Notch                       x > 134.784 um and y > 84.240 um
+   ==========================  ================================
+
+12.2 Density budget
+-------------------
+
+The density budget of the derivative was taken before its first placement
+from the placed unit areas of release 2.1 (run rel21), each scaled by its
+unit's growth in synthesized area from three to four lanes
+(``flow/quarter_budget.py``, output in ``runs/l4_budget.txt``), as the table
+below gives. The free area is counted as in section 8.
+
+.. table:: Density budget by quarter at LANES = 4
+
+   =========  ==========  ==========================  ==========  ==========  ========  ==========  ========
+   Quarter    Free area   Units                       Unit area   Unit area   Budget    Budget,     Expected
+              (um2)                                   3 lanes     4 lanes               memory      density
+                                                      (um2)       (um2)                 straddling
+   =========  ==========  ==========================  ==========  ==========  ========  ==========  ========
+   NW         7,708       T1, LA, LB                  4,842       4,932       64%       64%         52.4%
+   SW         5,711       T2, T3, CRC funnel,         3,282       3,474       61%       65%         51.9%
+                          payload logic
+   SE         10,110      register file, sequencer,   3,539       3,547       35%       34%         49.2%
+                          address generators, host
+   =========  ==========  ==========================  ==========  ==========  ========  ==========  ========
+
+T2, T3 and the CRC funnel grow by 8 to 9% and T1 by 6%, and the three added
+table macros take 1,053 um2. With the program memory one halo east of the
+memory row (x 121.44 to 138.16 um), as at three lanes, it would take 362 um2
+from the south-west quarter, whose budget would rise to 65%. The program
+memory is therefore placed wholly east of the quarter line (x 136.784 um),
+which relieves the south-west quarter into the south-east one. The expected
+density keeps each unit's quarter shares of release 2.1 and counts every
+cell whose centre lies in the quarter. The north-west budget stays over the
+placer's 60% target, as at three lanes (65%), so part of T1 and LB is again
+expected to spill out of that quarter. The budget does not model the band's
+density cap, and extra repair buffering is not predicted by the scaling.
