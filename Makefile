@@ -575,15 +575,19 @@ early: place macro-views
 # ----------------------------------------------------------------------------
 
 # The grade's design description equals the base one but for the two
-# clock periods, which the bench takes as its period.
+# clock periods, which the bench takes as its period, and the derivative's
+# but for the define that selects four lanes.
 .PHONY: design-grade-check
 design-grade-check:
 	python3 checks/design_grade.py --base $(GRADE_DESIGN_base) --grade $(GRADE_DESIGN_g12) --period-ps $(GRADE_PERIOD_g12)
+	python3 checks/design_grade.py --base $(GRADE_DESIGN_base) --grade $(GRADE_DESIGN_l4) --period-ps $(GRADE_PERIOD_l4) \
+	    --defines BPE_LANES=4
 
-# The checks of every landing: the model, the RTL, the grade's design
-# description, sign-off's function group with the bench at both grades, the
-# flow through global placement and scan stitching with its design and
-# floorplan checks, the equivalence proofs and sign-off's early check.
+# The checks of every landing: the model, the RTL, the design descriptions,
+# sign-off's function group with the bench at both grades and on the
+# four-lane derivative, the flow of each size through global placement and
+# scan stitching with its design and floorplan checks, the three-lane
+# equivalence proofs and sign-off's early check of each size.
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory model
@@ -591,11 +595,14 @@ ci:
 	$(MAKE) --no-print-directory design-grade-check
 	signoff run signoff/bpe.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	signoff run signoff/bpe_g12.toml --only bench --out $(BUILD)/signoff_ci_g12
+	signoff run signoff/bpe_l4.toml --only design,bench --out $(SIZE_BUILD_l4)/signoff_ci
 	$(MAKE) --no-print-directory ci-flow
 	tests/floorplan_check_bad.sh
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory macro-views
 	signoff run signoff/bpe.toml --early $(DB)/scan_stitch.def --out $(BUILD)/signoff_early
+	$(SIZE_MAKE)l4 ci-flow macro-views
+	signoff run signoff/bpe_l4.toml --early $(SIZE_BUILD_l4)/db/scan_stitch.def --out $(SIZE_BUILD_l4)/signoff_early
 
 clean:
 	rm -rf $(BUILD)

@@ -34,6 +34,8 @@ def main():
     parser.add_argument("--base", required=True)
     parser.add_argument("--grade", required=True)
     parser.add_argument("--period-ps", required=True, type=float, help="the grade's clk period (CLK_PERIOD_PS)")
+    parser.add_argument("--defines", nargs="*", default=[],
+                        help="the defines that the grade's description alone holds (BPE_LANES=4 for the derivative)")
     arguments = parser.parse_args()
 
     try:
@@ -57,8 +59,15 @@ def main():
                 if clock.get(key) != expected[clock["port"]]:
                     faults.append(f"{clock['port']} {key} is {clock.get(key)}, not {expected[clock['port']]}")
 
-        # The periods are set aside before the rest is compared.
+        defines = grade.get("defines") or []
+        if defines != arguments.defines:
+            faults.append(f"the grade's defines are {defines}, not {arguments.defines}")
+        if base.get("defines"):
+            faults.append(f"the base has defines {base['defines']}")
+
+        # The periods and defines are set aside before the rest is compared.
         for description in (base, grade):
+            description.pop("defines", None)
             for clock in description["clocks"]:
                 for key in PERIOD_KEYS:
                     clock.pop(key, None)
@@ -66,10 +75,12 @@ def main():
 
     for fault in faults:
         print(f"fault: {fault}")
+    defined = " ".join(arguments.defines)
     figure = (f"{len(faults)} fault{'' if len(faults) == 1 else 's'}" if faults else
-              f"clk {expected['clk']} ns, s_axil_aclk {expected['s_axil_aclk']} ns, the rest equal")
-    print(f"RESULT design grade {arguments.grade} | {figure} | equal to {arguments.base} but the two clock periods "
-          f"| {'FAIL' if faults else 'PASS'}")
+              f"clk {expected['clk']} ns, s_axil_aclk {expected['s_axil_aclk']} ns"
+              + (f", defines {defined}" if defined else "") + ", the rest equal")
+    limit = f"equal to {arguments.base} but the two clock periods" + (f" and the defines {defined}" if defined else "")
+    print(f"RESULT design grade {arguments.grade} | {figure} | {limit} | {'FAIL' if faults else 'PASS'}")
     return 1 if faults else 0
 
 

@@ -5,12 +5,14 @@
 
 set -uo pipefail
 
-# Arguments: BASE GRADE PERIOD_PS WORK
+# Arguments: BASE GRADE PERIOD_PS WORK [DERIVATIVE BASE_PERIOD_PS]
 
 base=$1
 grade=$2
 period=$3
 work=$4
+derivative=${5:-}
+base_period=${6:-}
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -50,4 +52,26 @@ if check "$work/host_period.json" host_period; then
 fi
 grep -E '^(fault|RESULT)' "$work/host_period.log"
 grep -q '^fault: s_axil_aclk period_ns is 1.7778' "$work/host_period.log" || fail "the host period was not named"
-echo "PASS: the grade design check rejects a dropped bench run and a host clock of the other grade"
+[ -n "$derivative" ] || { echo "PASS: the grade design check rejects a dropped bench run and a host clock of the other grade"; exit 0; }
+
+# The four-lane derivative, and a copy of it that selects no lane count
+size_check() {
+  python3 checks/design_grade.py --base "$base" --grade "$1" --period-ps "$base_period" --defines BPE_LANES=4 \
+    > "$work/$2.log" 2>&1
+}
+size_check "$derivative" derivative || { cat "$work/derivative.log"; fail "the check rejects $derivative"; }
+python3 - "$derivative" "$work" <<'PYTHON' || fail "the changed copy was not written"
+import json
+import sys
+
+derivative, work = sys.argv[1:]
+design = json.load(open(derivative))
+design.pop("defines")
+json.dump(design, open(f"{work}/no_defines.json", "w"), indent=2)
+PYTHON
+if size_check "$work/no_defines.json" no_defines; then
+  fail "the check passed a derivative that selects no lane count"
+fi
+grep -E '^(fault|RESULT)' "$work/no_defines.log"
+grep -q "^fault: the grade's defines are \[\]" "$work/no_defines.log" || fail "the missing define was not named"
+echo "PASS: the grade design check rejects a dropped bench run, a host clock of the other grade and a derivative without its define"

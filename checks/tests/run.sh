@@ -21,6 +21,8 @@ design=${10}
 base_design=${11}
 g12_design=${12}
 g12_period=${13}
+derivative_design=${14}
+base_period=${15}
 
 run_test() {
   local name=$1
@@ -40,7 +42,7 @@ failed=0
 run_test scan_shift_bad "$netlist" "$work/scan_shift"
 run_test xstate_bad "$synth_netlist" "$work/xstate"
 run_test seq_loop_bad "$design" "$work/seq_loop"
-run_test design_grade_bad "$base_design" "$g12_design" "$g12_period" "$work/design_grade"
+run_test design_grade_bad "$base_design" "$g12_design" "$g12_period" "$work/design_grade" "$derivative_design" "$base_period"
 run_test barred_cells_bad "$final_netlist" "$barred" "$work/barred_cells"
 run_test vt_mix_bad "$layout" "$work/vt_mix"
 run_test clock_gating_bad "$layout" "$work/clock_gating"
