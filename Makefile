@@ -491,7 +491,6 @@ unit-picture: $(DB)/units.png
 # (specification, section 8). The run named in the titles is given on the
 # command line (BAND_RUN=rel21).
 GRT_CONGESTION = $(BUILD_PATH)/orfs/reports/asap7/$(DESIGN)/base/congestion.rpt
-BAND_WINDOW    = 70 30 190 90
 
 $(DB)/band_crossings.txt: $(DB)/final.def flow/band_crossings.py
 	python3 flow/band_crossings.py $< --platform $(PLATFORM_DIR) --infer-logic --output $@ > $@.log
@@ -500,7 +499,7 @@ $(DB)/congestion.png $(DB)/congestion_band.png: $(DB)/final.def flow/congestion_
 	$(PICTURE_PYTHON) flow/congestion_picture.py $(GRT_CONGESTION) $< --platform $(PLATFORM_DIR) \
 	    --title "Global route overflow, run $(BAND_RUN)" --output $(DB)/congestion.png > $(DB)/congestion.txt
 	$(PICTURE_PYTHON) flow/congestion_picture.py $(GRT_CONGESTION) $< --platform $(PLATFORM_DIR) \
-	    --title "Global route overflow in the band, run $(BAND_RUN)" --window $(BAND_WINDOW) \
+	    --title "Global route overflow in the band, run $(BAND_RUN)" --window \
 	    --output $(DB)/congestion_band.png > $(DB)/congestion_band.txt
 
 .PHONY: band-pictures

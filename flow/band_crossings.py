@@ -35,7 +35,9 @@ UNITS = [
 # driver or without loads
 TOP, PORT, NONE = "top", "port", "none"
 
-DEFAULT_CUTS = (80.0, 100.0, 120.0, 129.4, 140.0, 160.0, 180.0)
+# Default cut lines and band, as offsets (um) from the notch corner
+CUT_OFFSETS = (-49.384, -29.384, -9.384, 0.0, 10.616, 30.616, 50.616)
+BAND_OFFSETS = (-41.0, -2.0)
 PHYSICAL_MASTERS = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 # Buffers and inverters without a unit are walked through (CKINVDC is an inverter)
 BUFFER_MASTERS = re.compile(r"^(BUF|INV|HB|CKINVDC)")
@@ -128,6 +130,25 @@ def placed(point, size, origin, orientation):
         "E": (x + py, y + w - px),      "W": (x + h - py, y + px),
         "FE": (x + py, y + px),         "FW": (x + h - py, y + w - px),
     }[orientation]
+
+
+def read_die(path):
+    """DEF units and the notch corner, in DEF units, from the header."""
+    units = points = None
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if stripped.startswith("UNITS DISTANCE MICRONS"):
+                units = int(stripped.split()[3])
+            elif stripped.startswith("DIEAREA"):
+                points = [(int(x), int(y)) for x, y in POINT.findall(stripped)]
+            elif stripped.startswith(("COMPONENTS ", "PINS ", "NETS ", "END DESIGN")):
+                break
+    if units is None or not points:
+        sys.exit(f"{path}: no UNITS DISTANCE MICRONS or no DIEAREA in the header")
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    return units, (round((min(xs) + max(xs)) / 2), round((min(ys) + max(ys)) / 2))
 
 
 def read_def(path, cuts, band):
@@ -454,6 +475,15 @@ def format_cut(cut):
     return f"{cut:g}"
 
 
+def column_widths(cuts):
+    """Eight characters a cut column, more for a long label (x=129.384)."""
+    return [max(8, len(format_cut(cut)) + 3) for cut in cuts]
+
+
+def aligned(values, widths):
+    return "".join(f"{value:>{width}}" for value, width in zip(values, widths))
+
+
 def pair_name(pair):
     return f"{pair[0]} -> {pair[1]}"
 
@@ -465,8 +495,10 @@ def table(lines, title, counts, distinct, clocks, cuts, note):
     for text in note:
         lines.append(text)
     lines.append("")
-    header = f"{'Driver -> load':<18}" + "".join(f"{'x=' + format_cut(cut):>8}" for cut in cuts) \
-        + f"  {'Narrowest':>14}  {'Widest':>14}"
+    widths = column_widths(cuts)
+    place = max(6, max(len(format_cut(cut)) for cut in cuts))
+    header = f"{'Driver -> load':<18}" + aligned(["x=" + format_cut(cut) for cut in cuts], widths) \
+        + f"  {'Narrowest':>{place + 8}}  {'Widest':>{place + 8}}"
     lines.append(header)
     lines.append("-" * len(header))
     rows = sorted(counts.items(), key=lambda item: (-max(item[1]), -sum(item[1]), pair_name(item[0])))
@@ -475,14 +507,14 @@ def table(lines, title, counts, distinct, clocks, cuts, note):
             continue
         narrow = min(range(len(cuts)), key=lambda index: (values[index], index))
         wide = max(range(len(cuts)), key=lambda index: (values[index], -index))
-        lines.append(f"{pair_name(pair):<18}" + "".join(f"{value:>8}" for value in values)
-                     + f"  {values[narrow]:>5} @ {format_cut(cuts[narrow]):>6}"
-                     + f"  {values[wide]:>5} @ {format_cut(cuts[wide]):>6}")
+        lines.append(f"{pair_name(pair):<18}" + aligned(values, widths)
+                     + f"  {values[narrow]:>5} @ {format_cut(cuts[narrow]):>{place}}"
+                     + f"  {values[wide]:>5} @ {format_cut(cuts[wide]):>{place}}")
     lines.append("-" * len(header))
     sums = [sum(values[index] for values in counts.values()) for index in range(len(cuts))]
-    lines.append(f"{'Total (pairs)':<18}" + "".join(f"{value:>8}" for value in sums))
-    lines.append(f"{'Total (nets)':<18}" + "".join(f"{value:>8}" for value in distinct))
-    lines.append(f"{'Clock nets':<18}" + "".join(f"{value:>8}" for value in clocks)
+    lines.append(f"{'Total (pairs)':<18}" + aligned(sums, widths))
+    lines.append(f"{'Total (nets)':<18}" + aligned(distinct, widths))
+    lines.append(f"{'Clock nets':<18}" + aligned(clocks, widths)
                  + "  (USE CLOCK, not in the rows above)")
     lines.append("")
     return rows
@@ -550,9 +582,12 @@ def main():
     parser.add_argument("def_file", help="routed DEF (final.def)")
     parser.add_argument("--platform", default="/opt/orfs/flow/platforms/asap7",
                         help="platform directory with lef/ (default %(default)s)")
-    parser.add_argument("--cuts", type=float, nargs="+", default=list(DEFAULT_CUTS), help="cut lines x (um)")
-    parser.add_argument("--band", type=float, nargs=2, default=(40.0, 79.0), metavar=("Y0", "Y1"),
-                        help="band y range (um, default 40 79)")
+    parser.add_argument("--cuts", type=float, nargs="+",
+                        help="cut lines x (um, default notch corner x plus "
+                             + ", ".join(f"{offset:g}" for offset in CUT_OFFSETS) + ")")
+    parser.add_argument("--band", type=float, nargs=2, metavar=("Y0", "Y1"),
+                        help="band y range (um, default notch corner y plus "
+                             + ", ".join(f"{offset:g}" for offset in BAND_OFFSETS) + ")")
     parser.add_argument("--widest", type=int, default=4, help="pairs to describe (default 4)")
     parser.add_argument("--samples", type=int, default=10, help="sample nets a pair (default 10)")
     parser.add_argument("--describe", nargs="+", default=[], metavar="DRIVER:LOAD",
@@ -569,8 +604,11 @@ def main():
     if not lefs:
         sys.exit(f"no LEF files under {arguments.platform}/lef")
     masters = read_lef(lefs)
-    cuts = list(arguments.cuts)
-    band = tuple(arguments.band)
+
+    # Defaults follow the notch corner, on the DEF grid
+    units, corner = read_die(arguments.def_file)
+    cuts = list(arguments.cuts or [(corner[0] + round(offset * units)) / units for offset in CUT_OFFSETS])
+    band = tuple(arguments.band or [(corner[1] + round(offset * units)) / units for offset in BAND_OFFSETS])
     design = read_def(arguments.def_file, cuts, band)
     netlist = Netlist(design, masters)
     inferred = netlist.infer_logic_units() if arguments.infer_logic else None
@@ -637,9 +675,10 @@ def main():
                  ["A segment from x1 to x2 crosses x = c when min < c < max. A net counts once a cut,",
                   "and once for each unit its loads reach (Total (pairs) sums the rows, Total (nets)",
                   "counts each net once)."])
-    lines.append(f"{'Nets by layer':<18}" + "".join(f"{'':>8}" for _ in cuts))
+    lines.append(f"{'Nets by layer':<18}" + aligned([""] * len(cuts), column_widths(cuts)))
     for layer in sorted({layer for counter in layers.values() for layer in counter}):
-        lines.append(f"{'  ' + layer:<18}" + "".join(f"{layers[index][layer]:>8}" for index in range(len(cuts))))
+        lines.append(f"{'  ' + layer:<18}"
+                     + aligned([layers[index][layer] for index in range(len(cuts))], column_widths(cuts)))
     lines.append("")
     table(lines, "By pins: nets with pins on both sides of the cut line whose pins' y span meets the band",
           by_pins, distinct_pins, clock_pins, cuts,

@@ -12,8 +12,10 @@ import sys
 
 import klayout.db as db
 
-BAND = (80.0, 40.0, 180.0, 79.0)
-CUTS = (80.0, 100.0, 120.0, 129.4, 140.0, 160.0, 180.0)
+# Band, cut lines and band window as offsets (um) from the notch corner
+BAND_OFFSETS = (-49.384, -41.0, 50.616, -2.0)
+CUT_OFFSETS = (-49.384, -29.384, -9.384, 0.0, 10.616, 30.616, 50.616)
+WINDOW_OFFSETS = (-59.384, -51.0, 60.616, 9.0)
 
 # Overflow 1, 2, 3, 4 and more; at most zero (only when measured as usage - capacity)
 OVERFLOW_COLOURS = [(1, 0xffd21f), (2, 0xff8a00), (3, 0xe0201a), (4, 0x7a0010)]
@@ -96,14 +98,28 @@ def read_def(path, sizes):
                 width, height = height, width
             x, y = int(location.group(2)) / units, int(location.group(3)) / units
             macros.append((words[1].replace("\\", ""), (x, y, x + width, y + height)))
-    if units is None or outline is None or not in_components:
-        sys.exit(f"{path}: no units, die area or components")
+    if units is None or not outline:
+        sys.exit(f"{path}: no UNITS DISTANCE MICRONS or no DIEAREA")
+    if not in_components:
+        sys.exit(f"{path}: no COMPONENTS")
     if missing:
         sys.exit("no LEF size for " + " ".join(sorted(missing)))
     if len(outline) == 2:
         (x0, y0), (x1, y1) = outline
         outline = [(x0, y0), (x0, y1), (x1, y1), (x1, y0)]
     return [(x / units, y / units) for x, y in outline], macros
+
+
+def notch_corner(outline):
+    """Half the die's width and height (um), on a 1 nm grid."""
+    xs = [x for x, _ in outline]
+    ys = [y for _, y in outline]
+    return round((min(xs) + max(xs)) / 2, 3), round((min(ys) + max(ys)) / 2, 3)
+
+
+def from_corner(corner, offsets):
+    """Corner-relative x, y pairs (um) as die coordinates."""
+    return tuple(round(corner[index % 2] + offset, 3) for index, offset in enumerate(offsets))
 
 
 def overflow_of(entry, measure):
@@ -275,15 +291,28 @@ def draw(outline, macros, entries, measure, title, path, width, window, band, cu
     lines_inside([(band[0], band[1]), (band[0], band[3]), (band[2], band[3]), (band[2], band[1])], band_shapes)
     cut_shapes = layer(CUT_COLOUR, fill=False, line=1)
     cut_text = layer(CUT_COLOUR, line=0)
+    last_right = None
+    lowest = 0.0
     for cut in cuts:
         lines_inside([(cut, band[1]), (cut, band[3])], cut_shapes, closed=False)
         if window and view_box.left < cut < view_box.right:
-            label(cut_text, f"x={cut:g}", cut, band[1] - 0.4 * unit, 0.75 * text_size, across="centre", up="top")
+            # A label that would run into its west neighbour goes a row lower. Glyphs at this size are
+            # nearly a full text size wide, wider than text_width assumes.
+            text = f"x={cut:g}"
+            size = 0.75 * text_size
+            half = 0.5 * len(text) * size
+            drop = 0.0
+            if last_right is not None and cut - half < last_right + 0.5 * unit:
+                drop = text_size
+            label(cut_text, text, cut, band[1] - 0.4 * unit - drop, size, across="centre", up="top")
+            if not drop:
+                last_right = cut + half
+            lowest = max(lowest, drop)
     band_text = layer(BAND_COLOUR, line=0)
     band_label = f"band x {band[0]:g}-{band[2]:g}, y {band[1]:g}-{band[3]:g} um"
     if window:
         # Under the band's east end, below the cut labels
-        label(band_text, band_label, band[2], band[1] - 2.2 * unit, text_size, across="right", up="top")
+        label(band_text, band_label, band[2], band[1] - 2.2 * unit - lowest, text_size, across="right", up="top")
     else:
         # East of the band, in the long leg's free space
         label(band_text, "band", band[2] + 5.0 * unit, (band[1] + band[3]) / 2 + 0.3 * unit, 0.85 * text_size,
@@ -367,29 +396,42 @@ def main():
     parser.add_argument("--output", required=True, help="PNG to write")
     parser.add_argument("--platform", default="/opt/orfs/flow/platforms/asap7",
                         help="platform directory with lef/fake*.lef (default %(default)s)")
-    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
-                        help="draw only this region (um), enlarged")
+    parser.add_argument("--window", type=float, nargs="*", metavar="X0 Y0 X1 Y1",
+                        help="draw only this region (um), enlarged; without values, the band's surroundings "
+                             "(notch corner plus " + ", ".join(f"{offset:g}" for offset in WINDOW_OFFSETS) + ")")
     parser.add_argument("--measure", choices=("congestion", "usage-capacity"), default="congestion",
                         help="overflow of a gcell: the report's congestion value (default; it sums to the "
                              "router's overflow) or usage - capacity")
-    parser.add_argument("--band", type=float, nargs=4, default=BAND, metavar=("X0", "Y0", "X1", "Y1"))
+    parser.add_argument("--band", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="band (um, default notch corner plus "
+                             + ", ".join(f"{offset:g}" for offset in BAND_OFFSETS) + ")")
     parser.add_argument("--column", type=float, default=10.0, help="histogram column width (um)")
     parser.add_argument("--width", type=int, default=1800, help="picture width (px)")
     arguments = parser.parse_args()
     if not arguments.title.strip():
         parser.error("--title must not be empty")
     window = arguments.window
+    if window and len(window) != 4:
+        parser.error("--window takes four values or none")
     if window and not (window[0] < window[2] and window[1] < window[3]):
         parser.error("--window needs x0 < x1 and y0 < y1")
 
     entries = read_congestion(arguments.report)
     sizes = read_sizes(arguments.platform)
     outline, macros = read_def(arguments.def_file, sizes)
+
+    # Defaults follow the notch corner
+    corner = notch_corner(outline)
+    band = tuple(arguments.band or from_corner(corner, BAND_OFFSETS))
+    cuts = tuple(round(corner[0] + offset, 3) for offset in CUT_OFFSETS)
+    if window == []:
+        window = from_corner(corner, WINDOW_OFFSETS)
+
     measure = arguments.measure
     draw(outline, macros, entries, measure, arguments.title, arguments.output, arguments.width,
-         arguments.window, tuple(arguments.band), CUTS)
+         window, band, cuts)
     print()
-    for line in histogram(entries, measure, tuple(arguments.band), arguments.column):
+    for line in histogram(entries, measure, band, arguments.column):
         print(line)
 
 

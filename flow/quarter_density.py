@@ -8,8 +8,6 @@ import glob
 import re
 import sys
 
-DIE_SPLIT_X = 129.384
-DIE_SPLIT_Y = 81.0
 QUARTERS = ("NW", "SW", "SE")
 SKIPPED = ("TAPCELL", "FILLER", "FILLCELL", "DECAP")
 
@@ -31,10 +29,10 @@ def cell_sizes(platform):
     return sizes
 
 
-def quarter(x, y):
-    if x >= DIE_SPLIT_X:
+def quarter(x, y, corner):
+    if x >= corner[0]:
         return "SE"
-    return "NW" if y >= DIE_SPLIT_Y else "SW"
+    return "NW" if y >= corner[1] else "SW"
 
 
 def overlap(box, other):
@@ -52,16 +50,24 @@ def main():
 
     sizes = cell_sizes(arguments.platform)
     text = open(arguments.def_file).read()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    points = re.search(r"DIEAREA ([^;]*);", text).group(1)
-    coordinates = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", points)]
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    points = re.search(r"DIEAREA ([^;]*);", text)
+    if units is None or points is None:
+        sys.exit(f"{arguments.def_file}: no UNITS DISTANCE MICRONS or no DIEAREA")
+    units = int(units.group(1))
+    coordinates = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", points.group(1))]
+    if len(coordinates) < 2:
+        sys.exit(f"{arguments.def_file}: DIEAREA has fewer than two points")
     xs, ys = [x for x, _ in coordinates], [y for _, y in coordinates]
-    die = [min(xs), min(ys), max(xs), max(ys)]
+    die = [min(xs) / units, min(ys) / units, max(xs) / units, max(ys) / units]
+
+    # Quarters split at the notch corner, half the die's width and height
+    corner = (round((min(xs) + max(xs)) / 2) / units, round((min(ys) + max(ys)) / 2) / units)
     margin = 2.16
     core = {
-        "NW": (die[0] + margin, DIE_SPLIT_Y, DIE_SPLIT_X - margin, die[3] - margin),
-        "SW": (die[0] + margin, die[1] + margin, DIE_SPLIT_X, DIE_SPLIT_Y),
-        "SE": (DIE_SPLIT_X, die[1] + margin, die[2] - margin, DIE_SPLIT_Y - margin),
+        "NW": (die[0] + margin, corner[1], corner[0] - margin, die[3] - margin),
+        "SW": (die[0] + margin, die[1] + margin, corner[0], corner[1]),
+        "SE": (corner[0], die[1] + margin, die[2] - margin, corner[1] - margin),
     }
 
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
@@ -84,7 +90,7 @@ def main():
             for name in QUARTERS:
                 blocked[name] += overlap(box, core[name])
         else:
-            cell_area[quarter(x + width / 2, y + height / 2)] += width * height
+            cell_area[quarter(x + width / 2, y + height / 2, corner)] += width * height
     if unknown:
         sys.exit(f"no size for masters: {' '.join(sorted(unknown)[:5])}")
 
