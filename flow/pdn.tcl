@@ -22,7 +22,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
+# Each M5 strap pair takes M3 and M4 tracks with its via stacks down to the
+# M2 rails, and most of the global route's overflow lay in the gcells under
+# those stacks (runs rel21 and l4a). The four-lane derivative sets
+# PDN_M5_PITCH to 10.8 um, which halves them.
+set m5_pitch [expr {[info exists ::env(PDN_M5_PITCH)] && $::env(PDN_M5_PITCH) ne "" ? $::env(PDN_M5_PITCH) : 5.4}]
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $m5_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.000
 
