@@ -50,6 +50,11 @@ SIZE_PDN_M5_PITCH_l3 =
 SIZE_PDN_M5_PITCH_l4 = 10.8
 PDN_M5_PITCH  ?= $(SIZE_PDN_M5_PITCH_$(SIZE))
 
+# The derivative's rails reach M5 through M3 and M4 straps (flow/pdn.tcl).
+SIZE_PDN_RAIL_STRAPS_l3 = 0
+SIZE_PDN_RAIL_STRAPS_l4 = 1
+PDN_RAIL_STRAPS ?= $(SIZE_PDN_RAIL_STRAPS_$(SIZE))
+
 # Global placement may hold the register file in a box, x0 y0 x1 y1 in um
 # (flow/place_pre.tcl). None is set.
 RF_CLUSTER_BOX ?=
@@ -77,11 +82,11 @@ DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD_PATH)/orfs \
-                 BPE_BUILD=$(BUILD_PATH) NUM_CORES=$(NUM_CORES) TABLE_LANES=$(LANES) PROGRAM_EAST=$(PROGRAM_EAST) PDN_M5_PITCH=$(PDN_M5_PITCH) RF_CLUSTER_BOX="$(RF_CLUSTER_BOX)" \
+                 BPE_BUILD=$(BUILD_PATH) NUM_CORES=$(NUM_CORES) TABLE_LANES=$(LANES) PROGRAM_EAST=$(PROGRAM_EAST) PDN_M5_PITCH=$(PDN_M5_PITCH) PDN_RAIL_STRAPS=$(PDN_RAIL_STRAPS) RF_CLUSTER_BOX="$(RF_CLUSTER_BOX)" \
                  DONT_USE_CELLS="$(DONT_USE)" $(FLOW_TOOL_VARS)
 
 FLOW_SETTINGS  = flow/config.mk tools/tools.mk tools/layout.mk tools/layout_hook.tcl =NUM_CORES=$(NUM_CORES) =LANES=$(LANES) =CLK_PERIOD_PS=$(CLK_PERIOD_PS) \
-                 =DIE_WIDTH_UM=$(DIE_WIDTH_UM) =DIE_HEIGHT_UM=$(DIE_HEIGHT_UM) "=RF_CLUSTER_BOX=$(RF_CLUSTER_BOX)" =PROGRAM_EAST=$(PROGRAM_EAST) =PDN_M5_PITCH=$(PDN_M5_PITCH)
+                 =DIE_WIDTH_UM=$(DIE_WIDTH_UM) =DIE_HEIGHT_UM=$(DIE_HEIGHT_UM) "=RF_CLUSTER_BOX=$(RF_CLUSTER_BOX)" =PROGRAM_EAST=$(PROGRAM_EAST) =PDN_M5_PITCH=$(PDN_M5_PITCH) =PDN_RAIL_STRAPS=$(PDN_RAIL_STRAPS)
 
 .PHONY: all rtl-check synth floorplan scan-swap global-place scan-stitch place \
         cts global-route route eco final pictures macro-views signoff \
