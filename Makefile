@@ -45,6 +45,11 @@ SIZE_PROGRAM_EAST_l3 = 0
 SIZE_PROGRAM_EAST_l4 = 1
 PROGRAM_EAST  ?= $(SIZE_PROGRAM_EAST_$(SIZE))
 
+# T3's row and logic may stand in the long leg (flow/macros.tcl).
+SIZE_T3_EAST_l3 = 0
+SIZE_T3_EAST_l4 = 1
+T3_EAST       ?= $(SIZE_T3_EAST_$(SIZE))
+
 # Pitch of the M5 straps in um, 5.4 where it is empty (flow/pdn.tcl)
 SIZE_PDN_M5_PITCH_l3 =
 SIZE_PDN_M5_PITCH_l4 = 10.8
@@ -82,11 +87,11 @@ DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD_PATH)/orfs \
-                 BPE_BUILD=$(BUILD_PATH) NUM_CORES=$(NUM_CORES) TABLE_LANES=$(LANES) PROGRAM_EAST=$(PROGRAM_EAST) PDN_M5_PITCH=$(PDN_M5_PITCH) PDN_RAIL_STRAPS=$(PDN_RAIL_STRAPS) RF_CLUSTER_BOX="$(RF_CLUSTER_BOX)" \
+                 BPE_BUILD=$(BUILD_PATH) NUM_CORES=$(NUM_CORES) TABLE_LANES=$(LANES) PROGRAM_EAST=$(PROGRAM_EAST) T3_EAST=$(T3_EAST) PDN_M5_PITCH=$(PDN_M5_PITCH) PDN_RAIL_STRAPS=$(PDN_RAIL_STRAPS) RF_CLUSTER_BOX="$(RF_CLUSTER_BOX)" \
                  DONT_USE_CELLS="$(DONT_USE)" $(FLOW_TOOL_VARS)
 
 FLOW_SETTINGS  = flow/config.mk tools/tools.mk tools/layout.mk tools/layout_hook.tcl =NUM_CORES=$(NUM_CORES) =LANES=$(LANES) =CLK_PERIOD_PS=$(CLK_PERIOD_PS) \
-                 =DIE_WIDTH_UM=$(DIE_WIDTH_UM) =DIE_HEIGHT_UM=$(DIE_HEIGHT_UM) "=RF_CLUSTER_BOX=$(RF_CLUSTER_BOX)" =PROGRAM_EAST=$(PROGRAM_EAST) =PDN_M5_PITCH=$(PDN_M5_PITCH) =PDN_RAIL_STRAPS=$(PDN_RAIL_STRAPS)
+                 =DIE_WIDTH_UM=$(DIE_WIDTH_UM) =DIE_HEIGHT_UM=$(DIE_HEIGHT_UM) "=RF_CLUSTER_BOX=$(RF_CLUSTER_BOX)" =PROGRAM_EAST=$(PROGRAM_EAST) =T3_EAST=$(T3_EAST) =PDN_M5_PITCH=$(PDN_M5_PITCH) =PDN_RAIL_STRAPS=$(PDN_RAIL_STRAPS)
 
 .PHONY: all rtl-check synth floorplan scan-swap global-place scan-stitch place \
         cts global-route route eco final pictures macro-views signoff \
@@ -559,7 +564,7 @@ def:
 # ----------------------------------------------------------------------------
 
 floorplan-check:
-	DEF_IN=$(CHECK_DEF) FLOW_CONFIG=flow/config.mk LANES=$(LANES) PROGRAM_EAST=$(PROGRAM_EAST) \
+	DEF_IN=$(CHECK_DEF) FLOW_CONFIG=flow/config.mk LANES=$(LANES) PROGRAM_EAST=$(PROGRAM_EAST) T3_EAST=$(T3_EAST) \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) flow/check_floorplan.tcl
 
 CHECK_DB      ?= place

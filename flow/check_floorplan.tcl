@@ -252,7 +252,11 @@ foreach inst $macros {
             }
         }
         table23 {
-            if {abs($y1 - $core_y1) > 0.05 || $x2 > $notch_x || $y2 > $notch_y} {
+            # T3's row stands east of the quarter line with T3_EAST
+            set east [expr {[info exists ::env(T3_EAST)] && $::env(T3_EAST) == 1 && [string match *u_t3.* $name]}]
+            if {$east && (abs($y1 - $core_y1) > 0.05 || $x1 < $notch_x || $y2 > $notch_y)} {
+                lappend macro_faults "$name not on the south edge of the long leg"
+            } elseif {!$east && (abs($y1 - $core_y1) > 0.05 || $x2 > $notch_x || $y2 > $notch_y)} {
                 lappend macro_faults "$name not on the south edge of the southwest quarter"
             }
         }

@@ -136,10 +136,18 @@ place_row $table1 $t1_x $t1_y R180 MX -1
 # the row, beside the sequencer, and the host pins take the south edge east
 # of it (pins.tcl).
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
-set lower_row [concat $table2 $table3]
+set t3_east [expr {[info exists ::env(T3_EAST)] && $::env(T3_EAST) == 1}]
+set lower_row [expr {$t3_east ? $table2 : [concat $table2 $table3]}]
 set lower_width [row_width $lower_row]
 set lower_x [expr {max(76.0 - $lower_width / 2.0, $core_x1 + $payload_width + $halo)}]
 set lower_end [place_row $lower_row $lower_x $core_y1 MY R0 1]
+
+# With T3_EAST set, T3's row stands on the south edge of the long leg, one
+# halo east of the quarter line, beside the register file that feeds it,
+# and the program memory follows it.
+if {$t3_east} {
+    set lower_end [place_row $table3 [expr {$notch_x + $halo}] $core_y1 MY R0 1]
+}
 
 # With PROGRAM_EAST set (the four-lane derivative), the program memory
 # stands wholly east of the quarter line instead, one halo past it, which

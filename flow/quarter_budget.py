@@ -160,8 +160,14 @@ SHORT = {"t1": "T1", "la": "LA", "t2": "T2", "lb": "LB", "t3": "T3", "seq": "seq
 
 
 def plan_of(key):
+    if key in PLAN_MOVES:
+        return PLAN_MOVES[key]
     unit = next(unit for unit in unit_picture.UNITS if unit.key == key)
     return PLAN_QUARTER.get(unit.plan, unit.plan)
+
+
+# Units that a floorplan moves to another quarter, as UNIT=QUARTER
+PLAN_MOVES = {}
 
 
 def budget_table(title, free, areas):
@@ -193,7 +199,15 @@ def main():
     parser.add_argument("--memory-x", type=float, default=121.44, help="its lower-left x in the variant (um)")
     parser.add_argument("--old-lanes", type=int, default=3)
     parser.add_argument("--new-lanes", type=int, default=4)
+    parser.add_argument("--plan", action="append", default=[], metavar="UNIT=QUARTER",
+                        help="a unit planned in another quarter on the new floorplan (t3=SE)")
     arguments = parser.parse_args()
+
+    for move in arguments.plan:
+        key, _, where = move.partition("=")
+        if key not in KEYS or where not in QUARTERS:
+            fail(f"--plan {move}: not a unit key and quarter")
+        PLAN_MOVES[key] = where
 
     lefs = sorted(glob.glob(os.path.join(arguments.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
     lefs += sorted(glob.glob(os.path.join(arguments.platform, "lef", "fake*.lef")))
