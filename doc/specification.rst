@@ -941,7 +941,24 @@ planned 50,000 cells.
    3        67,439    10,726     14,020 um2           11
    =======  ========  =========  ===================  ========
 
-Both counts lie about 35% above the plan's estimate. The plan counted about
+The released layouts are synthesized from the frozen RTL with the settings
+of section 11. The table below gives the counts of that synthesis at both
+sizes, the three-lane one at the 833.3 ps grade that its layout is built at
+and the four-lane derivative's at the base grade (section 12).
+
+.. table:: Cell count of the frozen RTL at both sizes
+
+   =======  ========  =========  ===================  ========  ==============
+   LANES    Cells     Registers  Area incl. macros    Macros    Clock period
+   =======  ========  =========  ===================  ========  ==============
+   4        68,931    10,879     15,326.6 um2         14        888.9 ps
+   3        66,905    10,732     14,038.1 um2         11        833.3 ps
+   =======  ========  =========  ===================  ========  ==============
+
+The four-lane count is 38% above the estimate of 50,000 cells, and twice
+the estimate (100,000) is the sign-off setting at both sizes.
+
+Both counts at the first synthesis lie about 35% above the plan's estimate. The plan counted about
 6,000 flip-flops, but the engine holds 10,726. The five layers' eight
 configurations take 2,560, the register file 1,024, the table layers' state,
 reduction, key and bypass registers about 2,700, LA and LB about 1,800 and the
