@@ -8,12 +8,12 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-design=design.json
+lanes=""
 only=""
 seed=""
 for argument in "$@"; do
   case "$argument" in
-    design=*) design=${argument#design=} ;;
+    LANES=*) lanes=${argument#LANES=} ;;
     test=*)  only=${argument#test=} ;;
     seed=*)  seed=${argument#seed=} ;;
     *) echo "unknown argument $argument" >&2; exit 2 ;;
@@ -25,15 +25,13 @@ done
 # ----------------------------------------------------------------------------
 
 # design_value KEY...: one line for each element of the value at that path
-# in the design description, none for a missing key
 design_value() {
-  python3 - "$design" "$@" <<'PYTHON'
+  python3 - "$@" <<'PYTHON'
 import json, sys
-value = json.load(open(sys.argv[1]))
-for key in sys.argv[2:]:
-    value = value[int(key)] if key.isdigit() else value.get(key, [])
-for item in value if isinstance(value, list) else [value]:
-    print(item)
+value = json.load(open("design.json"))
+for key in sys.argv[1:]:
+    value = value[int(key)] if key.isdigit() else value[key]
+print("\n".join(str(item) for item in (value if isinstance(value, list) else [value])))
 PYTHON
 }
 
@@ -42,16 +40,27 @@ mapfile -t bench_files < <(design_value bench files)
 mapfile -t plusargs < <(design_value bench plusargs)
 period_ns=$(design_value clocks 0 period_ns)
 
-mapfile -t defines < <(design_value defines)
-
-# Each design description builds in its own folder: design.json in
-# build/bench, design_l4.json in build/bench_l4.
 build=build/bench
-stem=$(basename "$design" .json)
-if [ "$stem" != design ]; then
-  build=build/bench_${stem#design_}
+if [ -n "$lanes" ]; then
+  build=build/bench_lanes$lanes
 fi
 mkdir -p "$build"
+
+# The LANES default is changed in a copy of the top, because the bench never
+# overrides parameters.
+if [ -n "$lanes" ]; then
+  default="(parameter[[:space:]]+int[[:space:]]+LANES[[:space:]]*=[[:space:]]*)"
+  sed -E "s/${default}[0-9]+/\1$lanes/" rtl/bpe.sv > "$build/bpe.sv"
+  if ! grep -Eq "${default}$lanes\b" "$build/bpe.sv"; then
+    echo "could not set LANES = $lanes in a copy of rtl/bpe.sv" >&2
+    exit 1
+  fi
+  for index in "${!rtl_files[@]}"; do
+    if [ "${rtl_files[$index]}" = rtl/bpe.sv ]; then
+      rtl_files[$index]="$build/bpe.sv"
+    fi
+  done
+fi
 
 # ----------------------------------------------------------------------------
 # Build
@@ -60,7 +69,7 @@ mkdir -p "$build"
 verilator --binary --timing --timescale 1ns/1ps -j 4 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --x-initial unique --x-assign unique \
-  --top-module bpe_tb -o bench --Mdir "$build/obj" "${defines[@]/#/+define+}" \
+  --top-module bpe_tb -o bench --Mdir "$build/obj" \
   -CFLAGS -O1 \
   tb/models/*.sv "${rtl_files[@]}" "${bench_files[@]}" > "$build/build.log" 2>&1 || {
     grep -m 20 -E "%Error" "$build/build.log" || tail -n 20 "$build/build.log"
