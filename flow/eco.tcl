@@ -170,6 +170,31 @@ for {set round 2} {$round <= 3 && [clock_nets_over $clock_slew_limit] > 0} {incr
 }
 
 # ----------------------------------------------------------------------------
+# Input port loads
+# ----------------------------------------------------------------------------
+
+# The repairs can join an input port straight to logic beside the buffers
+# in front of it (s_axis_tdata[123] to a CRC funnel gate, run l4d), which
+# sign-off's port check fails. Each such load gets a buffer of its own.
+set bare_loads {}
+foreach port [get_ports -filter "direction == input"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"] {
+        if {[regexp {^(BUF|HB|INV|ICG)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        lappend bare_loads $pin
+    }
+}
+puts "Input port loads without a buffer: [llength $bare_loads]"
+if {[llength $bare_loads] > 0} {
+    global_route -start_incremental
+    foreach pin $bare_loads {
+        puts "Port load buffer on [get_full_name $pin]"
+        insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_load -net_name port_load
+    }
+    set_dont_touch [get_cells port_load*]
+    reroute_changes 5_4_eco_ports
+}
+
+# ----------------------------------------------------------------------------
 # Threshold share
 # ----------------------------------------------------------------------------
 
