@@ -36,6 +36,7 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     design = json.load(open(os.path.join(root, arguments.design)))
     sources = [os.path.join(root, path) for path in design["files"]] + [os.path.join(root, arguments.bench)]
+    defines = design.get("defines") or []
     missing = [path for path in sources + [arguments.models] if not os.path.exists(path)]
     if missing:
         print("missing:", " ".join(missing))
@@ -45,6 +46,8 @@ def main():
     files = os.path.join(arguments.work, "files.f")
     with open(files, "w") as stream:
         stream.write(open(arguments.models).read())
+        for define in defines:
+            stream.write(f"+define+{define}\n")
         for path in sources:
             stream.write(path + "\n")
 
@@ -88,7 +91,8 @@ def main():
     counted = re.search(r"\((\d+) errors\)$", last)
     verdict = "BENCH PASS" if last == "BENCH PASS" else \
         f"BENCH FAIL with {counted.group(1)} errors" if counted else "no pass line"
-    return result(f"{runs} runs at {period.group(1) if period else '?'} ps, {verdict}", not faults)
+    defined = f", defines {' '.join(defines)}" if defines else ""
+    return result(f"{runs} runs at {period.group(1) if period else '?'} ps, {verdict}{defined}", not faults)
 
 
 if __name__ == "__main__":

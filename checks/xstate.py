@@ -30,9 +30,11 @@ def main():
         print(f"RESULT {name} | {figure} | no unknown control output | {'PASS' if ok else 'FAIL'}")
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    defines = []
     if arguments.view == "rtl":
         design = json.load(open(os.path.join(root, arguments.design)))
         sources = [os.path.join(root, path) for path in design["files"]]
+        defines = design.get("defines") or []
     else:
         sources = [os.path.abspath(arguments.view)]
     missing = [path for path in sources if not os.path.exists(path)]
@@ -45,6 +47,8 @@ def main():
     files = os.path.join(arguments.work, "files.f")
     with open(files, "w") as stream:
         stream.write(open(arguments.models).read())
+        for define in defines:
+            stream.write(f"+define+{define}\n")
         for path in sources:
             stream.write(path + "\n")
         stream.write(os.path.join(root, "checks", "xstate_tb.sv") + "\n")
@@ -75,6 +79,8 @@ def main():
 
     unknown_outputs = sum(1 for count in counts.values() if count)
     figure = f"{unknown_outputs} of {OUTPUTS} outputs unknown, {samples[0] if samples else 0} cycles, 4 reset sequences"
+    if defines:
+        figure += f", defines {' '.join(defines)}"
     result(figure, not faults)
     return 0 if not faults else 1
 
