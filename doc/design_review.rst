@@ -311,3 +311,44 @@ band's through traffic (9,819 tracks, run bd01) and the one along the notch
 edge lengthened the T1 to LA class, which missed by 56.1 ps in the tree's
 repair (run bd02). The release
 keeps the placement of release 2.0.
+
+9. Review of release 3.0
+========================
+
+The plan of the four-lane derivative and its locked limits were reviewed
+against the requirements and the released repository of release 2.1. The
+review recomputed the outline, macro rows, pin spans, drop and CRC-only
+share and found the faults below, which were fixed in the plan and then in
+the derivative's layout (runs l4a to l4d) and its sign-off.
+
+.. table:: Findings on release 3.0
+
+   ====  ========  ===============================================  =================================================  ============================================
+   Id    Severity  Failing case                                     Fix                                                Covered by
+   ====  ========  ===============================================  =================================================  ============================================
+   D1    high      A sign-off configuration cannot set a            the top's LANES default comes from the define      sign-off bench of ``bpe_l4``, 10 of 10 runs
+                   parameter and the bench instantiates the top     BPE_LANES, 3 where it is not defined;              printing NOTE LANES 4; sign-off's RTL to
+                   without one, so with the base design             ``design_l4.json`` defines it as 4, and            netlist check on the 14-macro netlist;
+                   description the derivative's bench, coverage,    synthesis, the equivalence reference and the       three-lane netlist proven equal to the RTL
+                   mutants and CRC goal would run three lanes       checks' RTL simulations read the defines; the      of 432cda1 (``tools/logs``); three-lane
+                                                                    design-description check holds the two             layout rebuilt byte-identical to run rel21;
+                                                                    descriptions equal but for the define              ``make design-grade-check``
+   D2    medium    The south-west quarter loses free area (5,454    density budget redone before the first placement   specification 12.2 and ``runs/l4_budget.txt``
+                   to 5,349 um2) and goes to about 65% with the     (specification 12.2); the program memory stands    (before run l4a), ``runs/l4d_budget.txt``
+                   fourth lanes                                     wholly east of the quarter line, and T3's row      (before run l4d); placed densities NW
+                                                                    and logic moved into the long leg in the third     59.3%, SW 51.8%, SE 47.9% (run l4d); band
+                                                                    attempt at the overflow                            crossing count (run l4a); global route
+                                                                                                                       overflow 123 tracks, open
+   D3    medium    The band cap, the north-west cap, the quarter    every coordinate is taken from the outline and     floorplan check at both sizes; three-lane
+                   split and the cut lines keep three-lane          the notch corner; the north-west cap is set only   layout rebuilt byte-identical to run rel21;
+                   coordinates, and the north-west cap's reason     where the top bump row lies more than 25 um        drop estimate on the placed floorplan 1.51%
+                   is gone with the fourth bump row                 below the core's north edge, which drops it from   and 1.52% (run l4d)
+                                                                    the derivative
+   D4    medium    The locked cell setting admits 150,000 cells,    no change; the estimate is the requirements',      four-lane cell count 68,931 against the
+                   three times the estimate made for four lanes     and the setting is twice it                        estimate in specification 7
+   ====  ========  ===============================================  =================================================  ============================================
+
+The locked bench script set LANES in a copy of the top, and that mode no
+longer works now that the default comes from a define. The script is kept
+as locked, and the derivative's bench runs under its own sign-off
+configuration (``make bench-lanes4``).

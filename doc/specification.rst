@@ -1449,3 +1449,119 @@ cell whose centre lies in the quarter. The north-west budget stays over the
 placer's 60% target, as at three lanes (65%), so part of T1 and LB is again
 expected to spill out of that quarter. The budget does not model the band's
 density cap, and extra repair buffering is not predicted by the scaling.
+
+12.3 Floorplan
+--------------
+
+The derivative keeps the floorplan rules of section 8 with the regions
+below. Its program memory stands wholly east of the quarter line, and T3's
+memory row stands in the long leg beside the register file, which relieves
+the south-west quarter into the south-east one (section 12.4). Pins keep
+their edges and layers, and no pin lies on a notch edge.
+
+.. table:: Placement regions at LANES = 4
+
+   =================  ==================================================================
+   Region             Contents
+   =================  ==================================================================
+   West edge          payload buffer at mid height, flush with the core edge, pins east
+   Northwest quarter  T1's four macros as two mirrored pairs on the north core edge
+                      (x 45.7 to 89.1 um), pins down to the T1 loop logic; LA; LB
+   Southwest quarter  T2's four macros as two mirrored pairs on the south core edge
+                      (x 54.3 to 97.6 um), pins up; T2's logic, CRC funnel and
+                      payload logic
+   Southeast quarter  T3's four macros as two mirrored pairs on the south core edge
+                      one halo east of the quarter line (x 136.8 to 180.2 um); the
+                      program memory one halo east of them (x 182.2 to 198.9 um);
+                      register file at the inner corner, sequencer and address
+                      generators, host port and registers at the east end, host pins on
+                      the south edge east of the program memory
+   =================  ==================================================================
+
+The floorplan scripts take every coordinate from the outline and the notch
+corner. The band's density cap of 45% spans x 105.4 to 185.4 um and y 47.24
+to 82.08 um, whose top edge is the notch's core edge. The north-west corner
+cap of section 8 is set only where the top bump row lies more than 25 um
+below the core's north edge, so the derivative, whose fourth bump row lies
+6.32 um below it, has none. The quarter split of the density count is the
+notch corner, and the band's cut lines are x 85.4, 105.4, 125.4, 134.784,
+145.4, 165.4 and 185.4 um, the three-lane offsets from the corner.
+
+12.4 Global route
+-----------------
+
+The nets that cross the band were counted by unit pair on the first global
+route (run l4a, ``flow/band_crossings.py``, by pins). The widest buses at
+the band's west end were T2's, T3's and the payload buffer's own nets (324,
+263 and 220 nets at x = 85.4 or 105.4 um), and at its east end the register
+file's entry nets towards its read ports (884 at x = 185.4 um). That route
+overflowed by 1,331 tracks, and 1,040 of its 1,311 horizontal tracks lay in
+the gcells under the M5 strap pairs, whose via stacks down to the rails cut
+the M3 and M4 tracks along every strap column. Three attempts followed, each
+from the cause that the run before it showed (``runs/l4a.rst``).
+
+.. table:: Global route overflow of the derivative
+
+   ======  ====================================================  ==========
+   Run     Change                                                Overflow
+                                                                 (tracks)
+   ======  ====================================================  ==========
+   l4a     first layout                                          1,331
+   l4b     M5 straps at 10.8 um                                  910
+   l4c     rails fed through M3 and M4 straps (section 12.5)     494
+   l4d     T3's row and logic in the long leg                    123
+   ======  ====================================================  ==========
+
+The 123 tracks of run l4d lie in one column at x 186 to 188 um, y 55 to 84
+um, just east of the band's density cap, where the register file meets the
+host registers. The overflow stays open with that figure, since the three
+attempts are used. Detailed routing ends with no violation.
+
+12.5 Power grid and bumps
+-------------------------
+
+The derivative's rails reach M5 through M3 straps (0.09 um wide at a 5.4 um
+pitch) and M4 straps (0.12 um at 10.8 um), and its M5 straps stand at 10.8
+um. No via stack from the rails then crosses M4. M6 to M9 are as in section
+9. The bump grid of section 9 on the taller die holds a fourth row at y =
+160 um, which gives the eighteen bumps below.
+
+.. table:: Bumps at LANES = 4 (16 um pads, centres in um)
+
+   ====  ==========================================================
+   Row   Bumps (net at x)
+   ====  ==========================================================
+   10    VDD 259.568, VSS 209.568, VDD 159.568, VSS 109.568,
+         VDD 59.568, VSS 9.568
+   60    VSS 259.568, VDD 209.568, VSS 159.568, VDD 109.568,
+         VSS 59.568, VDD 9.568
+   110   VSS 109.568, VDD 59.568, VSS 9.568
+   160   VDD 109.568, VSS 59.568, VDD 9.568
+   ====  ==========================================================
+
+The drop estimate on the placed floorplan (``make check-ir_estimate
+IR_STAGE=place``, run l4d) read 1.51% on VDD and 1.52% on VSS at full load.
+Taking the estimate's known 10% low reading on VSS, that is about 1.67%,
+under the 2.4% limit.
+
+12.6 Placed timing and power
+----------------------------
+
+On the placed floorplan of run l4d, before the clock tree, with the scan
+flip-flops, clock gates, derates and uncertainty in and ideal clocks, the
+worst setup slack at SS was -11.4 ps (``u_t1.rf_want`` to LA's ``o_reg``),
+within the 44 ps allowed at that stage. The project's power check on the
+placed netlist, with each workload's activity at 888.9 ps, gave a CRC-only
+share of 31.7% of the full-load cell power and an idle share of 5.0%, with
+the memory enables of section 6.2 (only T1's four table memories on
+CRC-only, none when idle). These cell figures hold the untreed clock nets at
+their placed length, so they stand above those of the routed layout.
+
+12.7 Clock trees
+----------------
+
+The trees are built as at three lanes (section 4.5). The worst ratio of
+routed to estimated slew at a tree pin of the derivative is 1.112 at SS
+(``make clock-slew-ratio``, run l4d), which gives an aim of 55 / 1.112 =
+49.5 ps. The flow's aim of 43 ps, derived at three lanes, is tighter and is
+kept for both sizes.
