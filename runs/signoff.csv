@@ -77,3 +77,29 @@ bpe_g12,setup_slack_ns,0.015958
 bpe_g12,synth_cells,66894
 bpe_g12,timed_endpoints,44572
 bpe_g12,wire_length_um,990168
+bpe_l4,bench_crc_bytes_per_lane_cycle,1
+bpe_l4,bench_rs_codeword_cycles,4970
+bpe_l4,bench_rs_codeword_host_reads,269
+bpe_l4,bench_rs_codeword_host_writes,228
+bpe_l4,bench_rs_codeword_status_polls,203
+bpe_l4,bench_rs_codewords,5
+bpe_l4,bench_rs_first_codeword_cycles,19910
+bpe_l4,bench_rs_first_codeword_host_reads,269
+bpe_l4,bench_rs_first_codeword_host_writes,1722
+bpe_l4,bench_rs_mean_codeword_cycles,7958
+bpe_l4,bench_rs_mean_codeword_host_reads,269
+bpe_l4,bench_rs_mean_codeword_host_writes,526.8
+bpe_l4,bench_window_from_ns,23212.2
+bpe_l4,bench_window_to_ns,35181.7
+bpe_l4,cell_area_um2,12472.7
+bpe_l4,core_area_um2,43543.1
+bpe_l4,die_area_um2,45416.8
+bpe_l4,excepted_endpoints,0
+bpe_l4,exceptions,2
+bpe_l4,hold_slack_ns,0.011162
+bpe_l4,period_ns,0.8889
+bpe_l4,power_mw,50.6091
+bpe_l4,setup_slack_ns,0.023596
+bpe_l4,synth_cells,68917
+bpe_l4,timed_endpoints,45412
+bpe_l4,wire_length_um,982863
