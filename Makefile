@@ -499,7 +499,7 @@ PICTURE_PYTHON = $(or $(PYTHON_EXE),python3)
 
 $(DB)/units.png: $(DB)/final.def flow/unit_picture.py
 	$(PICTURE_PYTHON) flow/unit_picture.py $< --platform $(PLATFORM_DIR) --run "$(UNITS_RUN)" \
-	    --table --output $@ > $(DB)/units.txt
+	    $(if $(filter 1,$(T3_EAST)),--plan t3=SE) --table --output $@ > $(DB)/units.txt
 
 .PHONY: unit-picture
 unit-picture: $(DB)/units.png

@@ -584,7 +584,15 @@ def main():
     parser.add_argument("--output", help="PNG to write")
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--table", action="store_true")
+    parser.add_argument("--plan", action="append", default=[], metavar="UNIT=REGION",
+                        help="a unit that the floorplan places in another region (t3=SE)")
     arguments = parser.parse_args()
+    for move in arguments.plan:
+        key, _, region = move.partition("=")
+        index = next((index for index, unit in enumerate(UNITS) if unit.key == key), None)
+        if index is None or region not in ("NW", "SW", "SE", "West"):
+            parser.error(f"--plan {move}: not a unit key and region")
+        UNITS[index] = UNITS[index]._replace(plan=region)
     if not arguments.output and not arguments.table:
         parser.error("nothing to do: give --output, --table or both")
     if not arguments.run.strip():
