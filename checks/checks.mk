@@ -209,7 +209,7 @@ check-power: $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) $(MACRO_VIEWS) $(CHECKS_SPE
 # Drawn from the drop files of the grade's last whole sign-off run
 check-ir_map:
 	$(call run_check,ir_map,python3 checks/ir_map.py --folder $(CHECKS_IR_FOLDER) --def $(CHECKS_DEF) \
-	    --output $(CHECKS_BUILD)/ir/ir_map.png)
+	    --config $(GRADE_CONFIG_$(GRADE)) --output $(CHECKS_BUILD)/ir/ir_map.png)
 
 # ----------------------------------------------------------------------------
 # All checks
