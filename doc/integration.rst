@@ -9,9 +9,11 @@ Halesia-BPE Integration Notes
 1. Block
 ========
 
-These notes go with release 2.1 of the block, which is signed off at two
-speed grades from one layout: the base grade of 1.125 GHz and the 1.2 GHz
-grade.
+These notes go with release 3.0 of the block. Its three-lane layout, that
+of release 2.1, is signed off at two speed grades: the base grade of 1.125
+GHz and the 1.2 GHz grade. The four-lane derivative, with 14 memories and
+its own outline, is signed off at the base grade, and section 6 gives what
+differs for it.
 
 The block is one flat hard macro, ``bpe``, with an L-shaped outline whose
 bounding box is 258.768 x 162.000 um. The northeast quarter beyond x =
@@ -139,24 +141,24 @@ views carry the transition limits of the faster grade.
 
 .. table:: Hand-off views (run rel21)
 
-   ======================  ===========  ========================================================
-   View                    Size         Written by
-   ======================  ===========  ========================================================
-   ``bpe.gds``             141.6 MB     ``flow/handoff_gds.py`` from the flow's GDS, with only
-                                        the platform's layers kept and no time stamps
-   ``bpe.v``               12.8 MB      the flow's final netlist
-   ``bpe.lef``             106 kB       ``flow/handoff.tcl``, abstract
-   ``bpe_SS.lib``,         1.1 to       ``flow/handoff.tcl``, one timing session a corner
-   ``bpe_TT.lib``,         1.2 MB
+   ========================  ===========  ========================================================
+   View                      Size         Written by
+   ========================  ===========  ========================================================
+   ``bpe.gds``               141.6 MB     ``flow/handoff_gds.py`` from the flow's GDS, with only
+                                          the platform's layers kept and no time stamps
+   ``bpe.v``                 12.8 MB      the flow's final netlist
+   ``bpe.lef``               106 kB       ``flow/handoff.tcl``, abstract
+   ``bpe_SS.lib``,           1.1 to       ``flow/handoff.tcl``, one timing session a corner
+   ``bpe_TT.lib``,           1.2 MB
    ``bpe_FF.lib``
-   ``bpe_SS.spef`` and     160.2 MB     the same sessions, from the kit's extraction rules
-   the TT and FF views     each
-   ``bpe_func.sdc``,       195 kB       ``flow/handoff.tcl``, the constraints of each grade
-   ``bpe_scan_shift.sdc``, each         and mode as sign-off reads them, with units
+   ``bpe_SS.spef`` and       160.2 MB     the same sessions, from the kit's extraction rules
+   the TT and FF views       each
+   ``bpe_func.sdc``,         195 kB       ``flow/handoff.tcl``, the constraints of each grade
+   ``bpe_scan_shift.sdc``,   each         and mode as sign-off reads them, with units
    ``bpe_g12_func.sdc``,
    ``bpe_g12_scan_shift``
    ``.sdc``
-   ======================  ===========  ========================================================
+   ========================  ===========  ========================================================
 
 The abstract obstructs the L-shaped outline only, with a cut-out at every
 pin, and gives the outline as an OVERLAP polygon, while SIZE stays the
@@ -180,3 +182,62 @@ again.
 The memories are the kit's fakeram macros, whose views are typical only.
 Timing through them is derated by 10%, and every figure that rests on them
 is an estimate.
+
+6. Four-lane derivative
+=======================
+
+The derivative is the same RTL with four table lanes per layer (``LANES``
+= 4, 14 memories), laid out on its own outline and signed off at the base
+grade under ``signoff/bpe_l4.toml`` (run l4s). CRC-32 runs at four bytes a
+cycle. Its views are written by ``make handoff SIZE=l4`` into
+``build/bpe_l4/handoff`` with the names of section 5, the constraints being
+those of the base grade alone (``bpe_func.sdc`` and ``bpe_scan_shift.sdc``).
+Everything not listed below is as for the three-lane block.
+
+.. table:: What differs in the four-lane derivative
+
+   ==========================  ==============================================================
+   Item                        Four-lane derivative
+   ==========================  ==============================================================
+   Outline                     L in a 269.568 x 168.480 um box (45,416.8 um2); the notch is
+                               x > 134.784 um and y > 84.240 um
+   Speed grade                 base grade only, ``clk`` 888.9 ps, ``s_axil_aclk`` 1777.8 ps
+   Memories                    12 ``fakeram7_256x32``, one ``fakeram7_128x64``, one
+                               ``fakeram_256x128``
+   Stream pins                 M6 on the west edge, as at three lanes
+   Host pins and ``irq``       M5 on the south edge east of the program memory, from x =
+                               200.9 um to the east end
+   Clock, reset and scan pins  M5 on the south edge west of the T2 memory row, x = 2.16 to
+                               52.3 um
+   Bumps                       18 pads, a fourth row at y = 160 um (specification 12.5)
+   Clock insertion at SS       376 ps (``clk``) and 382 ps (``s_axil_aclk``) at the
+                               registers, sign-off's mean arrival
+   Static drop                 2.04% on VSS at full load, 2.55% at 1.25 times
+   Power, full-load window     50.61 mW by sign-off (memories always active), 45.3 mW by
+                               enable counts (estimate)
+   ==========================  ==============================================================
+
+.. table:: Derivative bump map (centres in die coordinates)
+
+   ====  ========  =========  ====  ========  =========
+   Net   x (um)    y (um)     Net   x (um)    y (um)
+   ====  ========  =========  ====  ========  =========
+   VDD    259.568     10.000  VSS    259.568     60.000
+   VSS    209.568     10.000  VDD    209.568     60.000
+   VDD    159.568     10.000  VSS    159.568     60.000
+   VSS    109.568     10.000  VDD    109.568     60.000
+   VDD     59.568     10.000  VSS     59.568     60.000
+   VSS      9.568     10.000  VDD      9.568     60.000
+   VSS    109.568    110.000  VDD    109.568    160.000
+   VDD     59.568    110.000  VSS     59.568    160.000
+   VSS      9.568    110.000  VDD      9.568    160.000
+   ====  ========  =========  ====  ========  =========
+
+The derivative's views were read back like the three-lane ones (run l4s).
+Its abstract is the 269.568 x 168.480 um box with 436 pins, and its 252
+Liberty arcs were at most 0.11 ps better than flat timing of the routed
+block, with the largest pessimism 6.20 ps. The checksums of its final
+layout and views are in ``runs/l4s_views.sha256``.
+
+The derivative's global route ends with 123 tracks of overflow, and its
+detailed route with no violation (specification 12.4).

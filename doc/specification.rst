@@ -1228,7 +1228,9 @@ once for each grade from the same layout: ``signoff/bpe.toml`` on the locked
 limits of the base grade and ``signoff/bpe_g12.toml`` on those of the 1.2 GHz
 grade. The grade's configuration reads ``design_g12.json``, which differs
 from ``design.json`` only in the clock periods, so that its bench runs at
-833.3 ps. Because the
+833.3 ps. The four-lane derivative has its own layout and is signed off at
+the base grade alone by ``signoff/bpe_l4.toml`` on its locked limits, which
+reads ``design_l4.json`` (section 12). Because the
 block has no hardened partition, the flat timing across a hierarchy that a
 hierarchical design needs does not apply. The project's own scripts
 (``checks/``) cover what the command does not measure: a scan shift through
@@ -1395,6 +1397,14 @@ The derivative is the same RTL at ``LANES`` = 4, selected by the define
 benches and synthesis read. It has 14 macros and its own outline, floorplan
 and layout, and is signed off at the base grade (clk 888.9 ps) under its own
 configuration. CRC-32 runs at four bytes a cycle.
+
+The define is the only change to the RTL frozen in section 11. Without it
+the top's default stays 3, and the three-lane netlist synthesized from the
+changed RTL was proven equal to the RTL of the freeze and is byte-identical
+to that of release 2.1. The derivative's design description
+(``design_l4.json``) must equal the base one but for the define, which
+``make design-grade-check`` checks. Every bench run of the derivative
+prints ``NOTE LANES 4``, the lane count read from the ID register.
 
 12.1 Outline
 ------------
@@ -1565,3 +1575,42 @@ routed to estimated slew at a tree pin of the derivative is 1.112 at SS
 (``make clock-slew-ratio``, run l4d), which gives an aim of 55 / 1.112 =
 49.5 ps. The flow's aim of 43 ps, derived at three lanes, is tighter and is
 kept for both sizes.
+
+12.8 Power and drop
+-------------------
+
+The table below gives the power of the three workloads of section 6.1 on
+the derivative's routed netlist at TT and 888.9 ps, from the project's power
+check (run l4s). The memory figures use each macro's enable count at the
+assumed active power and are estimates. The idle share is 8.5% and the
+CRC-only share 32.1% of the full-load cell power, against 15% and 40%.
+
+.. table:: Workload power at LANES = 4 (mW unless stated, run l4s)
+
+   =======================================  ==========  ==========  ==========
+   Figure                                   Full load   CRC-only    Idle
+   =======================================  ==========  ==========  ==========
+   Clock network                            4.41        2.19        1.05
+   Sequential                               6.57        2.41        0.22
+   Combinational                            7.88        1.21        0.00
+   Leakage                                  0.32        0.36        0.37
+   Standard cells                           19.18       6.16        1.64
+   Share of full-load standard cells        100%        32.1%       8.5%
+   Memories (estimate)                      25.36       8.49        0.70
+   Total (estimate, with memory outputs)    45.32       14.96       2.34
+   Flip-flops behind clock gates            97.8%       97.8%       97.8%
+   Gated flip-flop cycles, gate closed      60.2%       85.8%       100.0%
+   =======================================  ==========  ==========  ==========
+
+On CRC-only only T1's four table memories are enabled (4,032 of the
+window's 4,038 cycles each), and the program memory in none. When idle no
+memory is enabled. Sign-off charges every memory as active in every cycle
+and gives 50.61 mW over the full-load window, 31.62 mW of it memories.
+
+Sign-off's static drop at full load is 2.04% on VSS and 1.64% on VDD, at
+(54.8, 110.2) um in the north-west quarter, and 2.55% and 2.05% at 1.25
+times that load (run l4s). ``doc/ir_map_l4.png`` draws both rails at 1.25
+times full load with the bumps.
+
+.. image:: ir_map_l4.png
+   :width: 480

@@ -42,9 +42,8 @@ the register file's entry nets at its east end (884 at x = 185.4 um).
 Three attempts were made, each from the cause found in the run before it.
 
 ======  =======  ================================================  =========  ==========  =====  =====  =====
-Run     Commit   Change                                            Overflow   Setup after M2     M4     M6
-                                                                   (tracks)   the tree
-                                                                              (ps)
+Run     Commit   Change                                            Overflow   Setup at    M2     M4     M6
+                                                                   (tracks)   SS (ps)
 ======  =======  ================================================  =========  ==========  =====  =====  =====
 l4a     0845368  first layout                                      1,331      +10.2       305    707    299
 l4b     f64a8de  M5 straps at 10.8 um instead of 5.4 um            910        +11.3       205    461    226
