@@ -226,7 +226,7 @@ checks-selftest: $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) $(CHECKS_SPEF)
 	$(CHECKS_ENV) checks/tests/run.sh $(CHECKS_DEF) $(CHECKS_PLACED_DEF) $(CHECKS_NETLIST) $(CHECKS_SYNTH_NETLIST) \
 	    "$(CHECKS_SPEF)" $(CHECKS_BUILD)/selftest $(HANDOFF) $(CHECKS_FINAL_NETLIST) "$(DONT_USE)" \
 	    $(GRADE_DESIGN_$(GRADE)) $(GRADE_DESIGN_base) $(GRADE_DESIGN_g12) $(GRADE_PERIOD_g12) \
-	    $(GRADE_DESIGN_l4) $(GRADE_PERIOD_base)
+	    $(GRADE_DESIGN_l4) $(GRADE_PERIOD_base) $(GRADE_CONFIG_$(GRADE))
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -6,12 +6,13 @@
 set -euo pipefail
 layout=$1
 work=$2
+config=${3:-signoff/bpe.toml}
 rm -rf "$work"
 mkdir -p "$work"
 bumps=$(dirname "$layout")/bumps.toml
 
 draw() {
-  python3 checks/ir_map.py --folder "$work" --def "$layout" --output "$work/map.png" "$@"
+  python3 checks/ir_map.py --folder "$work" --def "$layout" --config "$config" --output "$work/map.png" "$@"
 }
 
 # No drop files at all

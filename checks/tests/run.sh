@@ -23,6 +23,7 @@ g12_design=${12}
 g12_period=${13}
 derivative_design=${14}
 base_period=${15}
+grade_config=${16}
 
 run_test() {
   local name=$1
@@ -52,7 +53,7 @@ run_test power_bad "$work/power"
 run_test memory_enable_bad "$netlist" "$work/memory_enable"
 run_test power_window_bad "$netlist" "$work/power_window"
 run_test program_memory_enable_bad "$netlist" "$work/program_memory_enable"
-run_test ir_map_bad "$layout" "$work/ir_map"
+run_test ir_map_bad "$layout" "$work/ir_map" "$grade_config"
 run_test abstract_bad "$layout" "$work/abstract"
 run_test handoff_views_bad "$layout" "$work/handoff_views"
 run_test paths_bad "$layout" "$spef" "$work/paths"
