@@ -62,11 +62,12 @@ cl03,2026-12-26,57c9852,cts,,,,,,29641,tree builder given 50 ps with tree nets s
 cl04,2026-12-26,f7fe9ea,signoff-timing,6.3,0,10.5,514,0,29641,tree nets sized to 43 ps; routed repair sized two nets (59.3 ps) to 51.2 ps worst; sign-off setup +6.3 ps at 833.3 (below rel20's 8.7); 111 late clocks at the tree
 cl05,2026-12-26,9bcbcb7,final,10.1,0,11.1,514,0,29641,cl04 with the routed repair's 10 ps setup margin and 5 more late clocks: +10.1 ps at SS on the project's extraction after the repair
 rel21,2026-12-26,9bcbcb7,signoff,16.0,0,10.5,514,0,29641,release 2.1 layout (run cl05): SIGNOFF PASS bpe (+71.6 ps) and bpe_g12 (+16.0 ps) with --record; checks 33 of 33 at each grade; clock slew 51.2 ps at SS; make signoff exit 0
-rel21r,2026-12-26,255e43f,signoff,16.0,0,10.5,514,0,29641,Release 2.1 from a clean checkout: make signoff with --release exit 0; bpe and bpe_g12 SIGNOFF PASS 29 with the recorded figures; checks 33 of 33 at each grade; final layout and all views identical to rel21, GDS included
+rel21r,2026-12-26,255e43f,signoff,16.0,0,10.5,514,0,29641,"Release 2.1 from a clean checkout: make signoff with --release exit 0; bpe and bpe_g12 SIGNOFF PASS 29 with the recorded figures; checks 33 of 33 at each grade; final layout and all views identical to rel21, GDS included"
 l4a,2026-12-26,0845368,global-route,10.2,0,,1331,,32189,four-lane derivative first layout (program memory east of the quarter line): 1040 of 1311 horizontal overflow tracks under the M5 straps' via stacks
 l4b,2026-12-26,f64a8de,global-route,11.3,0,,910,,32189,M5 straps at 10.8 um: 646 of 892 horizontal tracks still under the M5 straps
 l4c,2026-12-26,00534e2,global-route,0.6,0,,494,,32189,rails fed through M3 and M4 straps; drop estimate at global route 1.82/1.81%; column up T3's last memory edge
 l4d,2026-12-26,38b734f,final,16.9,0,11.5,123,0,32189,T3's row in the long leg: overflow in one column east of the band cap; detailed route clean; sign-off port check failed on s_axis_tdata[123] (run without the port-load buffer)
 l4s,2026-12-27,51c7ff0,signoff,23.6,0,11.2,123,0,32189,derivative layout l4d with the routed repair's port-load buffer: signoff/bpe_l4.toml SIGNOFF PASS 28 with --record; checks 33 of 33 at grade l4; drop VSS 2.04%
-l3r1,2026-12-26,4a47911,final,,,,514,0,29641,three-lane layout rebuilt after the size settings: final DEF, GDS, netlist and all 13 views identical to rel21
-l3r2,2026-12-26,51c7ff0,final,,,,514,0,29641,three-lane layout rebuilt after the grid, macro and routed-repair changes: final DEF, GDS and netlist identical to rel21
+l3r1,2026-12-26,4a47911,final,,,,514,0,29641,"three-lane layout rebuilt after the size settings: final DEF, GDS, netlist and all 13 views identical to rel21"
+l3r2,2026-12-26,51c7ff0,final,,,,514,0,29641,"three-lane layout rebuilt after the grid, macro and routed-repair changes: final DEF, GDS and netlist identical to rel21"
+rel30r,2026-12-27,36c811d,signoff,16.0,0,10.5,514,0,29641,"Release 3.0 from a clean checkout: make signoff with --release exit 0 in 141 min; bpe bpe_g12 and bpe_l4 SIGNOFF PASS 29 with their recorded figures; checks 33 of 33 at each grade; both layouts and all views identical to rel21 and l4s; figures are the three-lane layout's (derivative: +23.6 ps, hold +11.2 ps, 123 tracks, core 32189 um2)"
