@@ -46,6 +46,6 @@ sign-off check and stays listed in ``signoff/pending``.
 
 ``.ci/run`` passed in a fresh clone of the release commit with no HOME. It
 took 20.5 minutes while the release run shared the machine, and 17.6
-minutes in a clone of commit efdf8f5, also beside other runs. A run on an
-otherwise idle machine is recorded below if it finished before the session
-closed.
+minutes in a clone of commit efdf8f5, also beside other runs. Run again
+in a fresh clone of the release commit on an otherwise idle machine, it
+passed in 18.5 minutes, within the 20 minutes that CI may take.
