@@ -39,11 +39,12 @@ CHECKS_CLOCK_RUNS     = SS_func TT_func FF_func SS_scan_shift TT_scan_shift FF_s
 CHECKS_WORKLOADS      = workload crc_only idle
 CHECKS_NAMES          = scan_shift xstate_rtl xstate_netlist seq_loop barred_cells vt_mix clock_gating \
                         $(addprefix clock_tree_,$(CHECKS_CLOCK_RUNS)) $(addprefix clock_signoff_rc_,$(CHECKS_CLOCK_RUNS)) \
-                        utilization power ir_map paths
+                        utilization power power_split ir_map paths
 
 # The sequencer holds the word of a one-step loop, so the program memory
 # must stay disabled on CRC-only.
 CHECKS_POWER_RULES   ?= --program-held
+POWER_SPLIT_TITLE    ?= $(SIZE) layout at the $(GRADE) grade, clk $(CHECKS_PERIOD_PS) ps
 
 # The mission-mode constraints hold scan_en at 0 unless SCAN_EN_FREE is set.
 CHECKS_ENV            = env -u SCAN_EN_FREE PLATFORM_DIR=$(PLATFORM_DIR) CELL_MODELS=$(CHECKS_CELL_MODELS) \
@@ -61,7 +62,8 @@ define run_check
 endef
 
 .PHONY: checks checks-selftest check-scan_shift check-xstate check-xstate_rtl check-xstate_netlist check-seq_loop \
-        check-barred_cells check-vt_mix check-clock_gating check-clocks check-utilization check-power check-ir_map
+        check-barred_cells check-vt_mix check-clock_gating check-clocks check-utilization check-power check-power_split \
+        check-ir_map
 
 # ----------------------------------------------------------------------------
 # Views for the checks
@@ -201,6 +203,22 @@ check-power: $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) $(MACRO_VIEWS) $(CHECKS_SPE
 	        $(CHECK_PNR_RUN) checks/power.tcl > $(CHECKS_BUILD)/power/$$workload/power.log 2>&1; \
 	    done; python3 checks/power_report.py --folder $(CHECKS_BUILD)/power --table $(CHECKS_BUILD)/power/table.rst \
 	    --period-ps $(CHECKS_PERIOD_PS) --limits $(GRADE_LIMITS_$(GRADE)) $(CHECKS_POWER_RULES)))
+
+# Power of each workload by clock tree part, unit and threshold class, from
+# the power check's activity. A gate closed for a whole window must leave
+# its subtree still.
+check-power_split: $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) $(MACRO_VIEWS) $(CHECKS_SPEF)
+	$(call run_check,power_split,(for workload in $(CHECKS_WORKLOADS); do \
+	    mkdir -p $(CHECKS_BUILD)/power/$$workload/split; rm -f $(CHECKS_BUILD)/power/$$workload/split/*; \
+	    test -f $(CHECKS_BUILD)/power/$$workload/pins.saif || { echo "no activity of $$workload from the power check"; exit 1; }; \
+	    $(CHECKS_ENV) DEF_IN=$(CHECKS_DEF) CHECK_SPEF=$(CHECKS_SPEF) CHECK_CORNER=TT \
+	        CHECK_SDC=constraints/bpe_func.sdc CHECK_MACRO_LIBS="$(MACRO_VIEWS)" \
+	        CHECK_ACTIVITY=$(CHECKS_BUILD)/power/$$workload/pins.saif \
+	        CHECK_POWER_JSON=$(CHECKS_BUILD)/power/$$workload/split/power.json \
+	        CHECK_POWER_CELLS=$(CHECKS_BUILD)/power/$$workload/split/cells.txt \
+	        $(CHECK_PNR_RUN) checks/power_split.tcl > $(CHECKS_BUILD)/power/$$workload/split/power.log 2>&1 || exit 1; \
+	    done; python3 checks/power_split.py --netlist $(CHECKS_NETLIST) --folder $(CHECKS_BUILD)/power \
+	    --title "$(POWER_SPLIT_TITLE)" --output $(CHECKS_BUILD)/power/split.rst))
 
 # ----------------------------------------------------------------------------
 # IR map

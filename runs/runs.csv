@@ -71,3 +71,4 @@ l4s,2026-12-27,51c7ff0,signoff,23.6,0,11.2,123,0,32189,derivative layout l4d wit
 l3r1,2026-12-26,4a47911,final,,,,514,0,29641,"three-lane layout rebuilt after the size settings: final DEF, GDS, netlist and all 13 views identical to rel21"
 l3r2,2026-12-26,51c7ff0,final,,,,514,0,29641,"three-lane layout rebuilt after the grid, macro and routed-repair changes: final DEF, GDS and netlist identical to rel21"
 rel30r,2026-12-27,36c811d,signoff,16.0,0,10.5,514,0,29641,"Release 3.0 from a clean checkout: make signoff with --release exit 0 in 141 min; bpe bpe_g12 and bpe_l4 SIGNOFF PASS 29 with their recorded figures; checks 33 of 33 at each grade; both layouts and all views identical to rel21 and l4s; figures are the three-lane layout's (derivative: +23.6 ps, hold +11.2 ps, 123 tracks, core 32189 um2)"
+ps0,2026-12-27,b63e4ce,power,,,,,,,"power split of rel21 at 833.3 and 888.9 ps and of l4s at 888.9 ps; idle 1.758 mW at 833.3 ps: memory branches 0.326 mW, shared trunk 0.200, trunk 0.316, host tree 0.148, SLVT leakage 0.487; every closed gate leaves its subtree still"
