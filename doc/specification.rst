@@ -1614,3 +1614,91 @@ times full load with the bumps.
 
 .. image:: ir_map_l4.png
    :width: 480
+
+13. Power recovery
+==================
+
+Release 4.0 lowers the standard-cell power of the idle and CRC-only
+workloads at both sizes, with every port and host-visible register
+cycle-exact. Its goals are measured by the project's power check on the
+routed netlists at TT with the workloads of section 6.1.
+
+.. table:: Power goals of release 4.0
+
+   ==============================  ===================  ===================  ===================  ======================
+   Figure                          Three lanes, 833.3   Three lanes, 888.9   Four lanes, 888.9    Goal
+   ==============================  ===================  ===================  ===================  ======================
+   Idle standard cells             1.758 mW (rel21)     1.680 mW (rel21)     1.637 mW (l4s)       at least 25% lower
+   CRC-only standard cells         7.135 mW (rel21)     6.718 mW (rel21)     6.162 mW (l4s)       at least 10% lower
+   Full-load standard cells        20.768 mW (rel21)    19.489 mW (rel21)    19.181 mW (l4s)      not higher
+   ==============================  ===================  ===================  ===================  ======================
+
+13.1 Where the power goes
+-------------------------
+
+The power split (``make check-power_split``, run ps0) walks both clock trees
+from their ports and charges every cell to a part of the tree or to a unit.
+A gate that is closed for a whole window leaves its subtree still, so the
+power check's activity is right below the gates. The table below gives the
+parts of the three-lane layout of release 2.1 at 833.3 ps in idle.
+
+.. table:: Idle power of release 2.1 at 833.3 ps by part (run ps0)
+
+   ==============================================  ==========
+   Part                                            mW
+   ==============================================  ==========
+   Core trunk to the 42 gates and 81 flip-flops    0.316
+   Core trunk shared with memory branches          0.200
+   Memory branches (11 macros on the root clock)   0.326
+   Clock gate cells                                0.017
+   Host clock tree (158 flip-flops)                0.148
+   Host port flip-flops                            0.115
+   Other sequential                                0.121
+   Leakage, SLVT (30,962 cells)                    0.487
+   Leakage, LVT and RVT                            0.027
+   Standard cells                                  1.758
+   ==============================================  ==========
+
+13.2 Fixes
+----------
+
+The fixes below follow from the split. Each saving is expected in idle at
+833.3 ps on the three-lane layout.
+
+.. table:: Fixes of release 4.0 and their expected savings
+
+   ====  ============================================================  ==============  ================
+   Fix   Change                                                        Idle, mW        CRC-only, mW
+   ====  ============================================================  ==============  ================
+   P1    Each memory wrapper gates its macro's clock with the macro's  0.25 to 0.45    0.15 to 0.25
+         enable ORed with the unit reset (test enable ``scan_en``)
+   P2    The host port's address, data and response registers stand    0.20            0.20
+         behind one gate of ``s_axil_aclk``
+   P3    SLVT cells become LVT after the routed repair wherever setup   0.30            0.30
+         at SS keeps the flow's 10 ps margin at the build period
+   ====  ============================================================  ==============  ================
+
+P1 keeps each macro cycle-exact, because a macro takes no action on an edge
+with ``ce_in`` low. Only the model's read data changes, which is held
+instead of unknown after a disabled cycle, and the wrappers' checks keep
+every use of read data to the cycle after an enabled read. T1's four
+memories are enabled in nearly every CRC-only cycle, so on CRC-only P1
+saves only the branches of the other memories. A gate per memory rather
+than the unit's own gate was chosen because its enable is exactly the
+macro's, with no new term in any unit gate.
+
+P2 leaves the readies, the transfer flags, ``bvalid``, ``rvalid`` and
+``irq`` on the ungated host clock, because they must change with no
+transfer in progress. The gate's enable is every load term of the gated
+registers ORed with the host reset, and an assertion on the ungated clock
+fails if a gated register would change in a cycle with the gate closed.
+
+P3 needs no new placement or wires, because the kit's threshold classes
+share their outlines and pins. A trial on the routed layout of rel21 turned
+21,901 SLVT cells into LVT at 10.0 ps of setup slack (run ps0).
+
+Moving the gates whose enables come from registers towards the clock's
+entry point could save part of the 0.316 mW of the trunk. It is not part of
+this release, because 33 of the 42 gates take a port term and stay beside
+their flip-flops, so the trunk would still cross the die to them and to
+the 81 ungated flip-flops.
