@@ -190,6 +190,7 @@ module bpe_pbuf (
     // The host reaches the macro only while the engine is halted
     bpe_sram_256x128 u_ram (
         .clk         (clk),
+        .scan_en     (scan_en),
         .enable      (execute_read || execute_write || execute_in_write || execute_out_read || host_enable),
         .write       (execute_write || execute_in_write || (host_enable && host_write)),
         .address     (host_enable ? host_address : execute_address),

@@ -222,6 +222,7 @@ module bpe_seq (
     // The host reaches the macro only while the engine is halted
     bpe_sram_128x64 u_prog (
         .clk         (clk),
+        .scan_en     (scan_en),
         .enable      (fetch_read || host_enable),
         .write       (host_enable && host_write),
         .address     (fetching ? fetch_address : host_address),

@@ -4,6 +4,7 @@
 
 module bpe_sram_256x128 (
     input  logic         clk,
+    input  logic         scan_en,
     input  logic         enable,
     input  logic         write,
     input  logic [7:0]   address,
@@ -14,9 +15,19 @@ module bpe_sram_256x128 (
 );
 
     logic read_pending;
+    logic macro_clk;
+
+    // The macro ignores an edge with ce_in low, so its clock stops in
+    // every cycle without an access.
+    bpe_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (enable || check_reset),
+        .test_enable (scan_en),
+        .gated_clk   (macro_clk)
+    );
 
     fakeram_256x128 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (enable),
         .we_in   (write),
         .addr_in (address),

@@ -594,6 +594,7 @@ module bpe_table_layer #(
 
         bpe_sram_256x32 u_ram (
             .clk        (clk),
+            .scan_en    (scan_en),
             .rst        (rst),
             .enable     (lane_read[lane] || crc_lane_read[lane] || host_select[lane]),
             .write      (host_select[lane] && host_write),
