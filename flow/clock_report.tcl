@@ -46,7 +46,9 @@ proc report_clock_trees {} {
         set arrivals {}
         foreach corner $::env(CORNERS) {
             with_output_to_variable arrival { report_arrival -scene $corner -digits 3 [get_pins [get_full_name $gate]/CLK] }
-            regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> early late
+            if {![regexp {\((clk|s_axil_aclk) \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> clock early late]} {
+                error "no clock arrival at [get_full_name $gate]/CLK"
+            }
             lappend arrivals [format %.1f [expr {($early + $late) / 2.0}]]
         }
         puts [format "  %-26s %8s %8s" [get_full_name $gate] {*}$arrivals]

@@ -195,54 +195,16 @@ if {[llength $bare_loads] > 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Threshold share
+# Threshold recovery
 # ----------------------------------------------------------------------------
 
-# The specification holds SLVT cells to 35% of the cells, and the routed
-# repair left 35.02% (run rel20a). SLVT cells whose worst setup slack keeps
-# the margin below are swapped for their LVT twins, which have the same
-# footprint and pins, so no wire changes, until the share is down to the
-# aim. The cells with the most slack go first.
-set vt_aim           34.0
-set vt_slack_margin  40
-set cell_count       0
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
-    incr cell_count
-}
-set slvt_cells [lmap cell [get_cells *] {
-    if {![string match *_ASAP7_75t_SL [get_property $cell ref_name]]} continue
-    set cell
-}]
-set swaps [expr {int(ceil([llength $slvt_cells] - $vt_aim / 100.0 * $cell_count))}]
-puts [format "SLVT share %.2f %% (%d of %d cells), %d to swap" \
-    [expr {100.0 * [llength $slvt_cells] / $cell_count}] [llength $slvt_cells] $cell_count [expr {max($swaps, 0)}]]
-if {$swaps > 0} {
-    set candidates {}
-    foreach cell $slvt_cells {
-        set master [get_property $cell ref_name]
-        if {[string match ICG* $master]} continue
-        set twin [get_lib_cells -quiet */[string range $master 0 end-2]L]
-        if {$twin eq ""} continue
-        set slack inf
-        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-            set pin_slack [get_property $pin slack_max]
-            if {[string is double -strict $pin_slack]} { set slack [expr {min($slack, $pin_slack)}] }
-        }
-        if {$slack < $vt_slack_margin} continue
-        lappend candidates [list $slack $cell [lindex $twin 0]]
-    }
-    set swapped 0
-    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-        if {$swapped >= $swaps} break
-        lassign $candidate slack cell twin
-        replace_cell $cell $twin
-        incr swapped
-    }
-    puts "Swapped $swapped SLVT cells for LVT"
-    report_corners
-}
+# SLVT cells leak about ten times as much as LVT ones (specification 13.2),
+# so every SLVT cell whose paths keep the flow's setup margin becomes LVT.
+# The outlines and pins match, so no wire changes. Hold only gains, and is
+# reported again with the setup slack.
+source $::env(FLOW_DIR)/vt_recover.tcl
+vt_recover $late_margin {150 80 50 30 20}
+report_corners
 
 report_clock_trees
 

@@ -1,0 +1,76 @@
+# ============================================================================
+# vt_recover.tcl   SLVT cells back to LVT where setup allows
+# ============================================================================
+
+# The kit's three threshold classes share their cell outlines and pins, so a
+# swap needs no new placement or wires. Cells are swapped in rounds from the
+# largest slack down; after each round the paths that fell below the margin
+# get their swapped cells back, until none is left below it. Hold only gains
+# from a slower cell, and is timed again by the stage afterwards.
+
+proc vt_slower_cell {master} {
+    if {![regexp {^(.*_ASAP7_75t_)SL$} $master -> stem]} {
+        return ""
+    }
+    return [get_lib_cells -quiet */${stem}L]
+}
+
+proc vt_cell_slack {inst} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc vt_recover {margin thresholds} {
+    # Ends already below the margin keep their cells, because a cell is
+    # only swapped on paths with slack above the round's threshold.
+    puts [format "Threshold recovery from setup slack %.1f ps, margin %.1f ps" [worst_slack -max] $margin]
+
+    set swapped [dict create]
+    foreach threshold $thresholds {
+        set round {}
+        foreach inst [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"] {
+            set master [get_property $inst ref_name]
+            if {[regexp {^(FILLER|TAPCELL|DECAP|ICG)} $master]} continue
+            set slower [vt_slower_cell $master]
+            if {$slower eq ""} continue
+            if {[vt_cell_slack $inst] < $threshold} continue
+            lappend round [list $inst $master]
+        }
+        foreach entry $round {
+            lassign $entry inst master
+            replace_cell $inst [vt_slower_cell $master]
+            dict set swapped [get_full_name $inst] $master
+        }
+
+        # Paths below the margin take their swapped cells back.
+        set restored 0
+        for {set pass 0} {$pass < 50} {incr pass} {
+            set late [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                          -slack_max $margin]
+            if {![llength $late]} break
+            set changed 0
+            foreach path_end $late {
+                foreach point [get_property $path_end points] {
+                    set pin [get_property $point pin]
+                    if {[catch {get_cells -of_objects $pin} inst] || $inst eq ""} continue
+                    set name [get_full_name $inst]
+                    if {![dict exists $swapped $name]} continue
+                    replace_cell $inst [get_lib_cells */[dict get $swapped $name]]
+                    dict unset swapped $name
+                    incr restored
+                    incr changed
+                }
+            }
+            if {!$changed} break
+        }
+        puts [format "Threshold recovery above %5.1f ps: %6d swapped, %6d restored, %6d kept, setup slack %.1f ps" \
+                  $threshold [llength $round] $restored [dict size $swapped] [worst_slack -max]]
+    }
+    puts "Threshold recovery: [dict size $swapped] SLVT cells now LVT"
+}
