@@ -50,13 +50,14 @@ SIZE_T3_EAST_l3 = 0
 SIZE_T3_EAST_l4 = 1
 T3_EAST       ?= $(SIZE_T3_EAST_$(SIZE))
 
-# Pitch of the M5 straps in um, 5.4 where it is empty (flow/pdn.tcl)
-SIZE_PDN_M5_PITCH_l3 =
+# Pitch of the M5 straps in um, 5.4 where it is empty (flow/pdn.tcl). Both
+# sizes take the derivative's grid from release 4.0 on.
+SIZE_PDN_M5_PITCH_l3 = 10.8
 SIZE_PDN_M5_PITCH_l4 = 10.8
 PDN_M5_PITCH  ?= $(SIZE_PDN_M5_PITCH_$(SIZE))
 
-# The derivative's rails reach M5 through M3 and M4 straps (flow/pdn.tcl).
-SIZE_PDN_RAIL_STRAPS_l3 = 0
+# The rails reach M5 through M3 and M4 straps (flow/pdn.tcl).
+SIZE_PDN_RAIL_STRAPS_l3 = 1
 SIZE_PDN_RAIL_STRAPS_l4 = 1
 PDN_RAIL_STRAPS ?= $(SIZE_PDN_RAIL_STRAPS_$(SIZE))
 
@@ -550,6 +551,7 @@ bumps-check:
 # build folder.
 .PHONY: layouts
 layouts:
+	@mkdir -p $(dir $(SIZE_BUILD_l4))
 	@$(SIZE_MAKE)l4 final > $(SIZE_BUILD_l4)_layout.log 2>&1 & derivative=$$!; \
 	    status=0; $(MAKE) --no-print-directory final || status=1; \
 	    wait $$derivative || { status=1; tail -20 $(SIZE_BUILD_l4)_layout.log; }; \
