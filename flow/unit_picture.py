@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import math
 import collections
 import fnmatch
 import glob
@@ -347,6 +348,34 @@ def print_table(design, masters, cells, corner_x, corner_y, run):
     print("The units' instance prefixes are:")
     for unit in UNITS:
         print(f"  {unit.label:<23} {', '.join(unit.prefixes)}")
+    print()
+
+    # Table layers against their memories
+    print("Table layers and their memories")
+    print()
+    print(f"{'Unit':<23} {'Memories':>8} {'Memory centre':>16} {'Logic centre':>16} {'Distance':>9} "
+          f"{'Nearest':>8}")
+    for unit in UNITS:
+        if not unit.label.startswith("T"):
+            continue
+        memories = [cell for cell in cells.values() if cell["kind"] == "macro" and cell["unit"] == unit.key]
+        own = [cell for cell in cells.values() if cell["kind"] == "unit" and cell["unit"] == unit.key]
+        if not memories or not own:
+            sys.exit(f"table layer {unit.label} has no memories or no logic")
+
+        def centre(group):
+            points = [((cell["box"][0] + cell["box"][2]) / 2, (cell["box"][1] + cell["box"][3]) / 2) for cell in group]
+            return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+        memory_x, memory_y = centre(memories)
+        logic_x, logic_y = centre(own)
+        nearest = min(math.hypot(logic_x - x, logic_y - y) for x, y in (centre([cell]) for cell in memories))
+        print(f"{unit.label:<23} {len(memories):>8} {f'({memory_x:.1f}, {memory_y:.1f})':>16} "
+              f"{f'({logic_x:.1f}, {logic_y:.1f})':>16} {math.hypot(logic_x - memory_x, logic_y - memory_y):>7.1f} um"
+              f" {nearest:>5.1f} um")
+    print()
+    print("Distance runs from the logic's centre to that of the memories, Nearest to")
+    print("the closest memory's centre.")
     print()
 
     print("Cells without a unit prefix, by name stem")
