@@ -61,13 +61,6 @@ SIZE_PDN_RAIL_STRAPS_l3 = 1
 SIZE_PDN_RAIL_STRAPS_l4 = 1
 PDN_RAIL_STRAPS ?= $(SIZE_PDN_RAIL_STRAPS_$(SIZE))
 
-# East end of the band's density cap, in um east of the notch corner
-# (flow/place_pre.tcl). The derivative's cap reaches 5.4 um further, over
-# the column that held its last overflow (run l4d).
-SIZE_BAND_EAST_l3 = 50.616
-SIZE_BAND_EAST_l4 = 56.016
-BAND_EAST_UM  ?= $(SIZE_BAND_EAST_$(SIZE))
-
 # Global placement may hold the register file in a box, x0 y0 x1 y1 in um
 # (flow/place_pre.tcl). None is set.
 RF_CLUSTER_BOX ?=
@@ -95,7 +88,7 @@ DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD_PATH)/orfs \
-                 BPE_BUILD=$(BUILD_PATH) NUM_CORES=$(NUM_CORES) TABLE_LANES=$(LANES) PROGRAM_EAST=$(PROGRAM_EAST) T3_EAST=$(T3_EAST) PDN_M5_PITCH=$(PDN_M5_PITCH) PDN_RAIL_STRAPS=$(PDN_RAIL_STRAPS) BAND_EAST_UM=$(BAND_EAST_UM) RF_CLUSTER_BOX="$(RF_CLUSTER_BOX)" \
+                 BPE_BUILD=$(BUILD_PATH) NUM_CORES=$(NUM_CORES) TABLE_LANES=$(LANES) PROGRAM_EAST=$(PROGRAM_EAST) T3_EAST=$(T3_EAST) PDN_M5_PITCH=$(PDN_M5_PITCH) PDN_RAIL_STRAPS=$(PDN_RAIL_STRAPS) RF_CLUSTER_BOX="$(RF_CLUSTER_BOX)" \
                  DONT_USE_CELLS="$(DONT_USE)" $(FLOW_TOOL_VARS)
 
 FLOW_SETTINGS  = flow/config.mk tools/tools.mk tools/layout.mk tools/layout_hook.tcl =NUM_CORES=$(NUM_CORES) =LANES=$(LANES) =CLK_PERIOD_PS=$(CLK_PERIOD_PS) \
@@ -191,7 +184,7 @@ do-scan-swap:
 
 global-place: scan-swap
 	@$(STAGE) $(STAMPS)/global_place.stamp $(DB)/global_place.odb \
-	    $(STAMPS)/scan_swap.stamp $(FLOW_SETTINGS) =BAND_EAST_UM=$(BAND_EAST_UM) flow/pins.tcl flow/place_pre.tcl flow/place_post.tcl -- \
+	    $(STAMPS)/scan_swap.stamp $(FLOW_SETTINGS) flow/pins.tcl flow/place_pre.tcl flow/place_post.tcl -- \
 	    $(MAKE) --no-print-directory do-global-place
 
 .PHONY: do-global-place

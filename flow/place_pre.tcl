@@ -27,8 +27,8 @@ if {[info exists ::env(LAYOUT_HOOK)]} {
 # (run bd01), so none is set by default.
 #
 # The band's box is taken from the notch corner: from 29.384 um west of it
-# to BAND_EAST_UM east, and from 37 um below it up to the notch's core edge
-# (x 100 to 180 and y 44 to 78.84 um at three lanes, x 105.4 to 190.8 and
+# to 50.616 um east, and from 37 um below it up to the notch's core edge
+# (x 100 to 180 and y 44 to 78.84 um at three lanes, x 105.4 to 185.4 and
 # y 47.24 to 82.08 um at four).
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
@@ -47,7 +47,7 @@ proc nm {value} {
 set rf_box [expr {[info exists ::env(RF_CLUSTER_BOX)] ? [string trim $::env(RF_CLUSTER_BOX)] : ""}]
 if {$rf_box eq ""} {
     set band [list [nm [expr {$notch_x - 29.384}]] [nm [expr {$notch_y - 37.0}]] \
-                   [nm [expr {$notch_x + $::env(BAND_EAST_UM)}]] [nm [expr {$notch_y - $margin}]]]
+                   [nm [expr {$notch_x + 50.616}]] [nm [expr {$notch_y - $margin}]]]
     puts "Band density cap 45 % over {$band}"
     create_blockage -region $band -max_density 45
 } else {
