@@ -50,9 +50,11 @@ SIZE_T3_EAST_l3 = 0
 SIZE_T3_EAST_l4 = 1
 T3_EAST       ?= $(SIZE_T3_EAST_$(SIZE))
 
-# Pitch of the M5 straps in um, 5.4 where it is empty (flow/pdn.tcl). Both
-# sizes take the derivative's grid from release 4.0 on.
-SIZE_PDN_M5_PITCH_l3 = 10.8
+# Pitch of the M5 straps in um, 5.4 where it is empty (flow/pdn.tcl). The
+# three-lane die keeps them at 5.4 um under its 12 bumps, because with
+# 10.8 um its placed drop estimate was 2.17% on VSS, over the 1.8% that
+# leaves room for the estimate's low reading (specification 13.4).
+SIZE_PDN_M5_PITCH_l3 = 5.4
 SIZE_PDN_M5_PITCH_l4 = 10.8
 PDN_M5_PITCH  ?= $(SIZE_PDN_M5_PITCH_$(SIZE))
 
@@ -126,6 +128,23 @@ bench:
 # sign-off configuration, which passes the design description's defines.
 bench-lanes4:
 	signoff run $(GRADE_CONFIG_l4) --only design,bench --out $(SIZE_BUILD_l4)/bench
+
+# Host port cases around resets and idle, on the whole top. Every host and
+# stream output is compared cycle by cycle with the same stimulus on the RTL
+# of a reference commit (release 3.0, before the host port had a clock
+# gate). The self-test gives the bench a gate enable without its response
+# term and expects it to fail.
+HOST_BENCH_REFERENCE ?= b63e4ce
+HOST_BENCH_WORK       = $(BUILD)/host_bench
+
+.PHONY: host-bench host-bench-selftest
+host-bench:
+	CHECK_SIM_RUN='$(CHECK_SIM_RUN)' python3 tests/host/host_bench.py --design $(DESIGN_JSON) \
+	    --reference $(HOST_BENCH_REFERENCE) --work $(HOST_BENCH_WORK)
+
+host-bench-selftest:
+	CHECK_SIM_RUN='$(CHECK_SIM_RUN)' tests/host/host_bench_bad.sh $(DESIGN_JSON) $(HOST_BENCH_REFERENCE) \
+	    $(HOST_BENCH_WORK)_bad
 
 model:
 	python3 -m pytest -q model/tests

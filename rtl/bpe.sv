@@ -211,6 +211,7 @@ module bpe #(
     bpe_axil u_axil (
         .aclk               (s_axil_aclk),
         .arst               (host_reset),
+        .scan_en            (scan_en),
         .s_axil_awaddr      (s_axil_awaddr),
         .s_axil_awprot      (s_axil_awprot),
         .s_axil_awvalid     (s_axil_awvalid),

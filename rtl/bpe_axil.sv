@@ -5,6 +5,7 @@
 module bpe_axil (
     input  logic        aclk,
     input  logic        arst,
+    input  logic        scan_en,
 
     input  logic [15:0] s_axil_awaddr,
     input  logic [2:0]  s_axil_awprot,
@@ -60,6 +61,8 @@ module bpe_axil (
     logic        launch_write;
     logic        response_edge;
     logic        response_ok;
+    logic        gate_enable;
+    logic        gclk;
 
     logic        read_held_next;
     logic        write_address_held_next;
@@ -104,6 +107,24 @@ module bpe_axil (
     assign blocked = arst || core_reset;
 
     // ------------------------------------------------------------------------
+    // Clock gate
+    // ------------------------------------------------------------------------
+
+    // Only the address, data and response registers are gated. The readies,
+    // the held flags, the valids and irq change with no transfer in progress
+    // (at the end of either reset, or when a program ends), so they stay on
+    // the root clock.
+    assign gate_enable = read_taken || write_address_taken || write_data_taken
+                      || launch_read || launch_write || response_edge || arst;
+
+    bpe_clock_gate u_gate (
+        .clk         (aclk),
+        .enable      (gate_enable),
+        .test_enable (scan_en),
+        .gated_clk   (gclk)
+    );
+
+    // ------------------------------------------------------------------------
     // Held beats
     // ------------------------------------------------------------------------
 
@@ -119,7 +140,7 @@ module bpe_axil (
         end
     end
 
-    always_ff @(posedge aclk) begin
+    always_ff @(posedge gclk) begin
         if (arst) begin
             read_address    <= '0;
             write_address   <= '0;
@@ -153,7 +174,7 @@ module bpe_axil (
         end
     end
 
-    always_ff @(posedge aclk) begin
+    always_ff @(posedge gclk) begin
         if (arst) begin
             request_write      <= 1'b0;
             request_address    <= '0;
@@ -181,13 +202,19 @@ module bpe_axil (
     always_ff @(posedge aclk) begin
         if (arst) begin
             s_axil_rvalid <= 1'b0;
-            s_axil_rresp  <= RESP_OKAY;
-            s_axil_rdata  <= '0;
             s_axil_bvalid <= 1'b0;
-            s_axil_bresp  <= RESP_OKAY;
         end else begin
             s_axil_rvalid <= rvalid_next;
             s_axil_bvalid <= bvalid_next;
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        if (arst) begin
+            s_axil_rresp <= RESP_OKAY;
+            s_axil_rdata <= '0;
+            s_axil_bresp <= RESP_OKAY;
+        end else begin
             if (response_edge && !request_write) begin
                 s_axil_rresp <= response_ok ? RESP_OKAY : RESP_SLVERR;
                 s_axil_rdata <= response_ok ? response_read_data : 32'd0;
@@ -222,6 +249,88 @@ module bpe_axil (
 
     always_ff @(posedge aclk) begin
         irq <= core_done_irq && !core_reset;
+    end
+
+    // ------------------------------------------------------------------------
+    // Gate check
+    // ------------------------------------------------------------------------
+
+    // The gated registers' next values repeat the load conditions above, so
+    // that an enable missing one of them is caught in the first cycle in
+    // which a closed gate drops a load. The check starts once a reset has
+    // been seen, because the state before the first reset is arbitrary.
+    logic [150:0] gated_now;
+    logic [150:0] gated_next;
+    logic [15:0]  read_address_load;
+    logic [15:0]  write_address_load;
+    logic [31:0]  write_data_load;
+    logic         write_strobe_ok_load;
+    logic         request_write_load;
+    logic [15:0]  request_address_load;
+    logic [31:0]  request_write_data_load;
+    logic         request_strobe_ok_load;
+    logic [1:0]   rresp_load;
+    logic [31:0]  rdata_load;
+    logic [1:0]   bresp_load;
+    logic         checks_armed = 1'b0;
+
+    assign gated_now = {read_address, write_address, write_data, write_strobe_ok,
+                        request_write, request_address, request_write_data, request_strobe_ok,
+                        s_axil_rresp, s_axil_rdata, s_axil_bresp};
+
+    always_comb begin
+        read_address_load       = read_taken ? s_axil_araddr : read_address;
+        write_address_load      = write_address_taken ? s_axil_awaddr : write_address;
+        write_data_load         = write_data_taken ? s_axil_wdata : write_data;
+        write_strobe_ok_load    = write_data_taken ? (s_axil_wstrb == 4'hF) : write_strobe_ok;
+
+        request_write_load      = request_write;
+        request_address_load    = request_address;
+        request_write_data_load = request_write_data;
+        request_strobe_ok_load  = request_strobe_ok;
+        if (launch_read) begin
+            request_write_load      = 1'b0;
+            request_address_load    = read_address;
+            request_write_data_load = '0;
+            request_strobe_ok_load  = 1'b1;
+        end else if (launch_write) begin
+            request_write_load      = 1'b1;
+            request_address_load    = write_address;
+            request_write_data_load = write_data;
+            request_strobe_ok_load  = write_strobe_ok;
+        end
+
+        rresp_load = s_axil_rresp;
+        rdata_load = s_axil_rdata;
+        bresp_load = s_axil_bresp;
+        if (response_edge && !request_write) begin
+            rresp_load = response_ok ? RESP_OKAY : RESP_SLVERR;
+            rdata_load = response_ok ? response_read_data : 32'd0;
+        end
+        if (response_edge && request_write) begin
+            bresp_load = response_ok ? RESP_OKAY : RESP_SLVERR;
+        end
+
+        if (arst) begin
+            gated_next = {16'd0, 16'd0, 32'd0, 1'b0, 1'b0, 16'd0, 32'd0, 1'b0, RESP_OKAY, 32'd0, RESP_OKAY};
+        end else begin
+            gated_next = {read_address_load, write_address_load, write_data_load, write_strobe_ok_load,
+                          request_write_load, request_address_load, request_write_data_load,
+                          request_strobe_ok_load, rresp_load, rdata_load, bresp_load};
+        end
+    end
+
+    always_ff @(posedge aclk) begin
+        if (arst) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge aclk) begin
+        if (checks_armed && !gate_enable) begin
+            assert (gated_next == gated_now)
+                else $error("%m: a gated register loads while its clock gate is closed");
+        end
     end
 
 endmodule
