@@ -1702,3 +1702,31 @@ entry point could save part of the 0.316 mW of the trunk. It is not part of
 this release, because 33 of the 42 gates take a port term and stay beside
 their flip-flops, so the trunk would still cross the die to them and to
 the 81 ungated flip-flops.
+
+13.3 RTL freeze of release 4.0
+------------------------------
+
+The RTL is frozen again at the commit that adds this subsection. Since the
+freeze of section 11 it has changed only by the lane define of section 12
+and by fixes P1 and P2, each with the split's figures as its reason in its
+commit. Every port and host-visible register keeps its cycle timing: the
+locked testbench passes unchanged at both sizes and both grades, and the
+host port bench (``make host-bench``) finds every host and stream output
+equal, cycle by cycle, to those of the RTL of release 3.0 in the cases
+below.
+
+.. table:: Host port bench cases
+
+   ====  ================================================================
+   Case  Stimulus
+   ====  ================================================================
+   a     A read and a write presented in the first cycle after
+         ``s_axil_aresetn`` ends, and again one cycle later
+   b     ``rst_n`` alone asserted with the host idle, then a read
+   c     A program ending with ``irq`` while no transfer is in flight
+   d     Back-to-back reads of different registers
+   e     Writes with their address and data beats in different cycles
+   ====  ================================================================
+
+The design now has 54 clock gates at three lanes (42 unit gates, 11 memory
+gates and the host port's) and 57 at four.
