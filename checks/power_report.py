@@ -74,9 +74,11 @@ def activity_figures(folder, workload):
     gated = sum(gate["flops"] for gate in gates.values())
     if not gates or gated == 0 or activity["flops"] <= 0:
         raise NotMeasured(f"no gated flip-flops in the activity of {workload}")
-    closed = sum(gate["flops"] * gate["closed_cycles"] for gate in gates.values())
+    # Each gate counts the cycles of its own clock (the host gate those of
+    # s_axil_aclk), so its closed share is weighted, not its cycle count.
+    closed = sum(gate["flops"] * gate["closed_cycles"] / gate.get("cycles", cycles) for gate in gates.values())
     return {"macro_mw": macro_mw, "gated_share": 100.0 * gated / activity["flops"],
-            "closed_share": 100.0 * closed / (gated * cycles)}
+            "closed_share": 100.0 * closed / gated}
 
 
 def power_figures(folder, workload):

@@ -237,8 +237,9 @@ def split_workload(design, trees, units, folder, workload):
     for gate, entry in activity["clock_gates"].items():
         if gate not in trees.part:
             raise SplitError(f"{workload}: gate {gate} of the activity is not in the clock trees")
-        if entry["closed_cycles"] == cycles and subtree[gate] > 0.0:
-            faults.append(f"{gate} closed for all {cycles} cycles but its subtree draws "
+        gate_cycles = entry.get("cycles", cycles)
+        if entry["closed_cycles"] == gate_cycles and subtree[gate] > 0.0:
+            faults.append(f"{gate} closed for all {gate_cycles} cycles but its subtree draws "
                           f"{subtree[gate] * 1e6:.3f} uW")
     return {"clock": clock, "subtree": subtree, "sequential": sequential, "combinational": combinational,
             "leakage_class": leakage_class, "leakage_unit": leakage_unit, "faults": faults,
@@ -307,7 +308,8 @@ def main():
     status = 0
     for key, label in WORKLOADS:
         result = results[key]
-        closed = sum(1 for entry in result["gates"].values() if entry["closed_cycles"] == result["cycles"])
+        closed = sum(1 for entry in result["gates"].values()
+                     if entry["closed_cycles"] == entry.get("cycles", result["cycles"]))
         verdict = "FAIL" if result["faults"] else "PASS"
         status |= bool(result["faults"])
         print(f"RESULT power split {label} | {closed} gates closed for the whole window, "

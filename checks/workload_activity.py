@@ -107,31 +107,46 @@ def whole_cycles(picoseconds, period_ps, what):
 
 
 def clock_gates(design, nets, window):
-    """Flip-flops behind each clock gate and the window's cycles with the
-    gate closed. A gate's output is high for the clock's high phase exactly
-    in the cycles whose rising edge found its enable high, so the closed
-    cycles are the window's cycles less its output's high time over the
-    high phase."""
+    """Flip-flops behind each clock gate and the cycles of its own clock in
+    the window with the gate closed. A gate's output is high for its
+    clock's high phase exactly in the cycles whose rising edge found its
+    enable high, so the closed cycles are the clock's cycles in the window
+    less its output's high time over the high phase. The host gate counts
+    cycles of s_axil_aclk."""
     high_ps = window["period_ps"] // 2
     clock = toggles(nets.get("clk", ""))
     if clock.get("T1") != window["cycles"] * high_ps or clock.get("TX"):
         raise WindowError(f"clk is high for {clock.get('T1')} ps in the window, "
                           f"not {window['cycles']} high phases of {high_ps} ps")
+    clocks = {"clk": (high_ps, window["cycles"])}
+
+    host = toggles(nets.get("s_axil_aclk", ""))
+    if host.get("TC") and not host.get("TX") and host["TC"] % 2 == 0:
+        host_cycles = host["TC"] // 2
+        if host.get("T1", 0) % host_cycles == 0:
+            clocks["s_axil_aclk"] = (host["T1"] // host_cycles, host_cycles)
+    host_sinks, _ = design.forward("s_axil_aclk")
+    host_gates = {sink for sink, pin, _ in host_sinks if pin == "CLK" and CLOCK_GATE.match(design.masters[sink])}
 
     gates = {}
     for name, master in sorted(design.masters.items()):
         if not CLOCK_GATE.match(master):
             continue
+        root = "s_axil_aclk" if name in host_gates else "clk"
+        if root not in clocks:
+            raise WindowError(f"{root} has no whole cycles in the window, so gate {name} is not measured")
+        gate_high_ps, cycles = clocks[root]
         output = design.pins[name].get("GCLK")
         if output is None or output not in nets:
             raise WindowError(f"no activity for the output of clock gate {name}")
         activity = toggles(nets[output])
         if activity.get("TX"):
             raise WindowError(f"clock gate {name} has an unknown output for {activity['TX']} ps")
-        open_cycles = whole_cycles(activity.get("T1", -1), high_ps, f"high time of clock gate {name}")
+        open_cycles = whole_cycles(activity.get("T1", -1), gate_high_ps, f"high time of clock gate {name}")
         sinks, _ = design.forward(output)
         flops = sum(1 for sink, pin, _ in sinks if pin == "CLK" and FLIP_FLOP.match(design.masters[sink]))
-        gates[name] = {"flops": flops, "open_cycles": open_cycles, "closed_cycles": window["cycles"] - open_cycles}
+        gates[name] = {"clock": root, "flops": flops, "cycles": cycles, "open_cycles": open_cycles,
+                       "closed_cycles": cycles - open_cycles}
     return gates
 
 
@@ -236,7 +251,7 @@ def main():
     gated = sum(gate["flops"] for gate in gates.values())
     print(f"{len(gates)} clock gates drive {gated} of {flops} flip-flops")
     for name, gate in gates.items():
-        print(f"  {name:40s} {gate['flops']:6d} flip-flops, closed in {gate['closed_cycles']:6d} of {cycles} cycles")
+        print(f"  {name:40s} {gate['flops']:6d} flip-flops, closed in {gate['closed_cycles']:6d} of {gate['cycles']} cycles of {gate['clock']}")
 
     enables = macro_enables(saif)
     macros = {name: master for name, master in design.masters.items() if master.startswith("fakeram")}
