@@ -50,16 +50,18 @@ SIZE_T3_EAST_l3 = 0
 SIZE_T3_EAST_l4 = 1
 T3_EAST       ?= $(SIZE_T3_EAST_$(SIZE))
 
-# Pitch of the M5 straps in um, 5.4 where it is empty (flow/pdn.tcl). The
-# three-lane die keeps them at 5.4 um under its 12 bumps, because with
-# 10.8 um its placed drop estimate was 2.17% on VSS, over the 1.8% that
-# leaves room for the estimate's low reading (specification 13.4).
-SIZE_PDN_M5_PITCH_l3 = 5.4
+# Pitch of the M5 straps in um, 5.4 where it is empty (flow/pdn.tcl)
+SIZE_PDN_M5_PITCH_l3 =
 SIZE_PDN_M5_PITCH_l4 = 10.8
 PDN_M5_PITCH  ?= $(SIZE_PDN_M5_PITCH_$(SIZE))
 
-# The rails reach M5 through M3 and M4 straps (flow/pdn.tcl).
-SIZE_PDN_RAIL_STRAPS_l3 = 1
+# The derivative's rails reach M5 through M3 and M4 straps (flow/pdn.tcl).
+# The three-lane die keeps its via stacks from the rails to every M5
+# strap: under its 12 bumps the placed drop estimate at 833.3 ps was 2.17%
+# on VSS with the derivative's grid and 2.20% with M5 straps at 5.4 um fed
+# through the rail straps, over the 1.8% that leaves room for the
+# estimate's low reading (specification 13.4).
+SIZE_PDN_RAIL_STRAPS_l3 = 0
 SIZE_PDN_RAIL_STRAPS_l4 = 1
 PDN_RAIL_STRAPS ?= $(SIZE_PDN_RAIL_STRAPS_$(SIZE))
 
