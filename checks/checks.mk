@@ -202,7 +202,8 @@ check-power: $(CHECKS_NETLIST) $(CHECKS_CELL_MODELS) $(MACRO_VIEWS) $(CHECKS_SPE
 	        CHECK_POWER_JSON=$(CHECKS_BUILD)/power/$$workload/power.json \
 	        $(CHECK_PNR_RUN) checks/power.tcl > $(CHECKS_BUILD)/power/$$workload/power.log 2>&1; \
 	    done; python3 checks/power_report.py --folder $(CHECKS_BUILD)/power --table $(CHECKS_BUILD)/power/table.rst \
-	    --period-ps $(CHECKS_PERIOD_PS) --limits $(GRADE_LIMITS_$(GRADE)) $(CHECKS_POWER_RULES)))
+	    --period-ps $(CHECKS_PERIOD_PS) --limits $(GRADE_LIMITS_$(GRADE)) $(CHECKS_POWER_RULES) \
+	    --goals checks/power_goals.toml --grade $(GRADE)))
 
 # Power of each workload by clock tree part, unit and threshold class, from
 # the power check's activity. A gate closed for a whole window must leave

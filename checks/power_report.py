@@ -197,6 +197,8 @@ def main():
                         help="the grade's clk period, which every workload's activity must have been run at")
     parser.add_argument("--limits", required=True,
                         help="the grade's limits file, whose [power.macro_mw] gives the assumed macro power")
+    parser.add_argument("--goals", help="the project's power goals (checks/power_goals.toml)")
+    parser.add_argument("--grade", help="the grade whose goals apply")
     arguments = parser.parse_args()
     with open(arguments.limits, "rb") as handle:
         macro_mw = tomllib.load(handle).get("power", {}).get("macro_mw")
@@ -245,6 +247,35 @@ def main():
         ok = ok and passed
         row(name, f"{share:.1f} % (cells {result['cells_mw']:.2f} mW)", f"at most {limit:.0f} % of full load",
             "PASS" if passed else "FAIL")
+
+    # ------------------------------------------------------------------------
+    # Goals of release 4.0
+    # ------------------------------------------------------------------------
+
+    if arguments.goals:
+        with open(arguments.goals, "rb") as handle:
+            goals = tomllib.load(handle)
+        grade = goals.get(arguments.grade or "")
+        for workload in WORKLOADS:
+            name = f"power goal {LABELS[workload]}"
+            result = results[workload]
+            if not grade or workload not in grade or workload not in goals.get("share", {}):
+                row(name, "not measured", f"a goal for grade '{arguments.grade}'", "FAIL")
+                ok = False
+                continue
+            share = goals["share"][workload]
+            goal = grade[workload] * share
+            limit = (f"at most {goal:.3f} mW, {100 * (1 - share):.0f}% below {grade[workload]:.4f} mW "
+                     f"({grade['baseline']})" if share < 1.0 else
+                     f"at most {goal:.4f} mW ({grade['baseline']})")
+            if not measured(result):
+                row(name, "not measured", limit, "FAIL")
+                ok = False
+                continue
+            passed = result["cells_mw"] <= goal
+            ok = ok and passed
+            row(name, f"{result['cells_mw']:.4f} mW, {100 * (result['cells_mw'] / grade[workload] - 1):+.1f}%",
+                limit, "PASS" if passed else "FAIL")
 
     # ------------------------------------------------------------------------
     # Memory enables

@@ -59,10 +59,19 @@ fi
 grep -q '^RESULT power full load | not measured |' "$work/grade.log"
 grep -q 'clk period of 889 ps, not the grade.s 833 ps' "$work/grade.log"
 
+# The busy idle run misses the goal of release 4.0, and a grade without
+# goals is not measured.
+python3 checks/power_report.py --limits signoff/bpe.limits.toml --folder "$work" \
+    --goals checks/power_goals.toml --grade base > "$work/goals.log" 2>&1 || true
+grep -q '^RESULT power goal idle | 20.0000 mW, .* | at most 1.260 mW, 25% below .* | FAIL$' "$work/goals.log"
+python3 checks/power_report.py --limits signoff/bpe.limits.toml --folder "$work" \
+    --goals checks/power_goals.toml --grade none > "$work/no_goals.log" 2>&1 || true
+grep -q "^RESULT power goal idle | not measured | a goal for grade 'none' | FAIL$" "$work/no_goals.log"
+
 # A missing run fails too.
 rm -r "$work/idle"
 if python3 checks/power_report.py --limits signoff/bpe.limits.toml --folder "$work" > "$work/missing.log" 2>&1; then
   echo "FAIL: the power check passed without an idle run"
   exit 1
 fi
-echo "PASS: the power check rejects a busy idle run, runs of another grade and a missing run"
+echo "PASS: the power check rejects a busy idle run, a missed goal, runs of another grade and a missing run"
