@@ -69,6 +69,12 @@ PDN_RAIL_STRAPS ?= $(SIZE_PDN_RAIL_STRAPS_$(SIZE))
 # (flow/place_pre.tcl). None is set.
 RF_CLUSTER_BOX ?=
 
+# Global placement holds the three-lane CRC funnel in the south-west corner
+# by the stream pins, where it stood in release 2.1 (flow/place_pre.tcl).
+SIZE_FUNNEL_BOX_l3 = 8 12 28 32
+SIZE_FUNNEL_BOX_l4 =
+FUNNEL_BOX    ?= $(SIZE_FUNNEL_BOX_$(SIZE))
+
 include tools/tools.mk
 include tools/layout.mk
 
@@ -92,7 +98,7 @@ DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD_PATH)/orfs \
-                 BPE_BUILD=$(BUILD_PATH) NUM_CORES=$(NUM_CORES) TABLE_LANES=$(LANES) PROGRAM_EAST=$(PROGRAM_EAST) T3_EAST=$(T3_EAST) PDN_M5_PITCH=$(PDN_M5_PITCH) PDN_RAIL_STRAPS=$(PDN_RAIL_STRAPS) RF_CLUSTER_BOX="$(RF_CLUSTER_BOX)" \
+                 BPE_BUILD=$(BUILD_PATH) NUM_CORES=$(NUM_CORES) TABLE_LANES=$(LANES) PROGRAM_EAST=$(PROGRAM_EAST) T3_EAST=$(T3_EAST) PDN_M5_PITCH=$(PDN_M5_PITCH) PDN_RAIL_STRAPS=$(PDN_RAIL_STRAPS) RF_CLUSTER_BOX="$(RF_CLUSTER_BOX)" FUNNEL_BOX="$(FUNNEL_BOX)" \
                  DONT_USE_CELLS="$(DONT_USE)" $(FLOW_TOOL_VARS)
 
 FLOW_SETTINGS  = flow/config.mk tools/tools.mk tools/layout.mk tools/layout_hook.tcl =NUM_CORES=$(NUM_CORES) =LANES=$(LANES) =CLK_PERIOD_PS=$(CLK_PERIOD_PS) \
@@ -205,7 +211,7 @@ do-scan-swap:
 
 global-place: scan-swap
 	@$(STAGE) $(STAMPS)/global_place.stamp $(DB)/global_place.odb \
-	    $(STAMPS)/scan_swap.stamp $(FLOW_SETTINGS) flow/pins.tcl flow/place_pre.tcl flow/place_post.tcl -- \
+	    $(STAMPS)/scan_swap.stamp $(FLOW_SETTINGS) $(if $(FUNNEL_BOX),"=FUNNEL_BOX=$(FUNNEL_BOX)") flow/pins.tcl flow/place_pre.tcl flow/place_post.tcl -- \
 	    $(MAKE) --no-print-directory do-global-place
 
 .PHONY: do-global-place

@@ -90,6 +90,31 @@ if {$rf_box eq ""} {
 }
 
 # ----------------------------------------------------------------------------
+# CRC funnel
+# ----------------------------------------------------------------------------
+
+# The funnel takes the stream's bytes from the west edge and feeds T1's CRC
+# reads. In release 2.1 the placer put it by the stream pins in the
+# south-west corner (98%, run rel21); after the RTL of release 4.0 it put it
+# in the north-west corner (100%, run p4c), the corner of the worst drop,
+# with LB moved south, and the placed setup slack fell from -27.6 to
+# -63.4 ps. With FUNNEL_BOX set, the funnel's cells are held to that box
+# during global placement, and the box is released afterwards.
+set funnel_box [expr {[info exists ::env(FUNNEL_BOX)] ? [string trim $::env(FUNNEL_BOX)] : ""}]
+if {$funnel_box ne ""} {
+    set funnel_region [odb::dbRegion_create $block funnel]
+    odb::dbBox_create $funnel_region {*}[lmap value $funnel_box { expr {int(round($value * $dbu))} }]
+    set funnel_group  [odb::dbGroup_create $funnel_region funnel]
+    set funnel_cells  0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed] || ![string match u_funnel.* [$inst getName]]} continue
+        $funnel_group addInst $inst
+        incr funnel_cells
+    }
+    puts "CRC funnel: $funnel_cells cells held to {$funnel_box}"
+}
+
+# ----------------------------------------------------------------------------
 # North-west corner
 # ----------------------------------------------------------------------------
 
