@@ -285,7 +285,7 @@ do-route:
 
 eco: route
 	@$(STAGE) $(STAMPS)/eco.stamp $(DB)/eco.odb \
-	    $(STAMPS)/route.stamp $(FLOW_SETTINGS) flow/eco.tcl flow/grt_pre.tcl flow/clock_slew.tcl -- \
+	    $(STAMPS)/route.stamp $(FLOW_SETTINGS) flow/eco.tcl flow/vt_recover.tcl flow/clock_report.tcl flow/grt_pre.tcl flow/clock_slew.tcl -- \
 	    $(MAKE) --no-print-directory do-eco
 
 .PHONY: do-eco

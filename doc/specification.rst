@@ -1674,8 +1674,9 @@ The fixes below follow from the split. Each saving is expected in idle at
          enable ORed with the unit reset (test enable ``scan_en``)
    P2    The host port's address, data and response registers stand    0.20            0.20
          behind one gate of ``s_axil_aclk``
-   P3    SLVT cells become LVT after the routed repair wherever setup   0.30            0.30
-         at SS keeps the flow's 10 ps margin at the build period
+   P3    SLVT cells become LVT, then LVT cells RVT, after the routed    0.30            0.30
+         repair wherever setup at SS keeps the flow's 10 ps margin at
+         the build period
    ====  ============================================================  ==============  ================
 
 P1 keeps each macro cycle-exact, because a macro takes no action on an edge
@@ -1694,8 +1695,10 @@ registers ORed with the host reset, and an assertion on the ungated clock
 fails if a gated register would change in a cycle with the gate closed.
 
 P3 needs no new placement or wires, because the kit's threshold classes
-share their outlines and pins. A trial on the routed layout of rel21 turned
-21,901 SLVT cells into LVT at 10.0 ps of setup slack (run ps0).
+share their outlines and pins. In rel21 an SLVT cell leaked about 15.7 nW,
+an LVT cell 1.4 nW and an RVT cell 0.16 nW at TT. A trial on the routed
+layout of rel21 turned 21,901 SLVT cells into LVT at 10.0 ps of setup
+slack (run ps0).
 
 Moving the gates whose enables come from registers towards the clock's
 entry point could save part of the 0.316 mW of the trunk. It is not part of

@@ -198,12 +198,14 @@ if {[llength $bare_loads] > 0} {
 # Threshold recovery
 # ----------------------------------------------------------------------------
 
-# SLVT cells leak about ten times as much as LVT ones (specification 13.2),
-# so every SLVT cell whose paths keep the flow's setup margin becomes LVT.
-# The outlines and pins match, so no wire changes. Hold only gains, and is
-# reported again with the setup slack.
+# SLVT cells leak about ten times as much as LVT ones, and LVT cells about
+# eight times as much as RVT ones (specification 13.2), so every SLVT cell
+# whose paths keep the flow's setup margin becomes LVT, and then every LVT
+# cell that still can becomes RVT. The outlines and pins match, so no wire
+# changes. Hold only gains, and is reported again with the setup slack.
 source $::env(FLOW_DIR)/vt_recover.tcl
-vt_recover $late_margin {150 80 50 30 20}
+vt_recover $late_margin {150 80 50 30 20 15} SL L
+vt_recover $late_margin {150 80 50 30 20} L R
 report_corners
 
 report_clock_trees

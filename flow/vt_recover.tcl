@@ -1,5 +1,5 @@
 # ============================================================================
-# vt_recover.tcl   SLVT cells back to LVT where setup allows
+# vt_recover.tcl   Cells to a slower threshold class where setup allows
 # ============================================================================
 
 # The kit's three threshold classes share their cell outlines and pins, so a
@@ -8,11 +8,11 @@
 # get their swapped cells back, until none is left below it. Hold only gains
 # from a slower cell, and is timed again by the stage afterwards.
 
-proc vt_slower_cell {master} {
-    if {![regexp {^(.*_ASAP7_75t_)SL$} $master -> stem]} {
+proc vt_slower_cell {master from to} {
+    if {![regexp "^(.*_ASAP7_75t_)${from}\$" $master -> stem]} {
         return ""
     }
-    return [get_lib_cells -quiet */${stem}L]
+    return [get_lib_cells -quiet */${stem}${to}]
 }
 
 proc vt_cell_slack {inst} {
@@ -26,25 +26,26 @@ proc vt_cell_slack {inst} {
     return $worst
 }
 
-proc vt_recover {margin thresholds} {
+proc vt_recover {margin thresholds from to} {
     # Ends already below the margin keep their cells, because a cell is
     # only swapped on paths with slack above the round's threshold.
-    puts [format "Threshold recovery from setup slack %.1f ps, margin %.1f ps" [worst_slack -max] $margin]
+    puts [format "Threshold recovery %s to %s from setup slack %.1f ps, margin %.1f ps" $from $to \
+              [worst_slack -max] $margin]
 
     set swapped [dict create]
     foreach threshold $thresholds {
         set round {}
-        foreach inst [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"] {
+        foreach inst [get_cells -filter "ref_name =~ *_ASAP7_75t_${from}"] {
             set master [get_property $inst ref_name]
             if {[regexp {^(FILLER|TAPCELL|DECAP|ICG)} $master]} continue
-            set slower [vt_slower_cell $master]
+            set slower [vt_slower_cell $master $from $to]
             if {$slower eq ""} continue
             if {[vt_cell_slack $inst] < $threshold} continue
             lappend round [list $inst $master]
         }
         foreach entry $round {
             lassign $entry inst master
-            replace_cell $inst [vt_slower_cell $master]
+            replace_cell $inst [vt_slower_cell $master $from $to]
             dict set swapped [get_full_name $inst] $master
         }
 
@@ -69,8 +70,8 @@ proc vt_recover {margin thresholds} {
             }
             if {!$changed} break
         }
-        puts [format "Threshold recovery above %5.1f ps: %6d swapped, %6d restored, %6d kept, setup slack %.1f ps" \
-                  $threshold [llength $round] $restored [dict size $swapped] [worst_slack -max]]
+        puts [format "Threshold recovery %s to %s above %5.1f ps: %6d swapped, %6d restored, %6d kept, setup slack %.1f ps" \
+                  $from $to $threshold [llength $round] $restored [dict size $swapped] [worst_slack -max]]
     }
-    puts "Threshold recovery: [dict size $swapped] SLVT cells now LVT"
+    puts "Threshold recovery: [dict size $swapped] cells from $from to $to"
 }
