@@ -135,6 +135,20 @@ proc reroute_changes {name} {
     report_clock_slew
 }
 
+# A split of a routed clock net may take the input of a late clock's delay
+# buffer, which repair must otherwise leave alone (run p4d stopped on one),
+# so those buffers are released for the clock slew repair alone.
+proc repair_routed_clock_slew {aim label} {
+    set kept [get_cells -quiet {late_clock* la_clock_delay*}]
+    if {[llength $kept] > 0} {
+        unset_dont_touch $kept
+    }
+    repair_clock_slew $aim $label
+    if {[llength $kept] > 0} {
+        set_dont_touch $kept
+    }
+}
+
 if {$setup_slack < 0 || $hold_slack < $hold_margin || [llength $port_ends] > 0 || $clock_over > 0
     || [llength $late_pins] > 0} {
     source $::env(FLOW_DIR)/grt_pre.tcl
@@ -145,7 +159,7 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin || [llength $port_ends] > 0 |
     if {[llength $late_pins] > 0} {
         set_dont_touch [get_cells late_clock*]
     }
-    repair_clock_slew $clock_slew_limit " (routed)"
+    repair_routed_clock_slew $clock_slew_limit " (routed)"
     foreach path_end $port_ends {
         insert_buffer -load_pins [get_property $path_end endpoint] -buffer_cell BUFx2_ASAP7_75t_R \
             -buffer_name port_hold -net_name port_hold
@@ -165,7 +179,7 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin || [llength $port_ends] > 0 |
 # repaired again on the new extraction.
 for {set round 2} {$round <= 3 && [clock_nets_over $clock_slew_limit] > 0} {incr round} {
     global_route -start_incremental
-    repair_clock_slew $clock_slew_limit " (routed, round $round)"
+    repair_routed_clock_slew $clock_slew_limit " (routed, round $round)"
     reroute_changes 5_4_eco_clock$round
 }
 
