@@ -69,9 +69,11 @@ PDN_RAIL_STRAPS ?= $(SIZE_PDN_RAIL_STRAPS_$(SIZE))
 # (flow/place_pre.tcl). None is set.
 RF_CLUSTER_BOX ?=
 
-# Global placement holds the three-lane CRC funnel in the south-west corner
-# by the stream pins, where it stood in release 2.1 (flow/place_pre.tcl).
-SIZE_FUNNEL_BOX_l3 = 8 12 28 32
+# Global placement may hold the CRC funnel in a box, x0 y0 x1 y1 in um
+# (flow/place_pre.tcl). None is set: with the three-lane funnel held by the
+# stream pins (8 12 28 32) the placer moved LA to the long leg, and the
+# T1 to LA class missed setup by 78.7 ps after routing (run p4d).
+SIZE_FUNNEL_BOX_l3 =
 SIZE_FUNNEL_BOX_l4 =
 FUNNEL_BOX    ?= $(SIZE_FUNNEL_BOX_$(SIZE))
 
