@@ -5,8 +5,10 @@
 # The kit's three threshold classes share their cell outlines and pins, so a
 # swap needs no new placement or wires. Cells are swapped in rounds from the
 # largest slack down; after each round the paths that fell below the margin
-# get their swapped cells back, until none is left below it. Hold only gains
-# from a slower cell, and is timed again by the stage afterwards.
+# get their swapped cells back, until none is left below it, and so do the
+# pins that a slower cell took over their transition or capacitance limit.
+# Hold only gains from a slower cell, and is timed again by the stage
+# afterwards.
 
 proc vt_slower_cell {master from to} {
     if {![regexp "^(.*_ASAP7_75t_)${from}\$" $master -> stem]} {
@@ -24,6 +26,21 @@ proc vt_cell_slack {inst} {
         }
     }
     return $worst
+}
+
+# Pins over their transition or capacitance limit, from the check report
+proc vt_limit_pins {} {
+    with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+    set pins {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            set pin [get_pins -quiet $name]
+            if {$pin ne ""} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
 }
 
 proc vt_recover {margin thresholds from to} {
@@ -60,6 +77,30 @@ proc vt_recover {margin thresholds from to} {
                 foreach point [get_property $path_end points] {
                     set pin [get_property $point pin]
                     if {[catch {get_cells -of_objects $pin} inst] || $inst eq ""} continue
+                    set name [get_full_name $inst]
+                    if {![dict exists $swapped $name]} continue
+                    replace_cell $inst [get_lib_cells */[dict get $swapped $name]]
+                    dict unset swapped $name
+                    incr restored
+                    incr changed
+                }
+            }
+            if {!$changed} break
+        }
+
+        # So do the cells that drive or load a pin over its transition or
+        # capacitance limit, since a slower cell drives more weakly.
+        for {set pass 0} {$pass < 20} {incr pass} {
+            set changed 0
+            foreach pin [vt_limit_pins] {
+                set cells [get_cells -quiet -of_objects $pin]
+                set net [get_nets -quiet -of_objects $pin]
+                if {$net ne ""} {
+                    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                        lappend cells [get_cells -of_objects $driver]
+                    }
+                }
+                foreach inst $cells {
                     set name [get_full_name $inst]
                     if {![dict exists $swapped $name]} continue
                     replace_cell $inst [get_lib_cells */[dict get $swapped $name]]
