@@ -209,6 +209,27 @@ if {[llength $bare_loads] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Last setup misses
+# ----------------------------------------------------------------------------
+
+# A register that still misses setup after the routed repair takes its SLVT
+# twin, whose setup time is shorter and whose outline and pins match (run
+# p4f: two LVT registers of LA's o_reg, 0.6 ps short at sign-off).
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max 0] {
+    set end_pin [get_property $path_end endpoint]
+    if {[catch {get_cells -of_objects $end_pin} register] || $register eq ""} continue
+    set master [get_property $register ref_name]
+    if {![regexp {^(SDF|DFF)(.*_ASAP7_75t_)(L|R)$} $master -> kind stem]} continue
+    set twin [get_lib_cells -quiet */${kind}${stem}SL]
+    if {$twin eq ""} continue
+    replace_cell $register [lindex $twin 0]
+    puts [format "Setup miss: %s from %s to SLVT (setup slack %.1f ps)" [get_full_name $register] $master \
+              [get_property $path_end slack]]
+}
+report_corners
+
+# ----------------------------------------------------------------------------
 # Threshold recovery
 # ----------------------------------------------------------------------------
 
