@@ -352,3 +352,38 @@ The locked bench script set LANES in a copy of the top, and that mode no
 longer works now that the default comes from a define. The script is kept
 as locked, and the derivative's bench runs under its own sign-off
 configuration (``make bench-lanes4``).
+
+10. Review of release 4.0
+=========================
+
+The plan of the power recovery (specification section 13) was reviewed
+against the requirements and the released repository of release 3.0. The
+review recounted the flip-flops and gates against the RTL, the idle split,
+the goals' figures and the tree's insertion delay, and found the faults
+below. Their identifiers are those of the plan's review and are unrelated
+to the findings E1 to E4 of section 6.
+
+.. table:: Findings on release 4.0
+
+   ====  ========  ===============================================  =================================================  ============================================
+   Id    Severity  Failing case                                     Fix                                                Covered by
+   ====  ========  ===============================================  =================================================  ============================================
+   E1    high      A gate over all of the host port's flip-flops    only the address, data and response registers      ``make host-bench``, cases a to e against
+                   stops the readies, the transfer flags,           (151 in the RTL, 145 after synthesis) stand        the RTL of release 3.0 cycle by cycle
+                   ``bvalid``, ``rvalid`` and ``irq``: the readies  behind the host gate, whose enable is every load   (6 of 6); ``make host-bench-selftest``; the
+                   never rise after a host reset, a read is taken   term ORed with the host reset; the other 11 stay   gate check assertion in the RTL; the locked
+                   in a core reset, ``irq`` never rises with the    on the ungated clock                               bench at both sizes and grades; both
+                   host idle, and stale read data is returned                                                          netlists proven equal to the RTL of 1d32644
+   E2    high      Gates whose enables take a port term, and        no gate was moved in this release; the trunk to    sign-off's clock and timing groups at every
+                   registers on port paths, cannot move to the      the gates stays (0.58 mW at four lanes, run q4b)   grade; the memory and host gates' enable
+                   clock root: the first beat would be lost and                                                        slack on the placed three-lane layout, 154
+                   the port registers would need hold repair                                                           ps or more (run p4c)
+   E3    medium    The drop estimate before routing was corrected   each placed grid is held to 1.8% on VSS before     specification 13.4 and ``runs/r40.rst``:
+                   by the final layout's 10%, while placed          routing; the derivative's grid missed on the       2.17% and 2.20% with the rail straps, 1.84%
+                   estimates read 17% to 25% low                    three-lane die, which keeps the grid of release    and 1.64% with the grid of release 2.1;
+                                                                    2.1                                                sign-off's drop at both grades
+   E4    medium    The memories keep the ungated clock running      each memory's clock takes a gate whose enable is   power split by tree part (``make
+                   across the die, with no row for it in the        the macro's own enable ORed with the unit reset;   check-power_split``, runs ps0, p4d and q4b);
+                   split                                            the split reports the memory branches as a row     the CRC loop's slack in the paths check at
+                                                                                                                       both grades
+   ====  ========  ===============================================  =================================================  ============================================
