@@ -117,11 +117,11 @@ worst points.
 
 .. include:: power_table.rst
 
-The table above is that of the 1.2 GHz grade. Sign-off's power over the
-same full-load window at that grade is 47.56 mW: 21.02 mW of cells (clock
-4.23, sequential 6.48, combinational 9.84, leakage 0.47) and 27.00 mW of
-memories (run rel21), and 44.54 mW at the base grade (19.77 mW of cells and
-25.25 mW of memories). The cells agree with
+The table above is that of the 1.2 GHz grade on the layout of release 4.0
+(run p4g). Sign-off's power over the same full-load window at that grade is
+46.46 mW: 19.72 mW of cells (clock 4.30, sequential 6.40, combinational
+9.02, leakage 0.19) and 26.73 mW of memories, against 47.56 mW in release
+3.0 (run rel21). The cells agree with
 the table's within 3%. The memories differ because sign-off charges every
 macro its assumed active power in every cycle, while the table charges each
 by its enable count, so the table's total is the better estimate of the
@@ -241,3 +241,38 @@ layout and views are in ``runs/l4s_views.sha256``.
 
 The derivative's global route ends with 123 tracks of overflow, and its
 detailed route with no violation (specification 12.4).
+
+7. Release 4.0
+==============
+
+Release 4.0 changes nothing that an integrator sees at the ports. Every
+port and host-visible register keeps its cycle timing: the locked testbench
+passes unchanged at both sizes and grades, and ``make host-bench`` compares
+every host and stream output cycle by cycle with the RTL of release 3.0
+through a host reset with an access in its first cycle, ``rst_n`` alone with
+the host idle, ``irq`` with the host idle, back-to-back reads and split
+write beats. The pins, the bump map and the outlines are unchanged.
+
+Inside the block every memory's clock passes a clock gate on the macro's
+own enable, and the host port's address, data and response registers pass
+a gate of ``s_axil_aclk`` (54 clock gates at three lanes, 57 at four). Both
+take ``scan_en`` as their test enable, so scan shift is as before. Most
+cells that had slack to spare are LVT or RVT, and SLVT cells are 11.4% of
+the three-lane cells (33.6% in release 3.0).
+
+The table below gives the standard-cell power of the workloads of section
+4 at TT from the project's power check, beside release 3.0's.
+
+.. table:: Standard-cell power, release 4.0 against release 3.0 (mW)
+
+   ============  ===============================  ===============================  ===============================
+   Workload      Three lanes, 833.3 ps            Three lanes, 888.9 ps            Four lanes, 888.9 ps
+   ============  ===============================  ===============================  ===============================
+   Full load     19.926 (20.768)                  18.683 (19.489)                  19.034 (-0.8%)
+   CRC-only      6.070 (7.135)                    5.702 (6.718)                    5.541 (-10.1%)
+   Idle          1.028 (1.758)                    0.978 (1.680)                    0.944 (-42.3%)
+   ============  ===============================  ===============================  ===============================
+
+The three-lane static drop at full load is 2.14% (1.99% in release 3.0) on VSS at the base
+grade and 2.28% at the 1.2 GHz grade (2.13% in release 3.0), on the same
+grid, because the placement moved. The derivative's is 1.97% (2.04%)  .

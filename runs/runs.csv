@@ -72,3 +72,14 @@ l3r1,2026-12-26,4a47911,final,,,,514,0,29641,"three-lane layout rebuilt after th
 l3r2,2026-12-26,51c7ff0,final,,,,514,0,29641,"three-lane layout rebuilt after the grid, macro and routed-repair changes: final DEF, GDS and netlist identical to rel21"
 rel30r,2026-12-27,36c811d,signoff,16.0,0,10.5,514,0,29641,"Release 3.0 from a clean checkout: make signoff with --release exit 0 in 141 min; bpe bpe_g12 and bpe_l4 SIGNOFF PASS 29 with their recorded figures; checks 33 of 33 at each grade; both layouts and all views identical to rel21 and l4s; figures are the three-lane layout's (derivative: +23.6 ps, hold +11.2 ps, 123 tracks, core 32189 um2)"
 ps0,2026-12-27,b63e4ce,power,,,,,,,"power split of rel21 at 833.3 and 888.9 ps and of l4s at 888.9 ps; idle 1.758 mW at 833.3 ps: memory branches 0.326 mW, shared trunk 0.200, trunk 0.316, host tree 0.148, SLVT leakage 0.487; every closed gate leaves its subtree still"
+p4a,2026-12-27,e5f5203,place,-64.4,,,,,29641,"three lanes on the derivative's grid (M5 10.8 um and rail straps) with the memory gates only: placed drop estimate 2.17% VSS and 2.54% VDD at 833.3 ps over the 1.8% threshold; grid dropped"
+p4b,2026-12-27,5d29761,place,-50.0,,,,,29641,"three lanes with M5 straps at 5.4 um and rail straps on the frozen RTL: placed drop estimate 2.20% VSS and 2.26% VDD; grid dropped"
+p4c,2026-12-27,a09df29,cts,-46.4,,,,,29641,"three lanes on the grid of release 2.1: placed estimate 1.84% VSS and 1.69% VDD; placed -63.4 ps against -27.6 in rel21 with the CRC funnel in the north-west corner and LB in the south-west; stopped in the tree's repair"
+p4d,2026-12-27,74db785,final,-70.7,-4850,8.9,267,,29641,"p4c with the CRC funnel held by the stream pins: placed -45.1 ps and estimate 1.64% VSS; LA moved to the long leg; tree repair -2.6 ps but global route -83.5 ps and routed -78.7 ps on the T1 to LA class; first routed repair stopped on a split at a late clock's buffer (fixed 74db785); dropped"
+q4a,2026-12-27,b26afa4,global_route,2.6,0,,418,,32189,"four lanes with the memory gates only and the band cap 5.4 um further east: overflow moved into the cap at x 150 to 180 um; reverted"
+q4b,2026-12-27,5d29761,signoff,8.7,0,8.6,336,0,32189,"four lanes on the frozen RTL: SIGNOFF PASS 28 with --record; 19679 SLVT cells to LVT; idle 0.960 mW (-41.3%) and full load 19.124 mW meet their goals, CRC-only 5.568 mW misses 5.546 mW"
+q4c,2026-12-27,74db785,signoff,,,,336,0,32189,"q4b with LVT cells taken on to RVT (19522 SLVT to LVT and 15301 LVT to RVT; setup 4.8 ps on the flow's extraction): sign-off failed electrical on two pins at 241 and 240 ps against 220 ps made by the RVT cells; stopped before the record (fixed in the recovery)"
+p4e,2026-12-27,96e01de,final,-2.9,-5.3,12.2,615,0,29641,"the placement of p4c routed with the routed repair fixed: tree repair -46.4 ps, global route -43.8 ps, routed repair -2.9 ps at 833.3 ps on the flow's extraction; 21513 SLVT to LVT and 15680 LVT to RVT; tree offset 26.7 ps at SS"
+p4f,2026-12-27,df78f9c,signoff,-0.6,-1.0,,615,0,29641,"p4e's layout through the recovery with its transition guard (identical to p4e): bpe_g12 sign-off failed setup by 0.64 ps on two endpoints from T1's rf_want to LA's o_reg[18] and o_reg[21] with LVT capture registers; stopped"
+p4g,2026-12-27,735e8be,signoff,2.5,0,11.6,615,0,29641,"three-lane layout of release 4.0: p4f with the two late registers given SLVT twins; bpe_g12 and bpe SIGNOFF PASS 28 with --record (+2.5 and +58.1 ps, hold +11.6 ps, drop 2.28% and 2.14%); power goals met at both grades (idle -41.5% and -41.8%, CRC-only -14.9% and -15.1%, full load -4.1%); checks 34 of 39 at each grade with the tree offset (30.3 ps at SS) and one tree pin on sign-off's parasitics (63.3 ps) listed"
+q4d,2026-12-27,735e8be,signoff,1.5,0,8.5,336,0,32189,"derivative's layout of release 4.0: q4c with the recovery's transition guard (15300 LVT to RVT); bpe_l4 SIGNOFF PASS 28 with --record (drop 1.97%, 50.14 mW); power goals met (idle -42.3%, CRC-only -10.1%, full load -0.8%); checks 39 of 39"

@@ -13,18 +13,18 @@ bpe,bench_rs_mean_codeword_host_reads,269
 bpe,bench_rs_mean_codeword_host_writes,471
 bpe,bench_window_from_ns,18189.4
 bpe,bench_window_to_ns,31332.4
-bpe,cell_area_um2,12496.1
+bpe,cell_area_um2,12555.2
 bpe,core_area_um2,40121.4
 bpe,die_area_um2,41920.4
 bpe,excepted_endpoints,0
 bpe,exceptions,2
-bpe,hold_slack_ns,0.010493
+bpe,hold_slack_ns,0.011603
 bpe,period_ns,0.8889
-bpe,power_mw,44.5449
-bpe,setup_slack_ns,0.071558
-bpe,synth_cells,66894
-bpe,timed_endpoints,44572
-bpe,wire_length_um,990168
+bpe,power_mw,43.492
+bpe,setup_slack_ns,0.05808
+bpe,synth_cells,67548
+bpe,timed_endpoints,44596
+bpe,wire_length_um,968734
 bpe_eco1,bench_crc_bytes_per_lane_cycle,1
 bpe_eco1,bench_rs_codeword_cycles,4970
 bpe_eco1,bench_rs_codeword_host_reads,269
@@ -65,18 +65,18 @@ bpe_g12,bench_rs_mean_codeword_host_reads,269
 bpe_g12,bench_rs_mean_codeword_host_writes,471
 bpe_g12,bench_window_from_ns,17043.6
 bpe_g12,bench_window_to_ns,29358.7
-bpe_g12,cell_area_um2,12496.1
+bpe_g12,cell_area_um2,12555.2
 bpe_g12,core_area_um2,40121.4
 bpe_g12,die_area_um2,41920.4
 bpe_g12,excepted_endpoints,0
 bpe_g12,exceptions,2
-bpe_g12,hold_slack_ns,0.010493
+bpe_g12,hold_slack_ns,0.011603
 bpe_g12,period_ns,0.8333
-bpe_g12,power_mw,47.5611
-bpe_g12,setup_slack_ns,0.015958
-bpe_g12,synth_cells,66894
-bpe_g12,timed_endpoints,44572
-bpe_g12,wire_length_um,990168
+bpe_g12,power_mw,46.4558
+bpe_g12,setup_slack_ns,0.00248
+bpe_g12,synth_cells,67548
+bpe_g12,timed_endpoints,44596
+bpe_g12,wire_length_um,968734
 bpe_l4,bench_crc_bytes_per_lane_cycle,1
 bpe_l4,bench_rs_codeword_cycles,4970
 bpe_l4,bench_rs_codeword_host_reads,269
@@ -91,15 +91,15 @@ bpe_l4,bench_rs_mean_codeword_host_reads,269
 bpe_l4,bench_rs_mean_codeword_host_writes,526.8
 bpe_l4,bench_window_from_ns,23212.2
 bpe_l4,bench_window_to_ns,35181.7
-bpe_l4,cell_area_um2,12472.7
+bpe_l4,cell_area_um2,12633.4
 bpe_l4,core_area_um2,43543.1
 bpe_l4,die_area_um2,45416.8
 bpe_l4,excepted_endpoints,0
 bpe_l4,exceptions,2
-bpe_l4,hold_slack_ns,0.011162
+bpe_l4,hold_slack_ns,0.008543
 bpe_l4,period_ns,0.8889
-bpe_l4,power_mw,50.6091
-bpe_l4,setup_slack_ns,0.023596
-bpe_l4,synth_cells,68917
-bpe_l4,timed_endpoints,45412
-bpe_l4,wire_length_um,982863
+bpe_l4,power_mw,50.1442
+bpe_l4,setup_slack_ns,0.001505
+bpe_l4,synth_cells,69257
+bpe_l4,timed_endpoints,45442
+bpe_l4,wire_length_um,1.00052e+06
