@@ -83,3 +83,4 @@ p4e,2026-12-27,96e01de,final,-2.9,-5.3,12.2,615,0,29641,"the placement of p4c ro
 p4f,2026-12-27,df78f9c,signoff,-0.6,-1.0,,615,0,29641,"p4e's layout through the recovery with its transition guard (identical to p4e): bpe_g12 sign-off failed setup by 0.64 ps on two endpoints from T1's rf_want to LA's o_reg[18] and o_reg[21] with LVT capture registers; stopped"
 p4g,2026-12-27,735e8be,signoff,2.5,0,11.6,615,0,29641,"three-lane layout of release 4.0: p4f with the two late registers given SLVT twins; bpe_g12 and bpe SIGNOFF PASS 28 with --record (+2.5 and +58.1 ps, hold +11.6 ps, drop 2.28% and 2.14%); power goals met at both grades (idle -41.5% and -41.8%, CRC-only -14.9% and -15.1%, full load -4.1%); checks 34 of 39 at each grade with the tree offset (30.3 ps at SS) and one tree pin on sign-off's parasitics (63.3 ps) listed"
 q4d,2026-12-27,735e8be,signoff,1.5,0,8.5,336,0,32189,"derivative's layout of release 4.0: q4c with the recovery's transition guard (15300 LVT to RVT); bpe_l4 SIGNOFF PASS 28 with --record (drop 1.97%, 50.14 mW); power goals met (idle -42.3%, CRC-only -10.1%, full load -0.8%); checks 39 of 39"
+ci40,2026-12-27,6286adb,ci,,,,,,,".ci/run in a fresh clone with no HOME on an idle machine: passed in 1064 s"
