@@ -60,6 +60,101 @@ report_clock_slew
 set clock_over [clock_nets_over $clock_slew_limit]
 puts "Clock nets over $clock_slew_limit ps: $clock_over"
 
+# Sign-off's parasitics hold a straight run of wire as one resistor with its
+# capacitance at the two ends, where the flow's extraction divides it into
+# short pieces. In run p4g the clock nets with the longest straight runs,
+# 88 to 89 um on M6 along the south edge, read 1.13 to 1.45 times the flow's
+# slew at their far loads there (63.3 ps against 45.4 ps at SS under a payload
+# buffer gate, over the 55 ps limit), while runs of 64 um and less read at
+# most 1.12 times, which the 52 ps aim covers. So a clock net with a straight
+# run over 80 um is split by a buffer at the middle of its longest run, which
+# takes the loads that stand nearer the run's far end than the net's driver.
+set long_run_limit 80
+
+# Longest straight piece of a routed net on one layer: {length x0 y0 x1 y1}
+# in um, or {0} when the net has no wire.
+proc longest_run {db_net} {
+    set wire [$db_net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set longest [list 0]
+    set previous ""
+    set previous_layer ""
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            set point [$decoder getPoint]
+            set layer [[$decoder getLayer] getName]
+            if {$previous ne "" && $layer eq $previous_layer} {
+                lassign $previous x0 y0
+                lassign $point x1 y1
+                set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($units)}]
+                if {$length > [lindex $longest 0]} {
+                    set longest [list $length [expr {$x0 / double($units)}] [expr {$y0 / double($units)}] \
+                                     [expr {$x1 / double($units)}] [expr {$y1 / double($units)}]]
+                }
+            }
+            set previous $point
+            set previous_layer $layer
+        } elseif {$opcode != $odb::dbWireDecoder_RULE && $opcode != $odb::dbWireDecoder_ITERM
+                  && $opcode != $odb::dbWireDecoder_BTERM} {
+            # A new path, a junction or a via starts a new run.
+            set previous ""
+        }
+    }
+    $decoder -delete
+    return $longest
+}
+
+set long_runs {}
+foreach net [clock_tree_nets] {
+    set run [longest_run [[ord::get_db_block] findNet [get_full_name $net]]]
+    if {[lindex $run 0] <= $long_run_limit} continue
+    lappend long_runs [list $net {*}$run]
+    puts [format "Long clock run: %s %.1f um from (%.1f, %.1f) to (%.1f, %.1f)" [get_full_name $net] {*}$run]
+}
+puts "Clock nets with a straight run over $long_run_limit um: [llength $long_runs]"
+
+proc split_long_run {net length x0 y0 x1 y1} {
+    set name [get_full_name $net]
+    set instance [clock_net_driver $net " (long run)" 0]
+    if {$instance eq ""} {
+        return 0
+    }
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$instance getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    if {abs($x0 - $driver_x) + abs($y0 - $driver_y) > abs($x1 - $driver_x) + abs($y1 - $driver_y)} {
+        lassign [list $x0 $y0] far_x far_y
+    } else {
+        lassign [list $x1 $y1] far_x far_y
+    }
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        lassign [pin_location $pin] x y
+        if {abs($x - $far_x) + abs($y - $far_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+            lappend loads $pin
+        }
+    }
+    if {![llength $loads]} {
+        puts [format "Long clock run: %s, no load nearer the run's far end than the driver, left as it is" $name]
+        return 0
+    }
+    set location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+    insert_buffer -load_pins $loads -buffer_cell $::clock_split_cell -location $location \
+        -buffer_name clock_split -net_name clock_split
+    set ::clock_split_nets($name) 1
+    puts [format "Long clock run: %s %.1f um, %d loads split off by a buffer at (%.1f, %.1f)" $name $length \
+              [llength $loads] {*}$location]
+    return 1
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -150,9 +245,12 @@ proc repair_routed_clock_slew {aim label} {
 }
 
 if {$setup_slack < 0 || $hold_slack < $hold_margin || [llength $port_ends] > 0 || $clock_over > 0
-    || [llength $late_pins] > 0} {
+    || [llength $late_pins] > 0 || [llength $long_runs] > 0} {
     source $::env(FLOW_DIR)/grt_pre.tcl
     global_route -start_incremental
+    foreach entry $long_runs {
+        split_long_run {*}$entry
+    }
     foreach pin $late_pins {
         insert_buffer -load_pins $pin -buffer_cell $late_cell -buffer_name late_clock -net_name late_clock
     }
@@ -206,6 +304,86 @@ if {[llength $bare_loads] > 0} {
     }
     set_dont_touch [get_cells port_load*]
     reroute_changes 5_4_eco_ports
+}
+
+# ----------------------------------------------------------------------------
+# Host tree offset
+# ----------------------------------------------------------------------------
+
+# The tree stage delays the host tree at its root to the core tree's mean
+# register latency on placement estimates. The routed wires lengthen the
+# core tree more than the small host tree: in run p4g the offset rose from
+# 13.0 ps after the tree to 26.7 ps here at the slow corner, and read 30.3 ps
+# at SS in the project's clock check, against its 30 ps. So the offset is
+# measured again on the routed extraction, and the root takes as many more of
+# the tree stage's delay buffers (0 to 3) as give the smallest worst offset
+# over the corners. A buffer's step at each corner is the mean delay of the
+# tree stage's delay buffers there.
+proc midway_arrival {pin corner} {
+    with_output_to_variable arrival { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\((clk|s_axil_aclk) \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> clock early late]} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+set host_delays [get_cells -quiet host_clock_delay*]
+if {![llength $host_delays]} {
+    error "no host clock delay buffer from the tree stage"
+}
+set host_delay_cell [get_property [lindex $host_delays 0] ref_name]
+set host_offsets {}
+set host_steps   {}
+foreach corner $::env(CORNERS) {
+    lappend host_offsets [expr {[mean_latency clk $corner] - [mean_latency s_axil_aclk $corner]}]
+    set delays [lmap cell $host_delays {
+        expr {[midway_arrival [get_pins [get_full_name $cell]/Y] $corner]
+              - [midway_arrival [get_pins [get_full_name $cell]/A] $corner]}
+    }]
+    lappend host_steps [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+}
+set host_count 0
+set host_worst inf
+for {set count 0} {$count <= 3} {incr count} {
+    set worst [tcl::mathfunc::max {*}[lmap offset $host_offsets step $host_steps {
+        expr {abs($offset - $count * $step)}
+    }]]
+    if {$worst < $host_worst} {
+        set host_worst $worst
+        set host_count $count
+    }
+}
+puts [format "Host tree offset (routed): %s ps at %s, step %s ps, %d more %s, expected worst %.1f ps" \
+    [lmap offset $host_offsets { format %.1f $offset }] $::env(CORNERS) \
+    [lmap step $host_steps { format %.1f $step }] $host_count $host_delay_cell $host_worst]
+
+if {$host_count > 0} {
+    set setup_before [worst_slack -max]
+    global_route -start_incremental
+    set block [ord::get_db_block]
+    set root_net [get_nets -of_objects [get_ports s_axil_aclk]]
+    set root_load [lindex [get_pins -of_objects $root_net -filter "direction == input"] 0]
+    set root_place [lmap value [[$block findInst [get_full_name [get_cells -of_objects $root_load]]] getLocation] {
+        expr {double($value) / [$block getDbUnitsPerMicron]}
+    }]
+    unset_dont_touch $host_delays
+    for {set count 0} {$count < $host_count} {incr count} {
+        insert_buffer -net [get_nets -of_objects [get_ports s_axil_aclk]] -buffer_cell $host_delay_cell \
+            -location $root_place -buffer_name host_clock_delay -net_name host_clock_delay
+    }
+    set_dont_touch [get_cells host_clock_delay*]
+    reroute_changes 5_4_eco_host
+
+    # The host registers' paths to and from the core now meet a later host
+    # clock. Should that lower the worst setup slack below zero or below its
+    # value before, or take hold below zero, they are repaired once more.
+    # Misses that were there before are left to the next step.
+    set setup_after [worst_slack -max]
+    if {($setup_after < 0 && $setup_after < $setup_before - 0.05) || [worst_slack -min] < 0} {
+        global_route -start_incremental
+        repair_timing_helper -setup_margin 0
+        reroute_changes 5_4_eco_host_repair
+    }
 }
 
 # ----------------------------------------------------------------------------
