@@ -66,9 +66,12 @@ puts "Clock nets over $clock_slew_limit ps: $clock_over"
 # 88 to 89 um on M6 along the south edge, read 1.13 to 1.45 times the flow's
 # slew at their far loads there (63.3 ps against 45.4 ps at SS under a payload
 # buffer gate, over the 55 ps limit), while runs of 64 um and less read at
-# most 1.12 times, which the 52 ps aim covers. So a clock net with a straight
-# run over 80 um is split by a buffer at the middle of its longest run, which
-# takes the loads that stand nearer the run's far end than the net's driver.
+# most 1.12 times. The clock nets with a straight run over 80 um are named
+# here. Neither fix tried holds: a split at the middle of the run (run p4i)
+# added about 30 ps to the registers below it and took four stream port
+# registers outside sign-off's port skew, and a rule of twice the width and
+# spacing (run p4j) was routed at the default width throughout and over a
+# longer path.
 set long_run_limit 80
 
 # Longest straight piece of a routed net on one layer: {length x0 y0 x1 y1}
@@ -119,41 +122,6 @@ foreach net [clock_tree_nets] {
     puts [format "Long clock run: %s %.1f um from (%.1f, %.1f) to (%.1f, %.1f)" [get_full_name $net] {*}$run]
 }
 puts "Clock nets with a straight run over $long_run_limit um: [llength $long_runs]"
-
-proc split_long_run {net length x0 y0 x1 y1} {
-    set name [get_full_name $net]
-    set instance [clock_net_driver $net " (long run)" 0]
-    if {$instance eq ""} {
-        return 0
-    }
-    set units [[ord::get_db_block] getDbUnitsPerMicron]
-    set box [$instance getBBox]
-    set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
-    set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
-    if {abs($x0 - $driver_x) + abs($y0 - $driver_y) > abs($x1 - $driver_x) + abs($y1 - $driver_y)} {
-        lassign [list $x0 $y0] far_x far_y
-    } else {
-        lassign [list $x1 $y1] far_x far_y
-    }
-    set loads {}
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        lassign [pin_location $pin] x y
-        if {abs($x - $far_x) + abs($y - $far_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
-            lappend loads $pin
-        }
-    }
-    if {![llength $loads]} {
-        puts [format "Long clock run: %s, no load nearer the run's far end than the driver, left as it is" $name]
-        return 0
-    }
-    set location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
-    insert_buffer -load_pins $loads -buffer_cell $::clock_split_cell -location $location \
-        -buffer_name clock_split -net_name clock_split
-    set ::clock_split_nets($name) 1
-    puts [format "Long clock run: %s %.1f um, %d loads split off by a buffer at (%.1f, %.1f)" $name $length \
-              [llength $loads] {*}$location]
-    return 1
-}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -245,12 +213,9 @@ proc repair_routed_clock_slew {aim label} {
 }
 
 if {$setup_slack < 0 || $hold_slack < $hold_margin || [llength $port_ends] > 0 || $clock_over > 0
-    || [llength $late_pins] > 0 || [llength $long_runs] > 0} {
+    || [llength $late_pins] > 0} {
     source $::env(FLOW_DIR)/grt_pre.tcl
     global_route -start_incremental
-    foreach entry $long_runs {
-        split_long_run {*}$entry
-    }
     foreach pin $late_pins {
         insert_buffer -load_pins $pin -buffer_cell $late_cell -buffer_name late_clock -net_name late_clock
     }
