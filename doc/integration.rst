@@ -118,7 +118,7 @@ worst points.
 .. include:: power_table.rst
 
 The table above is that of the 1.2 GHz grade on the layout of release 4.0
-(run p4g). Sign-off's power over the same full-load window at that grade is
+(run p4k). Sign-off's power over the same full-load window at that grade is
 46.46 mW: 19.72 mW of cells (clock 4.30, sequential 6.40, combinational
 9.02, leakage 0.19) and 26.73 mW of memories, against 47.56 mW in release
 3.0 (run rel21). The cells agree with
@@ -268,9 +268,9 @@ The table below gives the standard-cell power of the workloads of section
    ============  ===============================  ===============================  ===============================
    Workload      Three lanes, 833.3 ps            Three lanes, 888.9 ps            Four lanes, 888.9 ps
    ============  ===============================  ===============================  ===============================
-   Full load     19.926 (20.768)                  18.683 (19.489)                  19.034 (-0.8%)
-   CRC-only      6.070 (7.135)                    5.702 (6.718)                    5.541 (-10.1%)
-   Idle          1.028 (1.758)                    0.978 (1.680)                    0.944 (-42.3%)
+   Full load     19.928 (20.768)                  18.684 (19.489)                  19.034 (-0.8%)
+   CRC-only      6.071 (7.135)                    5.703 (6.718)                    5.541 (-10.1%)
+   Idle          1.030 (1.758)                    0.979 (1.680)                    0.944 (-42.3%)
    ============  ===============================  ===============================  ===============================
 
 The three-lane static drop at full load is 2.14% (1.99% in release 3.0) on VSS at the base

@@ -1764,7 +1764,7 @@ raised the drop there by about 0.35 points, whatever the M5 pitch, so the
 derivative's grid does not suit the three-lane die. The three-lane layout
 keeps the grid of release 2.1, whose placed estimate of 1.84% was 0.04
 points over the threshold, since the same grid gave 2.13% at sign-off in
-release 2.1. Its final layout (run p4g, on the placement of p4c) gave
+release 2.1. Its final layout (run p4k, on the placement of p4c) gave
 2.28% on VSS at sign-off at 833.3 ps and 2.14% at 888.9 ps, so the placed
 estimate read 19% low. The derivative keeps its own grid (1.97% at
 sign-off, run q4d).
@@ -1772,13 +1772,18 @@ sign-off, run q4d).
 13.5 Layouts and results
 ------------------------
 
-The three-lane layout of release 4.0 is run p4g, on the grid of release
+The three-lane layout of release 4.0 is run p4k, on the grid of release
 2.1 at 833.3 ps, and the derivative's is run q4d at 888.9 ps
-(``runs/r40.rst``). The threshold recovery turned 21,513 SLVT cells into
-LVT and 15,680 LVT cells into RVT at three lanes, and 19,522 and 15,300 at
-four, and SLVT cells are 11.4% of the three-lane cells (33.6% in release
-3.0). The table below gives the power goals as the project's power check
-measured them (run p4g at both grades, q4d).
+(``runs/r40.rst``). Run p4k is run p4g's routed database through the
+routed repair's last version, which measures the offset between the
+``clk`` and ``s_axil_aclk`` trees again on the routed extraction and
+delays the host tree's root by one more buffer: the offset in the
+project's clock check fell from 30.3 ps at SS in p4g to 1.4 ps (2.0 ps at
+TT, 4.4 ps at FF), against 30 ps. The threshold recovery turned 21,645
+SLVT cells into LVT and 15,634 LVT cells into RVT at three lanes, and
+19,522 and 15,300 at four, and SLVT cells are 11.4% of the three-lane
+cells (33.6% in release 3.0). The table below gives the power goals as the
+project's power check measured them (run p4k at both grades, q4d).
 
 .. table:: Standard-cell power of release 4.0 against its goals (mW)
 
@@ -1786,14 +1791,14 @@ measured them (run p4g at both grades, q4d).
    Figure                          Measured    Release     Change      Goal, at most
                                                3.0
    ==============================  ==========  ==========  ==========  ==============
-   Idle, three lanes, 833.3 ps     1.028       1.758       -41.5%      1.319
-   Idle, three lanes, 888.9 ps     0.978       1.680       -41.8%      1.260
+   Idle, three lanes, 833.3 ps     1.030       1.758       -41.4%      1.319
+   Idle, three lanes, 888.9 ps     0.979       1.680       -41.7%      1.260
    Idle, four lanes, 888.9 ps      0.944       1.637       -42.3%      1.227
-   CRC-only, three lanes, 833.3    6.070       7.135       -14.9%      6.421
-   CRC-only, three lanes, 888.9    5.702       6.718       -15.1%      6.046
+   CRC-only, three lanes, 833.3    6.071       7.135       -14.9%      6.421
+   CRC-only, three lanes, 888.9    5.703       6.718       -15.1%      6.046
    CRC-only, four lanes, 888.9     5.541       6.162       -10.1%      5.546
-   Full load, three lanes, 833.3   19.926      20.768      -4.1%       20.768
-   Full load, three lanes, 888.9   18.683      19.489      -4.1%       19.489
+   Full load, three lanes, 833.3   19.928      20.768      -4.0%       20.768
+   Full load, three lanes, 888.9   18.684      19.489      -4.1%       19.489
    Full load, four lanes, 888.9    19.034      19.181      -0.8%       19.181
    ==============================  ==========  ==========  ==========  ==============
 
@@ -1803,6 +1808,6 @@ beside the macros: at three lanes and 833.3 ps the trunk, its part shared
 with the memories and the memory branches drew 0.842 mW in every workload
 in release 3.0 and the trunk alone 0.613 mW now, a saving of 0.23 mW
 against the 0.25 to 0.45 mW expected. The host gate took the host tree and
-flip-flops from 0.263 to 0.046 mW, and idle leakage fell from 0.514 to
+flip-flops from 0.263 to 0.047 mW, and idle leakage fell from 0.514 to
 0.227 mW. The split of each layout is in the power check's
 folder of each grade (``make check-power_split``).

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ============================================================
-p4a to p4d, q4a and q4b: the layouts of release 4.0
+p4a to p4k, q4a to q4d: the layouts of release 4.0
 ============================================================
 
 1. Start
@@ -79,8 +79,9 @@ by 0.6 ps on two endpoints, LA's o_reg[18] and o_reg[21] from T1's
 rf_want, whose data paths were SLVT already and whose capture registers
 were LVT. Run p4g gives every register at an end with negative setup slack
 after the routed repair its SLVT twin (the two registers, 0.3 ps of setup
-on the flow's extraction afterwards) and is the three-lane layout of
-release 4.0.
+on the flow's extraction afterwards). Run p4k, p4g's routed database
+through the routed repair's host tree step (section 7), is the three-lane
+layout of release 4.0.
 
 4. Derivative
 =============
@@ -168,13 +169,87 @@ The project's power check measured the goals of the release as below
 ==========  ======================  ======================  ======================
 Workload    Three lanes, 833.3 ps   Three lanes, 888.9 ps   Four lanes, 888.9 ps
 ==========  ======================  ======================  ======================
-Idle        1.028 (1.758)           0.978 (1.680)           0.944 (1.637)
-CRC-only    6.070 (7.135)           5.702 (6.718)           5.541 (6.162)
-Full load   19.926 (20.768)         18.683 (19.489)         19.034 (19.181)
+Idle        1.030 (1.758)           0.979 (1.680)           0.944 (1.637)
+CRC-only    6.071 (7.135)           5.703 (6.718)           5.541 (6.162)
+Full load   19.928 (20.768)         18.684 (19.489)         19.034 (19.181)
 ==========  ======================  ======================  ======================
 
-The three-lane checks failed two rows at both grades, which stand in
-``signoff/pending``: the tree offset of 30.3 ps at SS against 30 ps, raised
-by the late clocks that the routed repair gave LA's registers after the
-host tree was balanced, and one tree pin at 63.3 ps at SS on sign-off's
-parasitics, which the flow's extraction read as 49.8 ps.
+The table gives run p4k for the three-lane layout; run p4g's sign-off
+figures were the same to the digits shown, with the idle, CRC-only and
+full-load power at 833.3 ps 1.028, 6.070 and 19.926 mW. Run p4g's checks
+failed two rows at both grades: the tree offset of 30.3 ps at SS against
+30 ps, and one tree pin at 63.3 ps at SS on sign-off's parasitics, which
+the flow's extraction read as 49.8 ps. Run p4k closed the first (section
+7); the second stands in ``signoff/pending``.
+
+7. Clock trees after routing
+============================
+
+Runs p4h to p4k took p4g's routed database through a changed routed
+repair (``flow/eco.tcl``), to close the two clock rows that p4g's checks
+failed. Placement, tree and global route are p4g's.
+
+Tree offset. The tree stage had balanced the host tree to the core tree's
+mean register latency on placement estimates: 13.0 ps at the slow corner
+and 11.2 ps at the fast one after the tree. On the routed extraction the
+offset was 26.7 and 18.6 ps, because the routed wires lengthen the core
+tree more than the small host tree; the 18 late clocks of the routed
+repair move the mean of 10,574 registers by well under 1 ps. (The pending
+row of p4g named the late clocks as the cause, which was wrong.) The
+routed repair now measures the offset again and adds the tree stage's
+host delay buffers where that lowers the worst offset over the corners.
+In p4h and p4k it added one BUFx4 (step 32.5 ps slow, 16.8 ps fast), and
+the offset on the flow's extraction became -4.8 ps slow and 2.3 ps fast.
+In the derivative it adds none (2.7 and 1.5 ps), and the derivative's eco
+and final stages gave the DEF, GDS and netlist of q4d again, byte for byte.
+
+Slew on sign-off's parasitics. The pin that read 63.3 ps at SS,
+clkbuf_2_0__f_u_pbuf__00803_/A, is the far load of a payload buffer gate's
+root net, which runs 88.7 um straight along the south edge on M6. The
+project's extraction divides that run into about 30 pieces; sign-off's
+parasitics hold it as one resistor of 1,054 ohm with the run's capacitance
+at its two ends. Over all tree pins of p4g the two readings agree within
+12% except on the three nets with straight runs of 88 to 89 um (ratios
+1.45, 1.39 and 1.13); the longest runs of the derivative are 60 um. Two
+fixes were tried:
+
+* p4i split each of the three nets by a BUFx12f at the middle of its run.
+  The worst tree pin on sign-off's SS parasitics fell to 51.8 ps, and the
+  new buffer on the host root took the host tree 38.6 ps later at the slow
+  corner, so that the host step added nothing (offset -11.9 and -5.4 ps).
+  But the split added about 30 ps to the registers below the two payload
+  buffer nets, and bpe_g12's sign-off failed its clock group:
+  port_skew/func/SS/clk 48.9 ps against 41.7 ps, at
+  u_pbuf.g_out[1].full_keep_q (429.8 ps against the mean of 380.9 ps),
+  with 4 of 1,066 port registers over. Setup was +2.3 ps and hold
+  +11.6 ps.
+* p4j gave the three nets a rule of twice the width and twice the spacing
+  and routed them again. The router drew every segment at the default
+  width (TAPER) and took a longer path along the die's edge, and the flow's
+  extraction read 51.3 ps at the same pin, so it was dropped before
+  sign-off.
+
+Run p4k keeps the host step alone; the routed repair names the long runs in
+its log. Its routed repair gave the same figures as p4h's, whose bpe_g12
+sign-off was stopped after LVS, every group passing until then, when p4i
+was started; the two layouts were not compared byte for byte. Run p4k is
+the three-lane layout of release 4.0.
+
+==================================  ==============  ==============  ==============
+Figure                              p4g             p4i             p4k
+==================================  ==============  ==============  ==============
+bpe_g12 verdict                     PASS, 28        FAIL (clocks)   PASS, 28
+Setup at SS, 833.3 ps               +2.5 ps         +2.3 ps         +2.5 ps
+Hold at FF                          +11.6 ps        +11.6 ps        +11.6 ps
+Power, sign-off                     46.46 mW        46.47 mW        46.46 mW
+Worst stream port register skew     within 41.7 ps  48.9 ps         within 41.7 ps
+Tree offset at SS, clock check      30.3 ps         not run         1.4 ps
+Worst tree pin, sign-off's SS RC    63.3 ps         51.8 ps         63.3 ps
+==================================  ==============  ==============  ==============
+
+p4i's tree pin figure is from the sign-off's parasitics of a run of its
+own (``signoff run signoff/bpe_g12.toml --only parasitics``), read with
+the same timer at every tree pin; its project checks were not run. Run
+p4k's sign-off at 888.9 ps passed too (+58.1 ps, as p4g), and its checks
+failed only the four rows of the one tree pin, which stay listed in
+``signoff/pending``.

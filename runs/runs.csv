@@ -84,3 +84,7 @@ p4f,2026-12-27,df78f9c,signoff,-0.6,-1.0,,615,0,29641,"p4e's layout through the 
 p4g,2026-12-27,735e8be,signoff,2.5,0,11.6,615,0,29641,"three-lane layout of release 4.0: p4f with the two late registers given SLVT twins; bpe_g12 and bpe SIGNOFF PASS 28 with --record (+2.5 and +58.1 ps, hold +11.6 ps, drop 2.28% and 2.14%); power goals met at both grades (idle -41.5% and -41.8%, CRC-only -14.9% and -15.1%, full load -4.1%); checks 34 of 39 at each grade with the tree offset (30.3 ps at SS) and one tree pin on sign-off's parasitics (63.3 ps) listed"
 q4d,2026-12-27,735e8be,signoff,1.5,0,8.5,336,0,32189,"derivative's layout of release 4.0: q4c with the recovery's transition guard (15300 LVT to RVT); bpe_l4 SIGNOFF PASS 28 with --record (drop 1.97%, 50.14 mW); power goals met (idle -42.3%, CRC-only -10.1%, full load -0.8%); checks 39 of 39"
 ci40,2026-12-27,6286adb,ci,,,,,,,".ci/run in a fresh clone with no HOME on an idle machine: passed in 1064 s"
+p4h,2026-12-27,ba8f23d,signoff,,,,615,0,29641,"flow of ba8f23d with the routed repair's host tree step, uncommitted (5005a50 without the long-run report): p4g's routed database; one more host delay buffer, tree offset on the flow's extraction -4.8 ps slow and 2.3 ps fast (26.7 and 18.6 in p4g); bpe_g12 sign-off stopped after LVS with every group passing, when p4i was started; the derivative's eco and final stages gave q4d's DEF, GDS and netlist again"
+p4i,2026-12-27,26c4f08,signoff,2.3,0,11.6,615,0,29641,"p4h with the three clock nets with straight runs over 80 um split at the middle: worst tree pin on sign-off's SS parasitics 51.8 ps (63.3 in p4g), host step added none (offset -11.9 and -5.4 ps); bpe_g12 SIGNOFF FAIL on clocks: port_skew/func/SS/clk 48.9 ps against 41.7 ps at u_pbuf.g_out[1].full_keep_q, 4 of 1066 port registers over; dropped"
+p4j,2026-12-27,26c4f08,final,0.4,0,12.2,615,0,29641,"flow of 26c4f08 with the split replaced by a wide rule, uncommitted: p4h with the three long-run nets given a rule of twice the width and spacing and routed again: every segment drawn at the default width on a longer path along the die's edge, 51.3 ps at the same pin on the flow's extraction; dropped before sign-off"
+p4k,2026-12-27,5005a50,signoff,2.5,0,11.6,615,0,29641,"three-lane layout of release 4.0: p4g's routed database through the routed repair with the host tree step (the same repair log figures as p4h; the two layouts were not compared byte for byte); bpe_g12 and bpe SIGNOFF PASS 28 with --record (+2.5 and +58.1 ps, hold +11.6 ps, drop 2.28% and 2.14%); tree offset 1.4 ps at SS in the clock check (30.3 in p4g); checks 35 of 39 at g12 with the one tree pin on sign-off's parasitics (63.3 ps) listed"

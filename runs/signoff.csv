@@ -13,14 +13,14 @@ bpe,bench_rs_mean_codeword_host_reads,269
 bpe,bench_rs_mean_codeword_host_writes,471
 bpe,bench_window_from_ns,18189.4
 bpe,bench_window_to_ns,31332.4
-bpe,cell_area_um2,12555.2
+bpe,cell_area_um2,12555.3
 bpe,core_area_um2,40121.4
 bpe,die_area_um2,41920.4
 bpe,excepted_endpoints,0
 bpe,exceptions,2
 bpe,hold_slack_ns,0.011603
 bpe,period_ns,0.8889
-bpe,power_mw,43.492
+bpe,power_mw,43.4932
 bpe,setup_slack_ns,0.05808
 bpe,synth_cells,67548
 bpe,timed_endpoints,44596
@@ -65,14 +65,14 @@ bpe_g12,bench_rs_mean_codeword_host_reads,269
 bpe_g12,bench_rs_mean_codeword_host_writes,471
 bpe_g12,bench_window_from_ns,17043.6
 bpe_g12,bench_window_to_ns,29358.7
-bpe_g12,cell_area_um2,12555.2
+bpe_g12,cell_area_um2,12555.3
 bpe_g12,core_area_um2,40121.4
 bpe_g12,die_area_um2,41920.4
 bpe_g12,excepted_endpoints,0
 bpe_g12,exceptions,2
 bpe_g12,hold_slack_ns,0.011603
 bpe_g12,period_ns,0.8333
-bpe_g12,power_mw,46.4558
+bpe_g12,power_mw,46.457
 bpe_g12,setup_slack_ns,0.00248
 bpe_g12,synth_cells,67548
 bpe_g12,timed_endpoints,44596
