@@ -59,7 +59,10 @@ clocks, resets and scan at the west end of the south edge.
 
 "host" is ``s_axil_aclk``. Every host output and ``irq`` comes straight from
 an ``s_axil_aclk`` flip-flop, and every stream output from a ``clk``
-flip-flop.
+flip-flop but ``s_axis_tready``, which ``CTRL.CRC_STREAM`` selects between the
+CRC funnel's and the stream input skid's ready flip-flops. It changes only at
+``clk`` edges and is timed against the 400 ps output budget of the stream
+ports.
 
 2. Host port
 ============
@@ -78,9 +81,16 @@ time. Its readies are registered.
   handshake also lowers ``arready`` unless the same edge took a read.
 * A write is performed once both its address and its data are taken. When a
   read and a write are both taken, the read is performed first.
-* Each transfer is performed two ``s_axil_aclk`` cycles after the request is
-  sent to the core (section 4.2 of the specification). Its response is then
-  presented on B or R and held until taken.
+* A transfer's request is sent to the core at the first ``s_axil_aclk`` edge
+  after the handshake that completes it (the later of AW and W for a write),
+  and no earlier than the edge after the previous request's response is
+  presented. ``bpe_regs`` takes it at the next ``clk`` edge and performs it in
+  the ``clk`` cycle after that, so a lone write takes effect at the fourth
+  ``clk`` edge after its handshake. ``bvalid`` or ``rvalid`` rises at the
+  second ``s_axil_aclk`` edge after the request is sent and is held until
+  taken. AR, AW and W taken together at edge ``e`` give the read's request at
+  ``e+1`` and ``rvalid`` from ``e+3``, then the write's request at ``e+4`` and
+  ``bvalid`` from ``e+6`` (specification, section 4.2).
 * The readies rise again in the cycle after the last response is taken.
 
 ``awprot`` and ``arprot`` are ignored. A write whose ``wstrb`` is not 0xF is
@@ -126,7 +136,9 @@ macro is at offset ``4e``.
 Program, payload and register file entries are wider than 32 bits. A write to
 any 32-bit part but the last goes to a 128-bit staging register. A write to
 the last part (offset 4 of a step, offset 0xC of a payload or register file
-word) writes the whole entry from the staging register and the last part.
+word) writes the whole entry from the staging register and the last part. A
+part goes to the same bits of one 128-bit staging register, which the
+program, payload and register file windows share.
 Parts written to the staging register for one entry and then committed to
 another are not detected. A read returns the addressed part of the entry as it
 stands in the memory.
@@ -134,7 +146,8 @@ stands in the memory.
 4. Registers
 ============
 
-Registers are 32 bits. Unused bits read as 0 and must be written as 0. The
+Registers are 32 bits. Unused bits read as 0 and must be written as 0. Every
+register but ``ID`` resets to 0. The
 access column uses RW (read and write), RO (read only), W1S (write 1 to act,
 reads 0) and W1C (write 1 to clear). "Halted only" writes are served only while
 ``STATUS.RUNNING`` is 0.
@@ -147,7 +160,8 @@ reads 0) and W1C (write 1 to clear). "Halted only" writes are served only while
    0x0000           ``ID``          RO            31:16 0x4250, 15:8 0x01, 7:0 ``LANES``
    0x0004           ``CTRL``        mixed         0 START (W1S), 1 HALT (W1S), 2 CRC_STREAM (RW),
                                                   3 IRQ_EN (RW), 4 CRC_CLEAR (W1S, halted only)
-   0x0008           ``STATUS``      mixed         0 RUNNING (RO), 1 DONE (W1C), 14:8 PC (RO)
+   0x0008           ``STATUS``      mixed         0 RUNNING (RO), 1 DONE (W1C), 14:8 PC (RO), the
+                                                  address of the step in decode while RUNNING is 1
    0x000C           ``START_PC``    RW      yes   6:0
    0x0010           ``LA_POLY``     RW      yes   7:0, field polynomial without ``x^8``
    0x0014           ``LA_PERM_LO``  RW      yes   permutation nibbles 0 to 7
@@ -168,11 +182,14 @@ reads 0) and W1C (write 1 to clear). "Halted only" writes are served only while
    ===============  ==============  ======  ====  ======================================================
 
 Layer ``l`` is 0 for T1, 1 for LA, 2 for T2, 3 for LB and 4 for T3. ``CTRL``
-and ``STATUS`` may be written at any time. START acts only while halted, and
-HALT only while running. ``CRC_INIT`` is the register value as the engine
-holds it, right-aligned in the reflected form and left-aligned in 32 bits in
-the plain form. ``irq`` is high while ``STATUS.DONE`` and ``CTRL.IRQ_EN`` are
-both 1.
+and ``STATUS`` may be written at any time, except that a ``CTRL`` write with
+CRC_CLEAR set while RUNNING is 1 is answered with SLVERR and has no effect.
+START acts only while halted, and HALT only while running. ``CRC_INIT`` is the
+register value as the engine holds it, right-aligned in the reflected form and
+left-aligned in 32 bits in the plain form. ``irq`` is high while
+``STATUS.DONE`` and ``CTRL.IRQ_EN`` are both 1. It follows a change of either
+at the first ``s_axil_aclk`` edge at least two ``clk`` edges later (two or
+three ``clk`` cycles).
 
 5. Requests that meet
 =====================

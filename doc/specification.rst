@@ -96,7 +96,9 @@ is bits ``32w+31:32w``. An AES state is stored with input byte ``in[n]`` in byte
 Each layer exports three 128-bit values to its neighbours: ``E0``, ``E1`` and
 ``E2``. A table layer exports ``R0``, ``R1`` and ``B``. LA and LB export ``O``,
 ``K`` and ``B``. The layer order is T1, LA, T2, LB, T3. The predecessor of T1
-is none (its predecessor exports read as zero), and the successor of T3 is none.
+is none (its predecessor exports read as zero), and the successor of T3 is
+none (its successor exports read as zero). Every state in the table but the
+program memory, the payload buffer and the register file resets to 0.
 
 3.2 Step word
 -------------
@@ -157,17 +159,22 @@ the producing step to the issue of the first step that may read it.
 
 .. table:: Result latency
 
-   ========================================  ========
-   Result                                    Latency
-   ========================================  ========
-   LA or LB ``O``, loads of ``K``, ``C``,    1
-   ``B``, ``S``, ``SIR``, register file
-   write, AGU pointer
-   Table pass into ``R0``/``R1``, commit     2
-   into ``S0``/``S1``
-   PB READ into ``PBR``                      2
-   ZUC_UPD of the LFSR                       2
-   ========================================  ========
+   ==============================================  ========
+   Result                                          Latency
+   ==============================================  ========
+   LA or LB ``O``, loads of ``K``, ``C``, ``B``,   1
+   ``S``, ``SIR``, register file write, AGU
+   pointer
+   Payload buffer write (WRITE, IN_WRITE) to a     1
+   later READ or OUT_READ
+   LB LFSR, ``R1``, ``R2``, ``R3``, ``WREG`` and   1
+   ``RREG``, written by any LB operation but the
+   LFSR of ZUC_UPD
+   Table pass into ``R0``/``R1``, commit into      2
+   ``S0``/``S1``
+   PB READ into ``PBR``                            2
+   ZUC_UPD of the LFSR                             2
+   ==============================================  ========
 
 A step that reads a value before its latency has passed reads either the old
 or the new value, and such a program is invalid. The reference model flags it.
@@ -268,9 +275,12 @@ at ``A`` is therefore ``START = A``, ``END = A + N - 1``, ``STEP = 1``.
 -------------
 
 ``CTRL.START`` loads the program counter from ``START_PC``, loads every loop
-counter from ``LOOP_COUNT``, and starts fetching. The first step issues two
-cycles after the write is performed. Each step issues REPEAT+1 times in cycles
-that are not bubbles. After its last issue the next step is chosen as follows.
+counter from ``LOOP_COUNT``, and starts fetching. With the ``CTRL`` write's
+handshake at ``s_axil_aclk`` edge ``H``, which is also a ``clk`` edge, and
+``clk`` edges counted from it, START sets ``STATUS.RUNNING`` at edge ``H+4``
+and the first step issues in the cycle that begins at ``H+5``. Each step
+issues REPEAT+1 times in cycles that are not bubbles. After its last issue
+the next step is chosen as follows.
 
 * HALT set: fetching stops. The loop field is ignored.
 * LOOP = 4+L: if the counter of loop L is zero, it is reloaded from
@@ -300,18 +310,21 @@ therefore reads the program memory once for its ``(n+1)(r+1)`` issues, and
 with a count of 0xFFFF once until the host halts it. The step after the loop
 is read once as usual. Cycles in which a step repeats or waits read nothing.
 
-``CTRL.HALT`` written while running lets the step in decode issue once more,
-unless it is waiting, in which case it is dropped. Fetching then stops.
+``CTRL.HALT`` written while running acts in the cycle that begins at ``clk``
+edge ``H+3``: the step in decode in that cycle issues once more, unless it is
+waiting, in which case it is dropped. Fetching then stops.
 
 The engine is halted when fetching has stopped and every operation started by
 an issued step has completed. That is four cycles after the last issue (the
 execute cycle, the table pass's reduction, the payload read and the output
-push). ``STATUS.RUNNING`` is 1 from the cycle in which the start is performed
-until the engine is halted. When it falls, ``STATUS.DONE`` is set. The host
-memory windows, layer configurations and the other registers listed as
-"halted only" in the interface description are served only while
-``STATUS.RUNNING`` is 0. ``STATUS.DONE`` stays set until the host clears it,
-also across runs, and ``STATUS.PC`` is not defined after a halt.
+push). ``STATUS.RUNNING`` is 1 from edge ``H+4`` until the engine is halted:
+when the last issue's cycle begins at ``clk`` edge ``L``, ``STATUS.RUNNING``
+falls and ``STATUS.DONE`` is set at edge ``L+4``. When a host halt drops a
+waiting step, ``L`` is the edge at which the halt's cycle begins. The host memory windows are
+served only while ``STATUS.RUNNING`` is 0; the layer configurations and the
+other halted-only registers are written only while it is 0 and read at any
+time. ``STATUS.DONE`` stays set until the host clears it, also across runs,
+and ``STATUS.PC`` is not defined after a halt.
 
 3.8 Table layers
 ----------------
@@ -364,7 +377,9 @@ For a step with the layer enabled, column offset ``c`` (COL) and block ``b``
    ``S[b]`` takes the new value of ``R[b]`` at the same edge.
 
 Lanes whose ``mask_i`` is zero do not read. A configuration with every mask
-zero only loads registers. At ``LANES`` = 3, lane 3's fields are ignored.
+zero reads no lane and writes no column of ``R``; its loads and its commit act
+as usual. At ``LANES`` = 3, lane 3's fields are stored and read back, and have
+no effect. T1 passes take COL 0 and BLK 0.
 
 AES-128 encryption on T2 uses the T-table ``Te0`` (byte 0 = 02·S(x), bytes 1
 and 2 = S(x), byte 3 = 03·S(x)) in every lane. A middle round is one
@@ -389,7 +404,7 @@ entries hold IS(x) in byte 0, the RS inverse in byte 1, log in byte 2 and
 antilog in byte 3.
 
 At ``LANES`` = 3 a column takes two passes. The first pass covers rows 0 to
-2 with red = 1. The second covers row 3 in lane 0 with red = 2, which
+2 with red = 3 (``B``). The second covers row 3 in lane 0 with red = 2, which
 accumulates into the same column.
 
 3.9 Output beats
@@ -410,10 +425,10 @@ With ``CTRL.CRC_STREAM`` set, stream input beats enter the funnel, a queue of
 two beats (32 bytes) that presents the next bytes of the current frame. A T1
 pass whose configuration has crc set takes a group of ``k`` bytes, where ``k``
 is the smaller of ``LANES`` and the number of bytes of the current frame that
-the funnel holds. With no byte held, the step does nothing in T1. A group never
-spans two frames. The last beat of a frame (``tlast``) must have ``tkeep``
-with its ones contiguous from bit 0. Every other beat must have ``tkeep`` all
-ones.
+the funnel holds, but for the one cycle named below. With no byte held, the step does nothing in T1. A group never
+spans two frames. The ``tkeep`` of a frame's last beat (``tlast``) must keep
+byte 0, with its ones contiguous from bit 0. Every other beat must have
+``tkeep`` all ones.
 
 Lane ``j`` holds the slice table ``T[LANES-1-j]``, where ``T[m][x]`` is the
 CRC register change caused by byte ``x`` followed by ``m`` zero bytes. For a
@@ -428,8 +443,9 @@ Lanes below ``LANES-k`` do not read. The first group of a frame uses
 
 The loop closes in one cycle. The words read in cycle ``n`` form the register
 value, which feeds the indices of the group taken in the same cycle, so T1
-takes ``LANES`` bytes every cycle while the funnel holds them, and CRC-32 runs
-at one byte per lane per cycle.
+takes ``LANES`` bytes every cycle while the funnel holds them, except in the
+cycle after a frame's last group empties both slots, in which T1 takes no
+group, and CRC-32 runs at one byte per lane per cycle.
 
 When the last group of a frame completes, the result ``(reflected ? c : c >>
 (32 - width)) ^ CRC_XOROUT``, cut to the width, is sent as an output beat with
@@ -593,9 +609,12 @@ buffer and the register file.
    4    codeword check, write-back of the corrected word, status word
    ===  ===================================================================
 
-Byte 0 of the received word is the coefficient of x^254. The status word is
-payload word 63, with 1 in bits 31:0 on failure and the number of corrected
-errors in bits 63:32. A word that is not a codeword after correction is
+The code is that of ITU-T G.709 Annex A: the field polynomial is x^8 + x^4 +
+x^3 + x^2 + 1 with alpha = 2, and the generator's roots are alpha^0 to
+alpha^15. The received word is in payload words 0 to 15, with byte 255 zero,
+and is corrected in place. Byte 0 of the received word is the coefficient of
+x^254. The status word is payload word 63, with 1 in bits 31:0 on failure and
+the number of corrected errors in bits 63:32. A word that is not a codeword after correction is
 reported as a failure and written back unchanged. Every word takes the same
 number of cycles whatever its error count.
 
@@ -607,21 +626,26 @@ loads 1,215 more words of payload, tables and steps.
 
 .. table:: Host cost of one RS(255,239) codeword
 
-   ===  =====  ============  ===============  ========================================
-   Run  Steps  Engine        Host writes      Configurations used
-                cycles
-   ===  =====  ============  ===============  ========================================
-   1    11     259           85               LA 5
-   2    30     267           59               T1 6, LA 8, T2 7, LB 7
-   3    44     1,323         44               T1 6, LA 8, T3 2
-   4    24     126           40               T1 2, LA 3, T2 1, LB 8
-   All  109    1,975         228              
-   ===  =====  ============  ===============  ========================================
+   ===  =====  ======  ============  ===========  ========================================
+   Run  Steps  Issues  START to      Host writes  Configurations used
+                       DONE
+   ===  =====  ======  ============  ===========  ========================================
+   1    11     262     270           85           LA 5
+   2    30     270     278           59           T1 6, LA 8, T2 7, LB 7
+   3    44     1,326   1,334         44           T1 6, LA 8, T3 2
+   4    24     129     137           40           T1 2, LA 3, T2 1, LB 8
+   All  109    1,987   2,019         228
+   ===  =====  ======  ============  ===========  ========================================
+
+Issues are the steps that a run issues, one a cycle with no bubble. START to
+DONE counts ``clk`` edges from the START write's handshake to the edge that
+sets ``STATUS.DONE``, the issues and eight (section 3.7). Both are the same at
+``LANES`` = 4.
 
 A codeword then takes 228 host writes and 269 host reads (66 result reads and
 203 STATUS polls), and 4,970 ``clk`` cycles from its first host access to its
 last result. The bench's host makes one access at a time, ten ``clk`` cycles
-each, so the cycle count is set by the host more than by the engine's 1,975.
+each, so the cycle count is set by the host more than by the engine's 2,019.
 
 3.14 Register file and payload buffer
 -------------------------------------
@@ -830,7 +854,9 @@ Three workloads are defined for throughput and power.
 
 The CRC throughput figure is the CRC payload bytes completed between two CRC
 completions divided by ``LANES`` times the cycles between them. Its goal is at
-least 0.99.
+least 0.99 on frames of 1,008 bytes with the input always valid and the output
+always ready, where the RTL gives 1.0000; frames of 1,000 bytes or more give
+0.9987 to 1.0000.
 
 The full load's RS share is the syndrome step on LA and the inverse and log
 lookups on T3. It is not the whole decoder, since the Chien search and Forney

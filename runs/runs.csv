@@ -90,3 +90,4 @@ p4j,2026-12-27,26c4f08,final,0.4,0,12.2,615,0,29641,"flow of 26c4f08 with the sp
 p4k,2026-12-27,5005a50,signoff,2.5,0,11.6,615,0,29641,"three-lane layout of release 4.0: p4g's routed database through the routed repair with the host tree step (the same repair log figures as p4h; the two layouts were not compared byte for byte); bpe_g12 and bpe SIGNOFF PASS 28 with --record (+2.5 and +58.1 ps, hold +11.6 ps, drop 2.28% and 2.14%); tree offset 1.4 ps at SS in the clock check (30.3 in p4g); checks 35 of 39 at g12 with the one tree pin on sign-off's parasitics (63.3 ps) listed"
 rel40r,2026-12-27,7641876,signoff,2.5,0,11.6,615,0,29641,"Release 4.0 from a fresh clone with no build folder or link: make signoff with --release ran 126 min and exited 2 on the three-lane checks' four listed rows of the one tree pin (clock_signoff_rc_slew_*); bpe bpe_g12 and bpe_l4 SIGNOFF PASS 29 with their recorded figures; checks 35 of 39 at base and g12, 39 of 39 at l4; both layouts and all views identical to p4k and q4d; figures are the three-lane layout's at 833.3 ps (derivative: +1.5 ps, hold +8.5 ps, 336 tracks, core 32189 um2)"
 ci40r,2026-12-27,7641876,ci,,,,,,,".ci/run in a fresh clone of the release commit with no HOME on an otherwise idle machine: passed in 702 s"
+sq01,2026-12-27,bc350fc,rtl,,,,,,,"probe bound into the locked bench (runs/sq01/probe.sv): START sets RUNNING at H+4 and the first step issues at H+5, HALT acts at H+3, RUNNING falls and DONE is set at L+4 (or four edges after a halt that drops a waiting step); the RS runs issue 262, 270, 1326 and 129 steps with DONE at 270, 278, 1334 and 137 from the START handshake at three and four lanes"
