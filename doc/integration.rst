@@ -9,11 +9,12 @@ Halesia-BPE Integration Notes
 1. Block
 ========
 
-These notes go with release 3.0 of the block. Its three-lane layout, that
-of release 2.1, is signed off at two speed grades: the base grade of 1.125
-GHz and the 1.2 GHz grade. The four-lane derivative, with 14 memories and
-its own outline, is signed off at the base grade, and section 6 gives what
-differs for it.
+These notes go with release 4.0 of the block. Its three-lane layout, run
+p4k, is signed off at two speed grades: the base grade of 1.125 GHz and the
+1.2 GHz grade. The four-lane derivative, with 14 memories and its own
+outline (run q4d), is signed off at the base grade, and section 6 gives
+what differs for it. Both were reproduced from a fresh clone by the release
+run rel40r. Section 7 gives what release 4.0 changed.
 
 The block is one flat hard macro, ``bpe``, with an L-shaped outline whose
 bounding box is 258.768 x 162.000 um. The northeast quarter beyond x =
@@ -43,12 +44,16 @@ assume.
    Function                  ``scan_en`` held at 0
    ========================  ==============================================================
 
-The block balances its two clock trees to within 30 ps of each other. Their
-mean insertion delay is 381 ps (``clk``) and 376 ps (``s_axil_aclk``) at SS
-and 211 and 207 ps at FF (project clock check, run rel21), which the SoC
-clock tree must allow for at the block's clock pins.
-Transitions inside the block stay within 55 ps on clock paths and 208 ps on
-data paths, the limits of the faster grade (specification, section 4.5).
+The block balances its two clock trees to within 30 ps of each other; after
+routing, a delay buffer at the host tree's root brings them within 1.4 ps at
+SS and 4.4 ps at FF. Their mean insertion delay is 395.2 ps (``clk``) and
+396.6 ps (``s_axil_aclk``) at SS and 214.1 and 209.7 ps at FF (project clock
+check, run p4k), which the SoC clock tree must allow for at the block's clock
+pins. Transitions inside the block stay within 208 ps on data paths and,
+on the project's extraction, within 55 ps on clock paths, the limits of the
+faster grade (specification, section 4.5). On sign-off's parasitics one
+tree pin, the far load of a payload buffer gate's root net, reads 63.3 ps at
+SS and 56.5 ps at TT; it is listed as open in ``signoff/pending``.
 
 3. Ports
 ========
@@ -60,7 +65,10 @@ of output delay, and the host port and ``irq`` against ``s_axil_aclk`` with
 890 ps each way. Every input is assumed to be driven by a BUFx4 cell and
 every output to see 4 fF. Scan ports have 40% of the period each way. Every
 host output and ``irq`` leaves an ``s_axil_aclk`` flip-flop, and every
-stream output a ``clk`` flip-flop, through a buffer.
+stream output a ``clk`` flip-flop, through a buffer, but ``s_axis_tready``,
+which ``CTRL.CRC_STREAM`` selects between the CRC funnel's and the stream
+input skid's ready flip-flops; it changes only at ``clk`` edges and is timed
+against the 400 ps output delay.
 
 The stream ports are on M6 on the west edge. From release 2.0 the host port
 (``s_axil_*`` but its clock and reset) and ``irq`` are on M5 on the south
@@ -90,29 +98,29 @@ sign-off feeds each rail at three points on the M9 straps under each pad.
    ====  ========  =========  ====  ========  =========
 
 The table below gives the static drop over the full-load window of
-``test=workload`` and at 1.25 times that load at each grade (sign-off, run
-rel21). Both rest on the memories' assumed power and are estimates. The
-limit is 2.4% at full load at either grade.
+``test=workload`` (sign-off) and at 1.25 times that load (project IR map)
+at each grade, run p4k. Both rest on the memories' assumed power and are
+estimates. The limit is 2.4% at full load at either grade.
 
 .. table:: Static drop by rail
 
    ====  ======  =====================  =====================  ==================
    Rail  Grade   Full load              1.25 times             Worst point (um)
    ====  ======  =====================  =====================  ==================
-   VDD   base    10.9 mV (1.56%)        13.6 mV (1.95%)        (97.7, 140.7)
-   VSS   base    13.9 mV (1.99%)        17.4 mV (2.49%)        (53.8, 139.0)
-   VDD   1.2GHz  11.6 mV (1.66%)        14.6 mV (2.08%)        (97.7, 140.7)
-   VSS   1.2GHz  14.9 mV (2.13%)        18.6 mV (2.66%)        (53.8, 139.0)
+   VDD   base    11.3 mV (1.61%)        14.1 mV (2.01%)        (102.4, 132.0)
+   VSS   base    15.0 mV (2.14%)        18.7 mV (2.67%)        (26.0, 140.9)
+   VDD   1.2GHz  12.0 mV (1.72%)        15.1 mV (2.15%)        (102.4, 132.0)
+   VSS   1.2GHz  16.0 mV (2.28%)        20.0 mV (2.85%)        (26.0, 140.9)
    ====  ======  =====================  =====================  ==================
 
-The worst point of each rail lies in the north-west quarter of the short
-leg, about 90 um from the nearest pads of its rail. The figures are
+The worst point of each rail lies in the north-west quarter, 58 um (VDD)
+and 79 um (VSS) from the nearest pad of its rail. The figures are
 sign-off's analysis from the bump feed points. The flow's own drop
-analysis, which knows no bumps, is turned off. ``doc/ir_map.png`` draws
+analysis, which knows no bumps, is turned off. ``doc/ir_map_p4k.png`` draws
 both rails at 1.25 times the 1.2 GHz grade's full load with the pads and
 worst points.
 
-.. image:: ir_map.png
+.. image:: ir_map_p4k.png
    :width: 480
 
 .. include:: power_table.rst
@@ -139,21 +147,21 @@ views, and the constraints are written for each grade in both modes
 ``bpe_g12_func.sdc`` and ``bpe_g12_scan_shift.sdc`` at 833.3 ps). The timing
 views carry the transition limits of the faster grade.
 
-.. table:: Hand-off views (run rel21)
+.. table:: Hand-off views (run p4k)
 
    ========================  ===========  ========================================================
    View                      Size         Written by
    ========================  ===========  ========================================================
-   ``bpe.gds``               141.6 MB     ``flow/handoff_gds.py`` from the flow's GDS, with only
+   ``bpe.gds``               138.6 MB     ``flow/handoff_gds.py`` from the flow's GDS, with only
                                           the platform's layers kept and no time stamps
-   ``bpe.v``                 12.8 MB      the flow's final netlist
-   ``bpe.lef``               106 kB       ``flow/handoff.tcl``, abstract
+   ``bpe.v``                 12.9 MB      the flow's final netlist
+   ``bpe.lef``               107 kB       ``flow/handoff.tcl``, abstract
    ``bpe_SS.lib``,           1.1 to       ``flow/handoff.tcl``, one timing session a corner
    ``bpe_TT.lib``,           1.2 MB
    ``bpe_FF.lib``
-   ``bpe_SS.spef`` and       160.2 MB     the same sessions, from the kit's extraction rules
+   ``bpe_SS.spef`` and       157.2 MB     the same sessions, from the kit's extraction rules
    the TT and FF views       each
-   ``bpe_func.sdc``,         195 kB       ``flow/handoff.tcl``, the constraints of each grade
+   ``bpe_func.sdc``,         208 kB       ``flow/handoff.tcl``, the constraints of each grade
    ``bpe_scan_shift.sdc``,   each         and mode as sign-off reads them, with units
    ``bpe_g12_func.sdc``,
    ``bpe_g12_scan_shift``
@@ -174,8 +182,10 @@ tables by the late and early derates of the constraints. Setup and hold arcs
 already carry them. ``make handoff`` then compares the Liberty views with
 flat timing of the routed block at the same corner in mission mode, on 15
 ports of every interface (252 arcs, ``make handoff-arcs``), and fails on an
-arc that is more than 1 ps better than flat timing. In run rel21 no arc was
-more than 0.09 ps better, and the largest pessimism was 6.49 ps. The arcs include the block's clock insertion delay, so the parent
+arc that is more than 1 ps better than flat timing. On run p4k's views no
+arc was more than 0.13 ps better, and the largest pessimism was 9.10 ps. The checksums of the final layout and views are in
+``runs/p4k_views.sha256``. The arcs include the block's clock insertion
+delay, so the parent
 must time with propagated clocks, and it must not derate the block's arcs
 again.
 
@@ -188,7 +198,7 @@ is an estimate.
 
 The derivative is the same RTL with four table lanes per layer (``LANES``
 = 4, 14 memories), laid out on its own outline and signed off at the base
-grade under ``signoff/bpe_l4.toml`` (run l4s). CRC-32 runs at four bytes a
+grade under ``signoff/bpe_l4.toml`` (run q4d). CRC-32 runs at four bytes a
 cycle. Its views are written by ``make handoff SIZE=l4`` into
 ``build/bpe_l4/handoff`` with the names of section 5, the constraints being
 those of the base grade alone (``bpe_func.sdc`` and ``bpe_scan_shift.sdc``).
@@ -210,10 +220,11 @@ Everything not listed below is as for the three-lane block.
    Clock, reset and scan pins  M5 on the south edge west of the T2 memory row, x = 2.16 to
                                52.3 um
    Bumps                       18 pads, a fourth row at y = 160 um (specification 12.5)
-   Clock insertion at SS       376 ps (``clk``) and 382 ps (``s_axil_aclk``) at the
-                               registers, sign-off's mean arrival
-   Static drop                 2.04% on VSS at full load, 2.55% at 1.25 times
-   Power, full-load window     50.61 mW by sign-off (memories always active), 45.3 mW by
+   Clock insertion             367.6 ps (``clk``) and 356.2 ps (``s_axil_aclk``) at SS,
+                               202.9 and 196.8 ps at FF, mean at the registers (project
+                               clock check)
+   Static drop                 1.97% on VSS at full load, 2.46% at 1.25 times
+   Power, full-load window     50.14 mW by sign-off (memories always active), 45.3 mW by
                                enable counts (estimate)
    ==========================  ==============================================================
 
@@ -233,14 +244,15 @@ Everything not listed below is as for the three-lane block.
    VSS      9.568    110.000  VDD      9.568    160.000
    ====  ========  =========  ====  ========  =========
 
-The derivative's views were read back like the three-lane ones (run l4s).
+The derivative's views were read back like the three-lane ones (run q4d).
 Its abstract is the 269.568 x 168.480 um box with 436 pins, and its 252
-Liberty arcs were at most 0.11 ps better than flat timing of the routed
-block, with the largest pessimism 6.20 ps. The checksums of its final
-layout and views are in ``runs/l4s_views.sha256``.
+Liberty arcs were at most 0.06 ps better than flat timing of the routed
+block, with the largest pessimism 0.99 ps. The checksums of its final
+layout and views are in ``runs/q4d_views.sha256``.
 
-The derivative's global route ends with 123 tracks of overflow, and its
-detailed route with no violation (specification 12.4).
+The derivative's global route ends with 336 tracks of overflow (run q4d),
+listed as open in ``signoff/pending``, and its detailed route with no
+violation.
 
 7. Release 4.0
 ==============
@@ -261,18 +273,20 @@ cells that had slack to spare are LVT or RVT, and SLVT cells are 11.4% of
 the three-lane cells (33.6% in release 3.0).
 
 The table below gives the standard-cell power of the workloads of section
-4 at TT from the project's power check, beside release 3.0's.
+4 at TT from the project's power check (runs p4k and q4d), beside release
+3.0's (runs rel21 and l4s).
 
 .. table:: Standard-cell power, release 4.0 against release 3.0 (mW)
 
    ============  ===============================  ===============================  ===============================
    Workload      Three lanes, 833.3 ps            Three lanes, 888.9 ps            Four lanes, 888.9 ps
    ============  ===============================  ===============================  ===============================
-   Full load     19.928 (20.768)                  18.684 (19.489)                  19.034 (-0.8%)
-   CRC-only      6.071 (7.135)                    5.703 (6.718)                    5.541 (-10.1%)
-   Idle          1.030 (1.758)                    0.979 (1.680)                    0.944 (-42.3%)
+   Full load     19.928 (20.768)                  18.684 (19.489)                  19.034 (19.181)
+   CRC-only      6.071 (7.135)                    5.703 (6.718)                    5.541 (6.162)
+   Idle          1.030 (1.758)                    0.979 (1.680)                    0.944 (1.637)
    ============  ===============================  ===============================  ===============================
 
-The three-lane static drop at full load is 2.14% (1.99% in release 3.0) on VSS at the base
-grade and 2.28% at the 1.2 GHz grade (2.13% in release 3.0), on the same
-grid, because the placement moved. The derivative's is 1.97% (2.04%)  .
+The three-lane static drop at full load is 2.14% on VSS at the base grade
+and 2.28% at the 1.2 GHz grade (1.99% and 2.13% in release 3.0), on the
+same grid, because the placement moved. The derivative's is 1.97% (2.04%
+in release 3.0).

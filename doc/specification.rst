@@ -892,9 +892,10 @@ The CRC recurrence is the tightest single-cycle loop. It runs from a T1
 memory's clock through its read data, the lane XOR, the shift XOR, the data
 XOR, the group steering and the frame-start select into ``crc_state`` and
 ``carry`` and the next address of every T1 memory. Those registers are on
-T1's gated clock and the memories on the ungated one, so the loop's budget
-holds the skew between the two branches as well as the skew among the
-memories. The table below gives the budget at SS for each grade.
+T1's gated clock, and each memory is clocked through a gate of its own
+(section 13.2), so the loop's budget holds the skew between T1's branch and
+the memories' branches as well as the skew among the memories. The table
+below gives the budget at SS for each grade.
 
 .. table:: CRC loop budget at SS
 
@@ -904,38 +905,34 @@ memories. The table below gives the budget at SS for each grade.
    Period less setup uncertainty                     862        806
    Macro clock to read data, 218 ps derated 10%      240        240
    Macro address setup, 50 ps derated 10%            55         55
-   Skew between T1 macros, measured                  2          2
+   Skew between T1 macros, measured                  10         10
    Skew between T1's macros and its gated            4          4
    registers, measured
-   Four-lane XOR, shift XOR, data XOR, group         561        505
+   Four-lane XOR, shift XOR, data XOR, group         553        497
    steering, frame-start select and wire
    ================================================  =========  =========
 
-The first budget gave the macros 15 ps of skew and left the branches out.
-Release 1.1 measured 72 ps between T1's gated registers and its memories,
-the registers being clocked first (run pd16), which its loop still met
-with +75.0 ps. In release 2.1 the tree clocks T1's memories 4.4 ps after
-the mean of T1's gated registers, and the memories within 1.8 ps of each
-other, without derates, at SS (project clock check, run rel21). No T1
-register is clocked early or late by the post-tree hook or the routed
-repair. At 833.3 ps the loop keeps +64.9 ps at SS on the project's
-extraction, its worst leg (path report, run rel21). The logic share
-allows about eight gate levels at SS plus 70 um of wire at the faster
-grade, so T1's macros and loop logic are kept within a 60 x 50 um cluster.
+The tree clocks T1's memories within 10.4 ps of each other (387.7 to
+398.1 ps) and their mean 4.0 ps before the mean of T1's gated registers,
+without derates, at SS (project clock check, run p4k). No T1 register is
+clocked early or late by the post-tree hook or the routed repair. At 833.3
+ps the loop keeps +12.6 ps at SS on the project's extraction, on its worst
+leg, from one T1 memory's read data to another's address (path report, run
+p4k).
 
 T1's request registers launch the register file read that LA's ``o_reg``
 captures, and LA's registers launch into T1's registers and the T1 and T2
 memory addresses in the next cycle. The two form a loop over two cycles,
 so the skew between T1's gated branch and LA's branch only moves slack
-from one cycle to the other. Delaying LA's branch by the 66 ps that a
-10 ps bound on the class would need takes its paths to the memories from
-about +25 ps to -41 ps, so the class keeps its skew, and no T1 register is
-advanced. Because LA's clock leads, the hold exposure is on LA's paths into
-T1's registers and into the memories. The table below gives, at 833.3 ps,
-the class's adverse skew (launch less capture clock arrival, with the
-derates) beside the setup slack of both legs and the hold slack of LA's
-paths, on the project's extraction (project clock check and path report,
-run rel21).
+from one cycle to the other. Delaying LA's branch by the 38 ps that a
+10 ps bound on the class would need would take its paths to the memories
+from +10.0 ps to about -28 ps, so the class keeps its skew, and no T1
+register is advanced. Because LA's clock leads, the hold exposure is on
+LA's paths into T1's registers and into the memories. The table below
+gives, at 833.3 ps, the class's adverse skew (launch less capture clock
+arrival, with the derates) beside the setup slack of both legs and the
+hold slack of LA's paths, on the project's extraction (project clock check,
+run p4k).
 
 .. table:: T1 to LA class and LA's return paths at 833.3 ps (ps)
 
@@ -943,13 +940,14 @@ run rel21).
    Corner  Class skew    Setup, T1 to LA  Setup, LA to T1  Setup, LA to     Hold, LA to   Hold, LA to
                                           registers        memories         T1 registers  memories
    ======  ============  ===============  ===============  ===============  ============  ============
-   SS      83.6          +10.1            +241.9           +41.3            +55.9         +187.5
-   TT      61.3          +220.8           +402.3           +235.6           +34.5         +113.5
-   FF      49.1          +332.9           +486.3           +342.7           +18.9         +67.8
+   SS      48.3          +0.3             +187.2           +10.0            +61.3         +219.4
+   TT      35.4          +209.9           +356.7           +210.1           +35.6         +135.5
+   FF      27.8          +325.0           +450.6           +318.9           +18.2         +84.0
    ======  ============  ===============  ===============  ===============  ============  ============
 
-Sign-off's own timing of the same layout gives the class +16.0 ps at SS,
-and its worst hold at FF, +10.5 ps, lies elsewhere (run rel21).
+Sign-off's own timing of the same layout gives the class +2.5 ps at SS, its
+worst setup path, and its worst hold at FF, +11.6 ps, lies elsewhere (run
+p4k).
 
 7. Size and LANES
 =================

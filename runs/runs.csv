@@ -91,3 +91,4 @@ p4k,2026-12-27,5005a50,signoff,2.5,0,11.6,615,0,29641,"three-lane layout of rele
 rel40r,2026-12-27,7641876,signoff,2.5,0,11.6,615,0,29641,"Release 4.0 from a fresh clone with no build folder or link: make signoff with --release ran 126 min and exited 2 on the three-lane checks' four listed rows of the one tree pin (clock_signoff_rc_slew_*); bpe bpe_g12 and bpe_l4 SIGNOFF PASS 29 with their recorded figures; checks 35 of 39 at base and g12, 39 of 39 at l4; both layouts and all views identical to p4k and q4d; figures are the three-lane layout's at 833.3 ps (derivative: +1.5 ps, hold +8.5 ps, 336 tracks, core 32189 um2)"
 ci40r,2026-12-27,7641876,ci,,,,,,,".ci/run in a fresh clone of the release commit with no HOME on an otherwise idle machine: passed in 702 s"
 sq01,2026-12-27,bc350fc,rtl,,,,,,,"probe bound into the locked bench (runs/sq01/probe.sv): START sets RUNNING at H+4 and the first step issues at H+5, HALT acts at H+3, RUNNING falls and DONE is set at L+4 (or four edges after a halt that drops a waiting step); the RS runs issue 262, 270, 1326 and 129 steps with DONE at 270, 278, 1334 and 137 from the START handshake at three and four lanes"
+rel40d,2026-12-28,bc350fc,signoff,2.5,0,11.6,615,0,29641,"the release run repeated in a fresh clone of bc350fc with an empty build folder, for the reports behind the documents: bpe bpe_g12 and bpe_l4 SIGNOFF PASS 29 with record 28 of 28; checks 35 of 39 at base and g12 (the listed tree pin), 39 of 39 at l4; both layouts and all views identical to p4k and q4d; exit 2 on the listed rows only"
