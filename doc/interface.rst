@@ -134,11 +134,10 @@ Table layer ``t`` is 0 for T1, 1 for T2 and 2 for T3. Entry ``e`` of a table
 macro is at offset ``4e``.
 
 Program, payload and register file entries are wider than 32 bits. A write to
-any 32-bit part but the last goes to a 128-bit staging register. A write to
-the last part (offset 4 of a step, offset 0xC of a payload or register file
-word) writes the whole entry from the staging register and the last part. A
-part goes to the same bits of one 128-bit staging register, which the
-program, payload and register file windows share.
+any 32-bit part but the last goes to the same bits of one 128-bit staging
+register, which the program, payload and register file windows share. A write
+to the last part (offset 4 of a step, offset 0xC of a payload or register file
+word) writes the whole entry from the staging register and the last part.
 Parts written to the staging register for one entry and then committed to
 another are not detected. A read returns the addressed part of the entry as it
 stands in the memory.

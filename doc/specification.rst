@@ -320,11 +320,11 @@ execute cycle, the table pass's reduction, the payload read and the output
 push). ``STATUS.RUNNING`` is 1 from edge ``H+4`` until the engine is halted:
 when the last issue's cycle begins at ``clk`` edge ``L``, ``STATUS.RUNNING``
 falls and ``STATUS.DONE`` is set at edge ``L+4``. When a host halt drops a
-waiting step, ``L`` is the edge at which the halt's cycle begins. The host memory windows are
-served only while ``STATUS.RUNNING`` is 0; the layer configurations and the
-other halted-only registers are written only while it is 0 and read at any
-time. ``STATUS.DONE`` stays set until the host clears it, also across runs,
-and ``STATUS.PC`` is not defined after a halt.
+waiting step, ``L`` is the edge at which the halt's cycle begins. The host
+memory windows are served only while ``STATUS.RUNNING`` is 0; the layer
+configurations and the other halted-only registers are written only while
+it is 0 and read at any time. ``STATUS.DONE`` stays set until the host
+clears it, also across runs, and ``STATUS.PC`` is not defined after a halt.
 
 3.8 Table layers
 ----------------
@@ -425,10 +425,10 @@ With ``CTRL.CRC_STREAM`` set, stream input beats enter the funnel, a queue of
 two beats (32 bytes) that presents the next bytes of the current frame. A T1
 pass whose configuration has crc set takes a group of ``k`` bytes, where ``k``
 is the smaller of ``LANES`` and the number of bytes of the current frame that
-the funnel holds, but for the one cycle named below. With no byte held, the step does nothing in T1. A group never
-spans two frames. The ``tkeep`` of a frame's last beat (``tlast``) must keep
-byte 0, with its ones contiguous from bit 0. Every other beat must have
-``tkeep`` all ones.
+the funnel holds, but for the one cycle named below. With no byte held, the
+step does nothing in T1. A group never spans two frames. The ``tkeep`` of a
+frame's last beat (``tlast``) must keep byte 0, with its ones contiguous from
+bit 0. Every other beat must have ``tkeep`` all ones.
 
 Lane ``j`` holds the slice table ``T[LANES-1-j]``, where ``T[m][x]`` is the
 CRC register change caused by byte ``x`` followed by ``m`` zero bytes. For a
@@ -614,9 +614,9 @@ x^3 + x^2 + 1 with alpha = 2, and the generator's roots are alpha^0 to
 alpha^15. The received word is in payload words 0 to 15, with byte 255 zero,
 and is corrected in place. Byte 0 of the received word is the coefficient of
 x^254. The status word is payload word 63, with 1 in bits 31:0 on failure and
-the number of corrected errors in bits 63:32. A word that is not a codeword after correction is
-reported as a failure and written back unchanged. Every word takes the same
-number of cycles whatever its error count.
+the number of corrected errors in bits 63:32. A word that is not a codeword
+after correction is reported as a failure and written back unchanged. Every
+word takes the same number of cycles whatever its error count.
 
 The four runs cost the host the accesses below for each codeword once the
 tables and steps are resident (``test=rs``, five codewords, ``LANES`` = 3).
