@@ -92,3 +92,4 @@ rel40r,2026-12-27,7641876,signoff,2.5,0,11.6,615,0,29641,"Release 4.0 from a fre
 ci40r,2026-12-27,7641876,ci,,,,,,,".ci/run in a fresh clone of the release commit with no HOME on an otherwise idle machine: passed in 702 s"
 sq01,2026-12-27,bc350fc,rtl,,,,,,,"probe bound into the locked bench (runs/sq01/probe.sv): START sets RUNNING at H+4 and the first step issues at H+5, HALT acts at H+3, RUNNING falls and DONE is set at L+4 (or four edges after a halt that drops a waiting step); the RS runs issue 262, 270, 1326 and 129 steps with DONE at 270, 278, 1334 and 137 from the START handshake at three and four lanes"
 rel40d,2026-12-28,bc350fc,signoff,2.5,0,11.6,615,0,29641,"the release run repeated in a fresh clone of bc350fc with an empty build folder, for the reports behind the documents: bpe bpe_g12 and bpe_l4 SIGNOFF PASS 29 with record 28 of 28; checks 35 of 39 at base and g12 (the listed tree pin), 39 of 39 at l4; both layouts and all views identical to p4k and q4d; exit 2 on the listed rows only"
+ci33,2026-12-28,f6d6f50,ci,,,,,,,".ci/run in a fresh clone with HOME empty (other variables kept): passed in 914 s; a first try under env -i failed at rtl-check because it also removed FLOW_HOME, which CI keeps"
