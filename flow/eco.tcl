@@ -60,18 +60,22 @@ report_clock_slew
 set clock_over [clock_nets_over $clock_slew_limit]
 puts "Clock nets over $clock_slew_limit ps: $clock_over"
 
-# Sign-off's parasitics hold a straight run of wire as one resistor with its
-# capacitance at the two ends, where the flow's extraction divides it into
-# short pieces. In run p4g the clock nets with the longest straight runs,
-# 88 to 89 um on M6 along the south edge, read 1.13 to 1.45 times the flow's
-# slew at their far loads there (63.3 ps against 45.4 ps at SS under a payload
-# buffer gate, over the 55 ps limit), while runs of 64 um and less read at
-# most 1.12 times. The clock nets with a straight run over 80 um are named
-# here. Neither fix tried holds: a split at the middle of the run (run p4i)
-# added about 30 ps to the registers below it and took four stream port
-# registers outside sign-off's port skew, and a rule of twice the width and
-# spacing (run p4j) was routed at the default width throughout and over a
-# longer path.
+# Sign-off's parasitics hold a straight run of wire as one resistor, with
+# its ground capacitance at the two ends and all of its coupling at the far
+# one, where the flow's extraction divides it into short pieces. On a clock
+# net with a straight run over 80 um, the far load can then read far more
+# slew there than here. The gated trees' root nets get no rule from the tree
+# builder, so each such net without a rule is given twice the spacing on
+# every layer, which keeps the tracks beside it free of other wires, and is
+# routed again in the repair round below. Nets that already have a rule (the
+# host tree's root) keep it and their wires.
+#
+# The clock nets that reach no register or memory and are routed again in
+# this stage then keep to M6 and M7, whose resistance is lowest: without
+# that, the spaced nets took M2 and M4 along the die's edge where M6 had no
+# free track beside them. A spaced net is not split: a split adds a stage to
+# the registers below it, which took stream port registers outside sign-off's
+# port skew.
 set long_run_limit 80
 
 # Longest straight piece of a routed net on one layer: {length x0 y0 x1 y1}
@@ -122,6 +126,23 @@ foreach net [clock_tree_nets] {
     puts [format "Long clock run: %s %.1f um from (%.1f, %.1f) to (%.1f, %.1f)" [get_full_name $net] {*}$run]
 }
 puts "Clock nets with a straight run over $long_run_limit um: [llength $long_runs]"
+
+set spaced_nets {}
+foreach entry $long_runs {
+    set db_net [[ord::get_db_block] findNet [get_full_name [lindex $entry 0]]]
+    if {[$db_net getNonDefaultRule] ne "NULL"} {
+        puts "Long clock run: [$db_net getName] keeps its rule [[$db_net getNonDefaultRule] getName]"
+        continue
+    }
+    lappend spaced_nets $db_net
+}
+if {[llength $spaced_nets] > 0} {
+    create_ndr -name clock_long_run -spacing *2
+    foreach db_net $spaced_nets {
+        assign_ndr -ndr clock_long_run -net [$db_net getName]
+        set ::clock_split_nets([$db_net getName]) 1
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -213,9 +234,17 @@ proc repair_routed_clock_slew {aim label} {
 }
 
 if {$setup_slack < 0 || $hold_slack < $hold_margin || [llength $port_ends] > 0 || $clock_over > 0
-    || [llength $late_pins] > 0} {
+    || [llength $late_pins] > 0 || [llength $spaced_nets] > 0} {
     source $::env(FLOW_DIR)/grt_pre.tcl
+    if {[llength $spaced_nets] > 0} {
+        set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+            -clock M6-$::env(MAX_ROUTING_LAYER)
+    }
     global_route -start_incremental
+    foreach db_net $spaced_nets {
+        odb::dbWire_destroy [$db_net getWire]
+        puts "Long clock run: [$db_net getName] routed again at twice the spacing"
+    }
     foreach pin $late_pins {
         insert_buffer -load_pins $pin -buffer_cell $late_cell -buffer_name late_clock -net_name late_clock
     }
