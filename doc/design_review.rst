@@ -293,7 +293,10 @@ bd00 to bd02, cl01 to cl05 and rel21).
                                                                     routed repair on the project's extraction sizes,   project's extraction and on sign-off's
                                                                     then splits once, every net over 52 ps; early      parasitics, in ``make signoff`` (run rel21);
                                                                     clocks join a net beside their register or a       ``make clock-slew-ratio`` (runs rel20,
-                                                                    buffer of their own                                rel21); runs cl01 to cl05
+                                                                    buffer of their own;                               rel21); runs cl01 to cl05
+                                                                    clock nets with a straight run over 80 um and      runs s36a to s36g
+                                                                    no rule take twice the spacing, are routed
+                                                                    again on M6 and M7 and are not split (s36f)
    B5    low       The band of the plan (x 100 to 180 um) missed a  the band is x 80 to 180 um, y 40 to 79 um, from    congestion pictures of the band before and
                    hot spot at x 80 to 100 um                       the congestion map of rel20                        after (``doc/congestion_band_rel20.png``,
                                                                                                                        ``doc/congestion_band_rel21.png``); global

@@ -9,12 +9,14 @@ Halesia-BPE Integration Notes
 1. Block
 ========
 
-These notes go with release 4.0 of the block. Its three-lane layout, run
-p4k, is signed off at two speed grades: the base grade of 1.125 GHz and the
-1.2 GHz grade. The four-lane derivative, with 14 memories and its own
-outline (run q4d), is signed off at the base grade, and section 6 gives
-what differs for it. Both were reproduced from a fresh clone by the release
-run rel40r. Section 7 gives what release 4.0 changed.
+These notes go with release 4.0 of the block and the change after it to
+the routed repair (commit 0e24507). Its three-lane layout, run s36f, is
+release 4.0's layout with two clock nets routed again
+(``runs/s36.rst``), and is signed off at two speed grades: the base grade
+of 1.125 GHz and the 1.2 GHz grade. The four-lane derivative, with 14
+memories and its own outline (run q4d), is signed off at the base grade,
+and section 6 gives what differs for it. Both were built and signed off
+from a fresh clone by run s36r. Section 7 gives what release 4.0 changed.
 
 The block is one flat hard macro, ``bpe``, with an L-shaped outline whose
 bounding box is 258.768 x 162.000 um. The northeast quarter beyond x =
@@ -45,15 +47,16 @@ assume.
    ========================  ==============================================================
 
 The block balances its two clock trees to within 30 ps of each other; after
-routing, a delay buffer at the host tree's root brings them within 1.4 ps at
-SS and 4.4 ps at FF. Their mean insertion delay is 395.2 ps (``clk``) and
-396.6 ps (``s_axil_aclk``) at SS and 214.1 and 209.7 ps at FF (project clock
-check, run p4k), which the SoC clock tree must allow for at the block's clock
-pins. Transitions inside the block stay within 208 ps on data paths and,
-on the project's extraction, within 55 ps on clock paths, the limits of the
-faster grade (specification, section 4.5). On sign-off's parasitics one
-tree pin, the far load of a payload buffer gate's root net, reads 63.3 ps at
-SS and 56.5 ps at TT; it is listed as open in ``signoff/pending``.
+routing, a delay buffer at the host tree's root brings them within 1.2 ps at
+SS and 4.5 ps at FF. Their mean insertion delay is 395.2 ps (``clk``) and
+396.4 ps (``s_axil_aclk``) at SS and 214.1 and 209.6 ps at FF (project clock
+check, run s36f), which the SoC clock tree must allow for at the block's
+clock pins. Transitions inside the block stay within 208 ps on data paths
+and within 55 ps on clock paths, the limits of the faster grade
+(specification, section 4.5): at most 49.8 ps at SS on the project's
+extraction and 51.8 ps on sign-off's parasitics. The two root nets of
+payload buffer gates that run about 89 um along the south edge are routed
+at twice the spacing.
 
 3. Ports
 ========
@@ -99,7 +102,7 @@ sign-off feeds each rail at three points on the M9 straps under each pad.
 
 The table below gives the static drop over the full-load window of
 ``test=workload`` (sign-off) and at 1.25 times that load (project IR map)
-at each grade, run p4k. Both rest on the memories' assumed power and are
+at each grade, run s36f. Both rest on the memories' assumed power and are
 estimates. The limit is 2.4% at full load at either grade.
 
 .. table:: Static drop by rail
@@ -116,18 +119,18 @@ estimates. The limit is 2.4% at full load at either grade.
 The worst point of each rail lies in the north-west quarter, 58 um (VDD)
 and 79 um (VSS) from the nearest pad of its rail. The figures are
 sign-off's analysis from the bump feed points. The flow's own drop
-analysis, which knows no bumps, is turned off. ``doc/ir_map_p4k.png`` draws
+analysis, which knows no bumps, is turned off. ``doc/ir_map_s36f.png`` draws
 both rails at 1.25 times the 1.2 GHz grade's full load with the pads and
 worst points.
 
-.. image:: ir_map_p4k.png
+.. image:: ir_map_s36f.png
    :width: 480
 
 .. include:: power_table.rst
 
 The table above is that of the 1.2 GHz grade on the layout of release 4.0
-(run p4k). Sign-off's power over the same full-load window at that grade is
-46.46 mW: 19.72 mW of cells (clock 4.30, sequential 6.40, combinational
+(run s36f). Sign-off's power over the same full-load window at that grade is
+46.46 mW: 19.72 mW of cells (clock 4.31, sequential 6.40, combinational
 9.02, leakage 0.19) and 26.73 mW of memories, against 47.56 mW in release
 3.0 (run rel21). The cells agree with
 the table's within 3%. The memories differ because sign-off charges every
@@ -147,7 +150,7 @@ views, and the constraints are written for each grade in both modes
 ``bpe_g12_func.sdc`` and ``bpe_g12_scan_shift.sdc`` at 833.3 ps). The timing
 views carry the transition limits of the faster grade.
 
-.. table:: Hand-off views (run p4k)
+.. table:: Hand-off views (run s36f)
 
    ========================  ===========  ========================================================
    View                      Size         Written by
@@ -161,7 +164,7 @@ views carry the transition limits of the faster grade.
    ``bpe_FF.lib``
    ``bpe_SS.spef`` and       157.2 MB     the same sessions, from the kit's extraction rules
    the TT and FF views       each
-   ``bpe_func.sdc``,         208 kB       ``flow/handoff.tcl``, the constraints of each grade
+   ``bpe_func.sdc``,         195 kB       ``flow/handoff.tcl``, the constraints of each grade
    ``bpe_scan_shift.sdc``,   each         and mode as sign-off reads them, with units
    ``bpe_g12_func.sdc``,
    ``bpe_g12_scan_shift``
@@ -182,9 +185,10 @@ tables by the late and early derates of the constraints. Setup and hold arcs
 already carry them. ``make handoff`` then compares the Liberty views with
 flat timing of the routed block at the same corner in mission mode, on 15
 ports of every interface (252 arcs, ``make handoff-arcs``), and fails on an
-arc that is more than 1 ps better than flat timing. On run p4k's views no
-arc was more than 0.13 ps better, and the largest pessimism was 9.10 ps. The checksums of the final layout and views are in
-``runs/p4k_views.sha256``. The arcs include the block's clock insertion
+arc that is more than 1 ps better than flat timing. On run s36f's views no
+arc was more than 0.13 ps better, and the largest pessimism was 9.10 ps.
+The checksums of the final layout and views are in
+``runs/s36f_views.sha256``. The arcs include the block's clock insertion
 delay, so the parent
 must time with propagated clocks, and it must not derate the block's arcs
 again.
@@ -273,7 +277,7 @@ cells that had slack to spare are LVT or RVT, and SLVT cells are 11.4% of
 the three-lane cells (33.6% in release 3.0).
 
 The table below gives the standard-cell power of the workloads of section
-4 at TT from the project's power check (runs p4k and q4d), beside release
+4 at TT from the project's power check (runs s36f and q4d), beside release
 3.0's (runs rel21 and l4s).
 
 .. table:: Standard-cell power, release 4.0 against release 3.0 (mW)
@@ -281,7 +285,7 @@ The table below gives the standard-cell power of the workloads of section
    ============  ===============================  ===============================  ===============================
    Workload      Three lanes, 833.3 ps            Three lanes, 888.9 ps            Four lanes, 888.9 ps
    ============  ===============================  ===============================  ===============================
-   Full load     19.928 (20.768)                  18.684 (19.489)                  19.034 (19.181)
+   Full load     19.928 (20.768)                  18.685 (19.489)                  19.034 (19.181)
    CRC-only      6.071 (7.135)                    5.703 (6.718)                    5.541 (6.162)
    Idle          1.030 (1.758)                    0.979 (1.680)                    0.944 (1.637)
    ============  ===============================  ===============================  ===============================

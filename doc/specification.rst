@@ -914,11 +914,11 @@ below gives the budget at SS for each grade.
 
 The tree clocks T1's memories within 10.4 ps of each other (387.7 to
 398.1 ps) and their mean 4.0 ps before the mean of T1's gated registers,
-without derates, at SS (project clock check, run p4k). No T1 register is
+without derates, at SS (project clock check, run s36f). No T1 register is
 clocked early or late by the post-tree hook or the routed repair. At 833.3
-ps the loop keeps +12.6 ps at SS on the project's extraction, on its worst
+ps the loop keeps +11.7 ps at SS on the project's extraction, on its worst
 leg, from one T1 memory's read data to another's address (path report, run
-p4k).
+s36f).
 
 T1's request registers launch the register file read that LA's ``o_reg``
 captures, and LA's registers launch into T1's registers and the T1 and T2
@@ -932,7 +932,7 @@ LA's paths into T1's registers and into the memories. The table below
 gives, at 833.3 ps, the class's adverse skew (launch less capture clock
 arrival, with the derates) beside the setup slack of both legs and the
 hold slack of LA's paths, on the project's extraction (project clock check,
-run p4k).
+run s36f).
 
 .. table:: T1 to LA class and LA's return paths at 833.3 ps (ps)
 
@@ -940,14 +940,14 @@ run p4k).
    Corner  Class skew    Setup, T1 to LA  Setup, LA to T1  Setup, LA to     Hold, LA to   Hold, LA to
                                           registers        memories         T1 registers  memories
    ======  ============  ===============  ===============  ===============  ============  ============
-   SS      48.3          +0.3             +187.2           +10.0            +61.3         +219.4
-   TT      35.4          +209.9           +356.7           +210.1           +35.6         +135.5
-   FF      27.8          +325.0           +450.6           +318.9           +18.2         +84.0
+   SS      48.4          +0.3             +187.2           +10.0            +61.3         +219.4
+   TT      35.5          +209.9           +356.7           +210.0           +35.6         +135.5
+   FF      27.9          +325.0           +450.6           +318.9           +18.2         +83.9
    ======  ============  ===============  ===============  ===============  ============  ============
 
-Sign-off's own timing of the same layout gives the class +2.5 ps at SS, its
+Sign-off's own timing of the same layout gives the class +2.6 ps at SS, its
 worst setup path, and its worst hold at FF, +11.6 ps, lies elsewhere (run
-p4k).
+s36r).
 
 7. Size and LANES
 =================
@@ -1788,8 +1788,8 @@ raised the drop there by about 0.35 points, whatever the M5 pitch, so the
 derivative's grid does not suit the three-lane die. The three-lane layout
 keeps the grid of release 2.1, whose placed estimate of 1.84% was 0.04
 points over the threshold, since the same grid gave 2.13% at sign-off in
-release 2.1. Its final layout (run p4k, on the placement of p4c) gave
-2.28% on VSS at sign-off at 833.3 ps and 2.14% at 888.9 ps, so the placed
+release 2.1. Its final layout (run p4k, on the placement of p4c, and run
+s36f after it) gave 2.28% on VSS at sign-off at 833.3 ps and 2.14% at 888.9 ps, so the placed
 estimate read 19% low. The derivative keeps its own grid (1.97% at
 sign-off, run q4d).
 
@@ -1806,8 +1806,15 @@ project's clock check fell from 30.3 ps at SS in p4g to 1.4 ps (2.0 ps at
 TT, 4.4 ps at FF), against 30 ps. The threshold recovery turned 21,645
 SLVT cells into LVT and 15,634 LVT cells into RVT at three lanes, and
 19,522 and 15,300 at four, and SLVT cells are 11.4% of the three-lane
-cells (33.6% in release 3.0). The table below gives the power goals as the
-project's power check measured them (run p4k at both grades, q4d).
+cells (33.6% in release 3.0). After the release, the routed repair gives
+the two root nets of payload buffer gates that run about 89 um along the
+south edge twice the spacing and routes them again (run s36f,
+``runs/s36.rst``): their far loads, which read 63.3 ps at SS on sign-off's
+parasitics in p4k, read 47.5 and 49.2 ps, and the threshold recovery then
+turned 21,620 SLVT cells into LVT and 15,680 LVT cells into RVT, with the
+same SLVT share. In s36f the offset is 1.2 ps at SS, 2.1 ps at TT and
+4.5 ps at FF. The table below gives the power goals as the project's power
+check measured them (run s36f at both grades, q4d).
 
 .. table:: Standard-cell power of release 4.0 against its goals (mW)
 
@@ -1822,7 +1829,7 @@ project's power check measured them (run p4k at both grades, q4d).
    CRC-only, three lanes, 888.9    5.703       6.718       -15.1%      6.046
    CRC-only, four lanes, 888.9     5.541       6.162       -10.1%      5.546
    Full load, three lanes, 833.3   19.928      20.768      -4.0%       20.768
-   Full load, three lanes, 888.9   18.684      19.489      -4.1%       19.489
+   Full load, three lanes, 888.9   18.685      19.489      -4.1%       19.489
    Full load, four lanes, 888.9    19.034      19.181      -0.8%       19.181
    ==============================  ==========  ==========  ==========  ==============
 

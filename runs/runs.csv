@@ -93,3 +93,11 @@ ci40r,2026-12-27,7641876,ci,,,,,,,".ci/run in a fresh clone of the release commi
 sq01,2026-12-27,bc350fc,rtl,,,,,,,"probe bound into the locked bench (runs/sq01/probe.sv): START sets RUNNING at H+4 and the first step issues at H+5, HALT acts at H+3, RUNNING falls and DONE is set at L+4 (or four edges after a halt that drops a waiting step); the RS runs issue 262, 270, 1326 and 129 steps with DONE at 270, 278, 1334 and 137 from the START handshake at three and four lanes"
 rel40d,2026-12-28,bc350fc,signoff,2.5,0,11.6,615,0,29641,"the release run repeated in a fresh clone of bc350fc with an empty build folder, for the reports behind the documents: bpe bpe_g12 and bpe_l4 SIGNOFF PASS 29 with record 28 of 28; checks 35 of 39 at base and g12 (the listed tree pin), 39 of 39 at l4; both layouts and all views identical to p4k and q4d; exit 2 on the listed rows only"
 ci33,2026-12-28,f6d6f50,ci,,,,,,,".ci/run in a fresh clone with HOME empty (other variables kept): passed in 914 s; a first try under env -i failed at rtl-check because it also removed FLOW_HOME, which CI keeps"
+s36a,2026-12-28,7ab995a,eco,,,,,,,"the three clock nets with a straight run over 80 um under twice the spacing and routed again: on sign-off's SS parasitics the slot 1 far pin 51.2 ps (63.3 in p4k), slot 0 51.0 ps, worst tree pin 51.8 ps; routes along the die's edge on M2 and M4; host root moved, tree offset 7.2 ps at SS"
+s36b,2026-12-28,7ab995a,eco,,,,,,,"as s36a at three times the spacing: 51.5 and 49.0 ps, worst 51.8 ps"
+s36c,2026-12-28,7ab995a,eco,,,,,,,"as s36a at twice the width and spacing: drawn at the default width (TAPER); 52.0 and 52.3 ps"
+s36d,2026-12-28,7ab995a,eco,,,,,,,"twice the spacing for the two slot roots only: the slot 1 net read 54.5 ps on the flow's extraction, was split, and the four west port registers came 30 ps later (as p4i); not signed off"
+s36e,2026-12-28,7ab995a,eco,,,,,,,"s36d with no split of a spaced net: 52.6 ps on the flow's extraction with a BUFx24 driver; not extracted by sign-off"
+s36f,2026-12-28,0e24507,eco,,,,615,0,29641,"s36e with the clock trunk nets routed again kept to M6 and M7: 47.5 and 49.2 ps on sign-off's SS parasitics, worst tree pin 51.8 ps, west registers 9 ps earlier; the three-lane layout after release 4.0"
+s36g,2026-12-28,7ab995a,eco,,,,,,,"s36e with M5 to M7: 47.2 ps, but the slot 0 far pin 52.2 ps"
+s36r,2026-12-28,0e24507,signoff,2.6,0,11.6,615,0,29641,"make signoff with --release in a fresh clone of 0e24507, 72 min, exit 0: bpe bpe_g12 and bpe_l4 SIGNOFF PASS 29 with record 28 of 28; checks 39 of 39 at base, g12 and l4; derivative's layout and views identical to q4d; three-lane checksums in runs/s36f_views.sha256"
