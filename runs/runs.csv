@@ -101,3 +101,4 @@ s36e,2026-12-28,7ab995a,eco,,,,,,,"s36d with no split of a spaced net: 52.6 ps o
 s36f,2026-12-28,0e24507,eco,,,,615,0,29641,"s36e with the clock trunk nets routed again kept to M6 and M7: 47.5 and 49.2 ps on sign-off's SS parasitics, worst tree pin 51.8 ps, west registers 9 ps earlier; the three-lane layout after release 4.0"
 s36g,2026-12-28,7ab995a,eco,,,,,,,"s36e with M5 to M7: 47.2 ps, but the slot 0 far pin 52.2 ps"
 s36r,2026-12-28,0e24507,signoff,2.6,0,11.6,615,0,29641,"make signoff with --release in a fresh clone of 0e24507, 72 min, exit 0: bpe bpe_g12 and bpe_l4 SIGNOFF PASS 29 with record 28 of 28; checks 39 of 39 at base, g12 and l4; derivative's layout and views identical to q4d; three-lane checksums in runs/s36f_views.sha256"
+ci36,2026-12-28,8275ee8,ci,,,,,,,".ci/run in a fresh clone of 8275ee8 with HOME empty (other variables kept): passed in 621 s"
